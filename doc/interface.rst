@@ -1,0 +1,109 @@
+Kelantan-PRACH interface
+========================
+
+The block has three interfaces: the ingress stream on ing_clk, the report stream on clk, and AXI4-Lite on the divided clock that the block forwards at axil_clk_out. All resets are active low and asynchronous. The function behind the ports is given in the Kelantan-PRACH specification.
+
+Ports
+-----
+
+=====================  ===  =====  ==============  ===================================================
+Port                   Dir  Width  Clock           Function
+=====================  ===  =====  ==============  ===================================================
+clk                    in   1                      core clock, 120 MHz
+rst_n                  in   1                      core reset
+ing_clk                in   1                      ingress clock, 122.88 MHz
+ing_rst_n              in   1                      ingress reset
+s_axis_ing_tdata       in   32     ing_clk         {Q, I}, 16 bits each
+s_axis_ing_tuser       in   8      ing_clk         {repetition, antenna, cell}
+s_axis_ing_tlast       in   1      ing_clk         last beat of a cell's occasion
+s_axis_ing_tvalid      in   1      ing_clk
+s_axis_ing_tready      out  1      ing_clk
+m_axis_rep_tdata       out  32     clk             report word
+m_axis_rep_tlast       out  1      clk             second word of a summary
+m_axis_rep_tvalid      out  1      clk
+m_axis_rep_tready      in   1      clk
+axil_clk_out           out  1                      AXI4-Lite clock, clk divided by 2
+s_axil_aresetn         in   1                      AXI4-Lite reset
+s_axil_aw*             in   12     axil_clk_out    write address (awaddr, awvalid; awready out)
+s_axil_w*              in   32+4   axil_clk_out    write data and byte strobes (wready out)
+s_axil_b*              out  2      axil_clk_out    write response (bresp, bvalid; bready in)
+s_axil_ar*             in   12     axil_clk_out    read address (araddr, arvalid; arready out)
+s_axil_r*              out  32+2   axil_clk_out    read data and response (rready in)
+test_mode              in   1                      scan test mode, 0 in operation
+scan_en                in   1      clk             scan shift enable, 0 in operation
+scan_in                in   8      clk             scan chain inputs
+scan_out               out  8      clk             scan chain outputs
+=====================  ===  =====  ==============  ===================================================
+
+The AXI4-Lite signals are sampled and driven on the rising edge of axil_clk_out as seen at the pin. Only 32-bit aligned accesses are decoded (address bits 1:0 are ignored).
+
+Ingress stream
+--------------
+
+The beat format and the pairing rules are given in the specification, section Ingress. ``s_axis_ing_tready`` is high while the 16-entry ingress FIFO has room and neither the ingress nor the core side is in reset. A beat is taken in each ing_clk cycle in which tvalid and tready are both high.
+
+Report stream
+-------------
+
+Reports leave in the order in which they were written, two words each. ``m_axis_rep_tvalid`` is low while the core is in reset. A word is sent in each clk cycle in which tvalid and tready are both high. The report queue holds 256 words. When it fills, the detector waits, and no report is lost.
+
+AXI4-Lite
+---------
+
+The slave takes one transaction at a time. A write needs both its address and its data, which may come in either order or together. awready and wready rise together for one cycle once both are valid, and bvalid follows. A read raises arready for one cycle and rvalid follows. A new transaction is accepted only after the response of the previous one has been taken.
+
+Responses are OKAY (00) for a decoded access and SLVERR (10) otherwise. A read with SLVERR returns zero. A write with SLVERR changes nothing.
+
+Register map
+~~~~~~~~~~~~
+
+===============  ===============  ====  ===================================================================
+Address          Name             Type  Content
+===============  ===============  ====  ===================================================================
+0x000            ID               RO    bits 31:8 0x505241, bits 7:4 version (1), bits 3:0 NUM_LANES
+0x004            STATUS           RO    bit 0 busy, bits 12:8 job queue entries, bits 24:16 report queue words
+0x008            OVERRUN_COUNT    RO    beats dropped because their cell was queued or running
+0x00C            DROP_COUNT       RO    beats dropped by the pairing rules, a repetition of 12 or more, or a sample index of 139
+0x010            INVALID_COUNT    RO    invalid summaries written
+0x014            WAIT_COUNT       RO    cycles in which a ready job waited for the detector or for report queue room
+0x018            JOB_COUNT        RO    summaries written, valid and invalid
+0x01C            LOST_COUNT       RO    occasions lost to a full job queue
+0x400 to 0x5FC   CONFIG           RW    configuration memory, word (address - 0x400) / 8, bits 31:0 at address bit 2 = 0 and bits 63:32 at 1
+0x800 to 0xBFC   QUEUE            RO    report queue memory, word (address - 0x800) / 4
+===============  ===============  ====  ===================================================================
+
+With NUM_LANES = 3 the ID register reads 0x5052_4113. The counters are 32 bits wide, wrap around, and are cleared by the core reset only. A write to an RO address or outside the map returns SLVERR.
+
+CONFIG writes honour ``s_axil_wstrb``: only the bytes whose strobe is set are written. The configuration memory is not cleared by any reset. Its layout is given in the specification, section Context.
+
+QUEUE reads return the stored word at a queue address without removing it, for diagnosis. Which words are live follows from the stream's read pointer, which is not visible.
+
+Requests that meet
+------------------
+
+==============================================  ===================================================================
+Requests                                        Outcome
+==============================================  ===================================================================
+context load and AXI4-Lite access to CONFIG     The context load takes the port first and the AXI4-Lite access waits. A job uses the word as it was when its context load read it, which is at the start of that job. A write whose response was given before the cell's ``tlast`` beat entered the block is used by every job of that occasion. A write given during an occasion's jobs takes effect from the first job whose context load follows it.
+stream read and AXI4-Lite read of QUEUE         The stream takes the read port first, and the AXI4-Lite read waits for a free cycle. The AXI4-Lite read returns the word last written at that address before it is served. The stream never loses or repeats a word because of it.
+update and correlator read on one bank          The correlator owns the even cycles of the bank, and updates read and write on odd cycles. No update is lost or delayed beyond cycle 8.
+two updates to one word in flight               The later update takes the earlier one's sum (forwarding). The word ends as the sum of every update in arrival order.
+write and read on one bank port in one cycle    The write wins, and the read waits one cycle.
+beat for a cell that is queued or running       The beat is dropped and counted, and the cell's next occasion is invalid.
+==============================================  ===================================================================
+
+Resets
+------
+
+Each reset can be asserted alone at any time. What it clears and what the other domains see:
+
+============================  ====================================================================================================
+Reset asserted alone          Effect
+============================  ====================================================================================================
+rst_n (core)                  Clears the bank ports, the sequencer, the job queue, the detector, the report queue pointers, the counters and every cell's occasion state. The ingress FIFO and the pending halves are flushed, and tready stays low until the core is out of reset. The report stream's tvalid is low. axil_clk keeps running. The AXI4-Lite slave holds awready, wready and arready low while it sees the core reset, and answers a transaction that was already accepted with SLVERR (read data zero). An occasion interrupted by the reset ends invalid at its ``tlast``, by the repetition-0 rule, unless the reset came before its first beat. The configuration memory keeps its contents.
+ing_rst_n (ingress)           Clears the ingress FIFO on both sides and the pending halves, and tready stays low. Every cell that had accepted beats since its last ``tlast`` is marked invalid, and its next ``tlast`` gives one invalid summary. The sample index counters restart. Correlation, reports and AXI4-Lite go on.
+s_axil_aresetn (AXI4-Lite)    Clears the AXI4-Lite slave. A transaction in progress is abandoned: a CONFIG write that the core had already started completes, and one that it had not is not done. No response is given for it. axil_clk keeps running. The core logic and both streams go on.
+rst_n and s_axil_aresetn      As each alone, and the divider stops with axil_clk_out low until both are released.
+============================  ====================================================================================================
+
+A port accepts transfers again from the first cycle after its reset, as seen in its own domain through its reset synchronizer, is released. The release takes two cycles of that domain's clock.

@@ -1,0 +1,304 @@
+Kelantan-PRACH specification
+============================
+
+Kelantan-PRACH detects short-format PRACH preambles for eight cells, four sectors of two carriers, with two receive antennas per cell. For every occasion of a cell it adds up the repeated symbols, correlates the sum against up to four Zadoff-Chu roots at each of the 139 cyclic delays, and reports the peak of every cyclic-shift zone that stands above the noise floor. Reports leave on a 32-bit AXI4-Stream. Configuration, counters and a diagnostic view of the report queue are reached over AXI4-Lite.
+
+The block is implemented on IHP SG13G2 at 120 MHz as one flat hard block with seven SRAM macros. The same RTL is synthesized on sky130 at 85 MHz as the reference. Everything that names a kit cell or macro sits in the wrapper modules of rtl/ihp/ and rtl/sky130/. Ports, registers and the reset behaviour at the ports are given in the Kelantan-PRACH interface description. This document gives the function, bit-exact, and the implementation plan.
+
+Constants
+---------
+
+==================  =====  ====================================================
+Name                Value  Meaning
+==================  =====  ====================================================
+N                   139    Zadoff-Chu length, samples per symbol, cyclic delays
+NUM_CELLS           8      cells (four sectors of two carriers)
+NUM_ROOTS           4      largest number of roots per cell
+NUM_LANES           3      correlator lanes (parameter of prach_top, 3 or 4)
+NUM_PASSES          47     ceil(N / NUM_LANES) passes per job (35 with four lanes)
+PASS_CYCLES         278    core cycles per pass (N words, one every two cycles)
+JOB_CYCLES          13066  NUM_PASSES x PASS_CYCLES (9730 with four lanes)
+MAX_REPETITIONS     12     repetitions 0 to 11 are accepted
+==================  =====  ====================================================
+
+Data flow
+---------
+
+Ingress beats are written into an asynchronous FIFO in the ingress clock domain and read in the core clock domain. At the FIFO output the ingress unit gives each beat its sample index and pairs the two antennas of a sample. The update scheduler sends each pair to the bank port of its accumulator bank, which adds it into the bank word by a read-modify-write. At the end of an occasion the sequencer queues one job per configured root. A job loads the cell's context from the configuration memory, and the correlator lanes read the cell's accumulator words while the chirp generator rebuilds the root sequence. The detector turns the lane results into a power profile, estimates the noise floor, searches the zones and writes detection and summary reports into the report queue, from which the report stream is sent.
+
+Ingress
+-------
+
+Beat format
+~~~~~~~~~~~
+
+Each beat carries one complex sample of one antenna of one cell.
+
+==========================  ======================================================
+Field                       Bits
+==========================  ======================================================
+I                           ``tdata[15:0]``, two's complement
+Q                           ``tdata[31:16]``, two's complement
+cell                        ``tuser[2:0]``
+antenna                     ``tuser[3]``
+repetition                  ``tuser[7:4]``
+end of occasion             ``tlast``
+==========================  ======================================================
+
+The front end sends 12-bit samples sign-extended to 16 bits. The block takes all 16 bits as they are, and sums wrap modulo 2\ :sup:`16`. With 12-bit samples and at most 12 repetitions no sum can wrap (12 x 2048 = 24,576).
+
+Carriers are interleaved sample by sample. Antenna 1 of a sample follows antenna 0 of the same cell before any other beat of that cell, while beats of other cells may come between them. ``tlast`` is set on the last beat of a cell's occasion, which is antenna 1 of the last sample of the last repetition.
+
+Sample index
+~~~~~~~~~~~~
+
+The sample index is not sent. The ingress unit keeps one counter per cell and antenna, from 0 to 138. A counter is cleared when a beat of that cell arrives with a repetition different from the cell's previous beat, and after the cell's ``tlast`` beat. A repetition may end early (a truncated symbol): the next repetition then restarts at index 0 and updates the same words within a few cycles.
+
+Pairing
+~~~~~~~
+
+Each cell has one pending antenna-0 half. An antenna-0 beat is stored there. An antenna-1 beat whose cell has a pending half with the same sample index and repetition forms a pair with it, and the pair goes to the update scheduler. The following beats are dropped, counted in ``DROP_COUNT`` and make the occasion invalid:
+
+* an antenna-0 beat that finds a pending half already stored (the older half is dropped, the new one is stored),
+* an antenna-1 beat without a matching pending half,
+* a beat with a repetition of 12 or more,
+* a beat whose sample index would reach 139.
+
+Occasion state
+~~~~~~~~~~~~~~
+
+Each cell is in one of three states.
+
+========  ====================================================================
+State     Meaning
+========  ====================================================================
+open      beats are accepted into the accumulator (the state after reset)
+queued    the occasion has ended, its jobs wait in the job queue
+running   one of its jobs is being correlated
+========  ====================================================================
+
+Each cell has an occasion-valid flag, which is set at reset and after each occasion end. It is cleared by any dropped beat of the cell, by a beat that arrives while the cell is queued or running (an overrun, counted in ``OVERRUN_COUNT`` and dropped), and by an ingress reset while the cell has accepted beats since its last ``tlast``. At the ``tlast`` beat the occasion ends. It is valid when the flag is set, a pending half is not left over, and a repetition-0 pair with sample index 138 has been accepted since the previous occasion end. Because the sample index is counted without gaps, the last condition means that every repetition-0 word was written.
+
+A valid occasion queues one job entry and puts the cell into the queued state. An invalid occasion queues an entry marked invalid, which gives exactly one summary report marked invalid, and the cell stays open. Either way the cell's occasion number (8 bits, cleared by a core reset) is stored with the entry and then incremented. When the job queue is full the occasion is lost, counted in ``LOST_COUNT``, and its occasion number is still used up. A cell returns to open when the last pass of its last job has read the bank.
+
+Accumulation
+------------
+
+Banks and words
+~~~~~~~~~~~~~~~
+
+Four 512x64 banks hold the accumulators. Cell c lives in bank c mod 4, in half c / 4, so the two carriers of a sector lie in two banks. The word of sample index n is half x 256 + n. Words 139 to 255 of each half are never used.
+
+==========  ===========================
+Bits        Content
+==========  ===========================
+15:0        antenna 0, I
+31:16       antenna 0, Q
+47:32       antenna 1, I
+63:48       antenna 1, Q
+==========  ===========================
+
+A repetition-0 pair writes its four samples into the word. A pair of a later repetition adds its four samples to the four fields of the word, each modulo 2\ :sup:`16`.
+
+Update pipeline
+~~~~~~~~~~~~~~~
+
+Cycles are counted from the cycle in which the beat that completes a pair leaves the FIFO.
+
+=====  ==========================================================================
+Cycle  Step
+=====  ==========================================================================
+0      FIFO output, sample index and pairing lookup
+1      pairing register (cell, repetition, sample index, four samples)
+2      dispatch register at the bank port, hazard compare against the in-flight table
+3      read address at the bank
+4      read word registered at the bank pins
+5      sum register
+6      write at the bank
+=====  ==========================================================================
+
+Without contention an update is written in cycle 6, within the seven cycles that the requirements allow. A repetition-0 update uses no read, and its operand is zero.
+
+Port slots
+~~~~~~~~~~
+
+Each bank has one single-port macro, so each cycle carries one read or one write. A read-modify-write takes the port twice, for the read in cycle r and for the write three cycles later. An update leaves the dispatch register in the first cycle r in which both its read slot and its write slot are free. A slot is taken by a write already issued or by a correlator read. A write therefore always wins over a read in the same cycle, and the read waits.
+
+While the correlator reads a bank it owns the even cycles of that bank's port (a free-running cycle parity, cleared by the core reset). Updates to the other cell of that bank then read on odd cycles and write four cycles later, on an odd cycle again, so the write comes in cycle 7, or in cycle 8 after a one-cycle wait for an odd read slot. A bank enters this shared mode at least four cycles before the correlator's first read of it, so that every write issued under the ordinary spacing is done before the correlator starts. In shared mode a bank sustains one update every four cycles for one cell. A cell at 30 kHz subcarrier spacing needs one every 29 cycles.
+
+Forwarding
+~~~~~~~~~~
+
+An update reads the bank in cycle r. If an earlier update to the same word writes after cycle r, the word that was read is stale, and the update takes the sum of the latest such update instead. That sum is always in the sum register or the in-flight table by the later update's own sum cycle, because reads are issued in order and at least one cycle apart. An update is therefore never held for a sum that does not exist yet. It is held in the dispatch register only while its port slots are taken. The forwarding loop is the sum register, the 9-bit address compare, the operand select and the four 16-bit adds, back to the sum register, and it must close in one 8.333 ns cycle.
+
+The Murphi model of this pipeline (make model) checks that every update is applied exactly once and in order, that no read and write meet in one cycle, and that the pipeline never deadlocks. Its findings are listed under Verification.
+
+Jobs
+----
+
+Job queue
+~~~~~~~~~
+
+The job queue has 16 entries, each with a cell, its occasion number and an invalid flag. The sequencer takes the oldest entry. An invalid entry asks the detector for one invalid summary and runs no correlation. A valid entry runs one job for each root slot from 0 to the cell's root count minus one, in order. The cell goes to the running state when its first job starts and back to open when its last job's last pass has read the bank.
+
+Start of a job
+~~~~~~~~~~~~~~
+
+A job starts when all of these hold, and every cycle in which a job is ready but waits for one of the last two is counted in ``WAIT_COUNT``:
+
+* no update of the job's cell is in flight in its bank port,
+* the cell's configuration word has been read (a context load),
+* the detector has finished the search of the job before last, because that job's half of the profile buffer is about to be written again,
+* the report queue has room for the largest report of one job (140 words).
+
+The configuration word of a cell is read once at the start of each of its jobs. The sequencer has priority over AXI4-Lite at the configuration memory. The lanes, the chirp generator and the detector are clock-gated by a busy flag, which is set while the job queue holds an entry or a job, search or summary is in progress, and is cleared once the summary of the last queued entry is written.
+
+Context
+~~~~~~~
+
+==========  ============  =====================================================
+Bits        Name          Meaning
+==========  ============  =====================================================
+7:0         root0         Zadoff-Chu root u of root slot 0
+15:8        root1         root of slot 1
+23:16       root2         root of slot 2
+31:24       root3         root of slot 3
+39:32       ncs           cyclic-shift zone size
+47:40       threshold     detection factor, in sixteenths of the noise floor
+49:48       root_count    number of roots minus one
+63:50       reserved      stored and read back, not used
+==========  ============  =====================================================
+
+Word c of the configuration memory (c = 0 to 7) is the context of cell c. Words 8 to 63 are stored and read back and have no other use. The zone size S is ncs when 2 <= ncs <= 139, and 139 otherwise. There are Z = floor(139 / S) zones. A root value of 0 or above 138 is used as it is, modulo 139 where the recursion below takes it.
+
+Chirp generation
+----------------
+
+The root sequence is x_u(m) = exp(-j pi u m (m + 1) / 139) for m = 0 to 138. Its phase index is p(m) = (u m (m + 1) / 2) mod 139, and x_u(m) = C(m) - j S(m) with C = cos(2 pi p / 139) and S = sin(2 pi p / 139), both taken from a table. The phase index is rebuilt by the recursion
+
+* p(0) = 0, q(0) = u mod 139,
+* p(m + 1) = (p(m) + q(m)) mod 139, q(m + 1) = (q(m) + u) mod 139,
+
+with two additions modulo 139. The table holds a quarter wave of a cosine on a grid of 556 points, T(k) = floor(2047 cos(pi k / 278) + 0.5) for k = 0 to 139, so T(0) = 2047 and T(139) = 0. With a = 4 p(m), the quadrant is a div 139 and the offset o is a mod 139:
+
+========  ==============  ==============
+Quadrant  C               S
+========  ==============  ==============
+0         T(o)            T(139 - o)
+1         -T(139 - o)     T(o)
+2         -T(o)           -T(139 - o)
+3         T(139 - o)      -T(o)
+========  ==============  ==============
+
+C and S are 12-bit two's complement values. The table is written by model/cos_table.py, which generates rtl/prach_cos_table.svh.
+
+Correlation
+-----------
+
+For one job, with y_a(n) the accumulator word of antenna a at sample index n (16-bit I and Q), the lanes compute for every delay d from 0 to 138
+
+* t_I(a, n, d) = (y_aI(n) C(m) - y_aQ(n) S(m)) >>> 11
+* t_Q(a, n, d) = (y_aI(n) S(m) + y_aQ(n) C(m)) >>> 11
+* A_I(a, d) = sum over n of t_I(a, n, d), A_Q(a, d) likewise
+
+with m = (n + d) mod 139 and >>> an arithmetic shift (rounding towards minus infinity) of the exact 29-bit sum of products. That is y multiplied by the complex conjugate of x_u(n + d). Each term lies within 17 bits and each accumulator within 24 bits, so neither can overflow.
+
+A pass gives NUM_LANES consecutive delays, d = NUM_LANES x pass + lane. The correlator reads words 0 to 138 of the cell's half of its bank, one every second cycle on the even port slots, and broadcasts each word to the lanes. A lane multiplies antenna 0 in one cycle and antenna 1 in the next with one complex multiplier. The chirp samples are shifted through the lanes, so that lane l sees x_u(n + d) for its own d. Each lane hands its four sums to a result register at the end of a pass while its accumulators restart, and the chirp line has a shadow that is filled during a pass and loaded in parallel at the next, so passes and jobs follow without a gap, also at a change of cell. Lanes whose delay is 139 or more in the last pass give no result. A job therefore takes JOB_CYCLES = 13,066 cycles of bank reads with three lanes, and eight cells with four roots take 418,112 cycles, 70% of the 600,000 core cycles in 5 ms.
+
+Detection
+---------
+
+Power profile
+~~~~~~~~~~~~~
+
+For each delay the detector computes
+
+* B = A >>> 8 for each of the four sums (16-bit results),
+* P(d) = B_I(0, d)\ :sup:`2` + B_Q(0, d)\ :sup:`2` + B_I(1, d)\ :sup:`2` + B_Q(1, d)\ :sup:`2`,
+
+an unsigned value below 2\ :sup:`31`, and writes it into the profile buffer at word h x 256 + d, where h is the job's number modulo 2. One half is written by a job while the other is searched.
+
+Noise floor and threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The noise floor is F = floor((sum of P(d) over the 139 delays) / 139), a 31-bit value. The detection threshold is D = (F x threshold) >> 4, exact, with threshold the 8-bit field of the context.
+
+Zone search
+~~~~~~~~~~~
+
+Zone v, for v = 0 to Z - 1, holds the delays d(v, t) = (v S - t) mod 139 for t = 0 to S - 1, where t is the timing advance in samples. A preamble of root u and cyclic shift v S that arrives t samples late peaks at d(v, t). For each zone the search finds the largest P over t = 0 to S - 1, and the first t that reaches it. When that largest P is above D (strictly greater), a detection report is written with preamble index r Z + v, r being the root slot. Delays outside every zone count in the noise floor only.
+
+After the search a summary report ends the job. The search and the summary of a job are done before the first result of the next job is written, so the summary follows the job's last pass after a fixed number of cycles and the profile buffer never sees a search read and a result write in one cycle. Only report back-pressure (a full report queue) can stall the search, and then a result write wins over the search read.
+
+Reports
+-------
+
+Every report is two 32-bit words. A job gives its detection reports in zone order, then one summary with ``tlast`` on its second word.
+
+Detection report:
+
+==========  ==========  =================================================
+Word, bits  Field       Meaning
+==========  ==========  =================================================
+0, 31:30    type        01
+0, 29:27    cell
+0, 26:25    root slot   r
+0, 24:16    preamble    r Z + v
+0, 15:8     advance     timing advance t, in samples
+0, 7:0      zone        v
+1, 31       zero
+1, 30:0     power       P at the peak
+==========  ==========  =================================================
+
+Summary report:
+
+==========  ==========  =================================================
+Word, bits  Field       Meaning
+==========  ==========  =================================================
+0, 31:30    type        10
+0, 29:27    cell
+0, 26:25    root slot   r (0 for an invalid occasion)
+0, 24       invalid     1 for an invalid occasion
+0, 23:16    detections  number of detection reports of the job
+0, 15:8     occasion    the cell's occasion number
+0, 7:0      zones       Z (0 for an invalid occasion)
+1, 31       zero
+1, 30:0     noise       F (0 for an invalid occasion)
+==========  ==========  =================================================
+
+The report queue holds 256 words. Its largest report for one job is 69 detections and a summary, 140 words.
+
+Clocks and resets
+-----------------
+
+==================  ===================  ===========  ===============================
+Clock               Source               Period       Relation
+==================  ===================  ===========  ===============================
+clk                 port clk             8.333 ns     core
+ing_clk             port ing_clk         8.138 ns     asynchronous to clk
+axil_clk            divider of clk       16.667 ns    synchronous to clk
+axil_clk_out        port axil_clk_out    16.667 ns    forwarded axil_clk
+==================  ===================  ===========  ===============================
+
+The divider is a toggle register and a clock gate in prach_clock_div, followed by a buffer on which axil_clk is defined. It is reset only while both rst_n and s_axil_aresetn are asserted, so a core reset alone leaves axil_clk running. Paths between clk and axil_clk are ordinary synchronous paths of one core period. The AXI4-Lite slave registers its requests in axil_clk, and the core side serves them. The ingress FIFO is the only crossing between ing_clk and clk: Gray-coded pointers through two-stage synchronizers, and data words that are read only after their pointer has been synchronized.
+
+Each domain has its own reset, asserted asynchronously and released through prach_reset_sync on its own clock. Where one domain's reset clears state that another domain reads, the reader sees that reset through its own synchronizer and ignores the state while it is set. Registers that carry request data across domains have no reset, so an asynchronous assertion cannot tear an address or data word that the other side is sampling. The FIFO and the pending antenna halves are cleared when either the ingress or the core side is reset, because the pointers are only consistent together. Every port holds its ready or valid signal low while the logic behind it, in any domain, is in reset. In test_mode the synchronizers of the resets are bypassed and the reset ports act directly, and test_mode switches the ingress domain to clk through prach_clock_mux and opens the divider's gate, so every register runs on clk.
+
+Memories
+--------
+
+========================  =========  ===============================  =================================
+Instance                  Logical    IHP macro                        sky130 macros
+========================  =========  ===============================  =================================
+u_bank0 to u_bank3        512x64     RM_IHPSG13_1P_512x64_c2_bm_bist  2 x sky130_sram_2kbyte_1rw1r_32x512_8
+u_profile                 512x32     RM_IHPSG13_1P_512x32_c2_bm_bist  sky130_sram_2kbyte_1rw1r_32x512_8
+u_config                  64x64      RM_IHPSG13_1P_64x64_c2_bm_bist   2 x sky130_sram_1kbyte_1rw1r_32x256_8
+u_report                  256x32 2P  RM_IHPSG13_2P_256x32_c2_bm_bist  sky130_sram_1kbyte_1rw1r_32x256_8
+========================  =========  ===============================  =================================
+
+Every wrapper gives read data one cycle after the address, held until the next read. All memories run on clk. Every read word is registered at the macro pins with no logic in between, because the IHP read access at the slow corner is 6.4 ns for the 512-word macros and 5.3 ns for the others.
+
+Verification
+------------
+
+The reference model (model/prach_model.sv) implements this document. The top-level testbench compares every report against it. The figures that the requirements bind are printed by the sustained workload run as ``FIGURE root_cycles``, the largest interval between consecutive summaries of jobs that belong to one occasion of all cells (at most 13,066), and ``FIGURE occasion_cycles``, from the first ingress beat to the last summary (at most 600,000).
