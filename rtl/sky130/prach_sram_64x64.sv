@@ -1,0 +1,69 @@
+module prach_sram_64x64 (
+    input  logic        clk,
+    input  logic        ce,
+    input  logic        we,
+    input  logic [5:0]  addr,
+    input  logic [63:0] din,
+    input  logic [7:0]  byte_mask,
+    output logic [63:0] dout
+);
+
+    logic        read_done;
+    logic [63:0] macro_dout;
+    logic [63:0] held_dout;
+
+    logic       select_n;
+    logic       write_n;
+    logic [7:0] word_addr;
+
+    assign select_n = ~ce;
+    assign write_n = ~we;
+
+    // only the first 64 of the 256 words are used
+    assign word_addr = {2'b00, addr};
+
+    sky130_sram_1kbyte_1rw1r_32x256_8 u_sram_lo (
+        .clk0(clk),
+        .csb0(select_n),
+        .web0(write_n),
+        .wmask0(byte_mask[3:0]),
+        .addr0(word_addr),
+        .din0(din[31:0]),
+        .dout0(macro_dout[31:0]),
+        // read port unused
+        .clk1(1'b0),
+        .csb1(1'b1),
+        .addr1(8'd0),
+        .dout1()
+    );
+
+    sky130_sram_1kbyte_1rw1r_32x256_8 u_sram_hi (
+        .clk0(clk),
+        .csb0(select_n),
+        .web0(write_n),
+        .wmask0(byte_mask[7:4]),
+        .addr0(word_addr),
+        .din0(din[63:32]),
+        .dout0(macro_dout[63:32]),
+        // read port unused
+        .clk1(1'b0),
+        .csb1(1'b1),
+        .addr1(8'd0),
+        .dout1()
+    );
+
+    // The macro drives its read word only until the next rising edge, so the word
+    // is kept here to give the same held output as the other kit's macros.
+    always_ff @(posedge clk) begin
+        read_done <= ce & ~we;
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_done) begin
+            held_dout <= macro_dout;
+        end
+    end
+
+    assign dout = read_done ? macro_dout : held_dout;
+
+endmodule
