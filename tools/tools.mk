@@ -1,0 +1,14 @@
+# synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+synth_run = $(SYNTH) --run-record $(1)/synth.run.json $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 \
+    || (tail -20 $(1)/synth.log; exit 1)
+
+# place and route, with OpenROAD's commands
+PNR := laypnr
+pnr_run = $(PNR) -no_init -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1 \
+    || (tail -20 $(2); exit 1)
+
+# simulation and equivalence
+SIM := poppy
+EQUIV := eqcheck
