@@ -1,0 +1,93 @@
+include tools/tools.mk
+
+THREADS ?= 6
+NUM_LANES ?= 3
+OUT ?= build/prach
+REF_OUT ?= build/sky130
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+# IHP SG13G2 views. The cells are taken as sign-off reads them and the macros from the kit,
+# because the flow platform's copies of two macro views give DOUT a capacitance limit in farads.
+IHP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+IHP_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+IHP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+    RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+IHP_LIBS := $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach macro,$(IHP_MACROS),$(IHP_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+IHP_TECH_LEF := $(IHP_PLATFORM)/lef/sg13g2_tech.lef
+IHP_LEFS := $(IHP_TECH_LEF) $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef \
+    $(foreach macro,$(IHP_MACROS),$(IHP_SRAM)/lef/$(macro).lef)
+
+# Scan flops come with the swap after the floorplan and delay cells with hold repair.
+IHP_SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_dlygate* sg13g2_ebufn* \
+    sg13g2_einvn* sg13g2_sighold sg13g2_antennanp sg13g2_decap* sg13g2_fill* sg13g2_dfrbp_2
+
+# sky130 reference views, whose SRAMs have typical views only
+SKY130_HD := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SKY130_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SKY130_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SKY130_LIBS := $(SKY130_HD)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    $(foreach macro,$(SKY130_MACROS),$(SKY130_SRAM)/lib/$(macro)_TT_1p8V_25C.lib)
+SKY130_TECH_LEF := $(SKY130_HD)/techlef/sky130_fd_sc_hd__nom.tlef
+SKY130_LEFS := $(SKY130_TECH_LEF) $(SKY130_HD)/lef/sky130_fd_sc_hd.lef \
+    $(foreach macro,$(SKY130_MACROS),$(SKY130_SRAM)/lef/$(macro).lef)
+SKY130_SYNTH_DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__sdf* \
+    sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlrt* sky130_fd_sc_hd__ebuf* \
+    sky130_fd_sc_hd__einv* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__clkdlybuf* sky130_fd_sc_hd__decap*
+
+RTL_COMMON := $(sort $(wildcard rtl/*.sv))
+RTL_IHP := $(RTL_COMMON) $(sort $(wildcard rtl/ihp/*.sv))
+RTL_SKY130 := $(RTL_COMMON) $(sort $(wildcard rtl/sky130/*.sv))
+SDC_FUNC := constraints/prach_func.sdc
+SDC_REF := constraints/prach_ref_sky130.sdc
+FLOW_SETTINGS := flow/settings.tcl
+
+IHP_ENV = THREADS=$(THREADS) NUM_LANES=$(NUM_LANES) FLOW_OUT=$(OUT) SDC_FILE=$(SDC_FUNC) \
+    LIB_FILES="$(IHP_LIBS)" TECH_LEF=$(IHP_TECH_LEF) LEF_FILES="$(IHP_LEFS)" \
+    RC_SCRIPT=$(IHP_PLATFORM)/setRC.tcl
+
+.PHONY: synth floorplan place check-floorplan ref clean
+.DELETE_ON_ERROR:
+
+synth: $(OUT)/synth.v
+floorplan: $(OUT)/pdn.odb
+place: $(OUT)/place.odb
+ref: $(REF_OUT)/ref_timing.txt
+
+$(OUT)/synth.v: $(RTL_IHP) $(SDC_FUNC) $(SYNTH_SCRIPT) $(IHP_LIBS) Makefile tools/tools.mk
+	mkdir -p $(OUT)
+	$(IHP_ENV) SYNTH_DIR=$(OUT) RTL_FILES="$(RTL_IHP)" DONT_USE="$(IHP_SYNTH_DONT_USE)" \
+	    TIE_LOW="sg13g2_tielo L_LO" TIE_HIGH="sg13g2_tiehi L_HI" $(call synth_run,$(OUT))
+
+$(OUT)/floorplan.odb $(OUT)/floorplan.def &: $(OUT)/synth.v flow/floorplan.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(IHP_LEFS)
+	$(IHP_ENV) $(call pnr_run,flow/floorplan.tcl,$(OUT)/floorplan.log)
+
+$(OUT)/scan.odb $(OUT)/scan.def &: $(OUT)/floorplan.odb flow/scan_swap.tcl $(FLOW_SETTINGS)
+	$(IHP_ENV) $(call pnr_run,flow/scan_swap.tcl,$(OUT)/scan.log)
+
+$(OUT)/pdn.odb $(OUT)/pdn.def &: $(OUT)/scan.odb flow/pdn.tcl $(FLOW_SETTINGS)
+	$(IHP_ENV) $(call pnr_run,flow/pdn.tcl,$(OUT)/pdn.log)
+
+$(OUT)/place.odb $(OUT)/place.def &: $(OUT)/pdn.odb flow/place.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(IHP_LIBS)
+	$(IHP_ENV) $(call pnr_run,flow/place.tcl,$(OUT)/place.log)
+
+CHECK_DEF ?= $(OUT)/place.def
+check-floorplan: $(CHECK_DEF)
+	$(IHP_ENV) CHECK_DEF=$(CHECK_DEF) $(call pnr_run,flow/check_floorplan.tcl,$(OUT)/check_floorplan.log)
+
+$(REF_OUT)/synth.v: $(RTL_SKY130) $(SDC_REF) $(SYNTH_SCRIPT) $(SKY130_LIBS) Makefile tools/tools.mk
+	mkdir -p $(REF_OUT)
+	THREADS=$(THREADS) NUM_LANES=$(NUM_LANES) SYNTH_DIR=$(REF_OUT) SDC_FILE=$(SDC_REF) \
+	    RTL_FILES="$(RTL_SKY130)" LIB_FILES="$(SKY130_LIBS)" TECH_LEF=$(SKY130_TECH_LEF) \
+	    DONT_USE="$(SKY130_SYNTH_DONT_USE)" TIE_LOW="sky130_fd_sc_hd__conb_1 LO" \
+	    TIE_HIGH="sky130_fd_sc_hd__conb_1 HI" $(call synth_run,$(REF_OUT))
+
+$(REF_OUT)/ref_timing.txt: $(REF_OUT)/synth.v flow/ref_timing.tcl $(SDC_REF)
+	THREADS=$(THREADS) FLOW_OUT=$(REF_OUT) SDC_FILE=$(SDC_REF) LIB_FILES="$(SKY130_LIBS)" \
+	    LEF_FILES="$(SKY130_LEFS)" $(call pnr_run,flow/ref_timing.tcl,$(REF_OUT)/ref_timing.log)
+	cat $@
+
+clean:
+	rm -rf $(OUT) $(REF_OUT)

@@ -1,0 +1,130 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+foreach lef $lef_files {
+    read_lef $lef
+}
+foreach lib $lib_files {
+    read_liberty $lib
+}
+read_verilog $out/synth.v
+link_design $top
+read_sdc $sdc_file
+source $rc_script
+
+initialize_floorplan -site $site -rows $core_rows -sites $core_sites -core_space $core_margins
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $track_x_pitch -y_offset 0 -y_pitch $track_y_pitch
+}
+make_tracks TopMetal1
+
+# macros, found by their masters and placed along the long edges from the west
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set die_x0 [expr {[$die xMin] / double($dbu)}]
+set die_y0 [expr {[$die yMin] / double($dbu)}]
+set die_x1 [expr {[$die xMax] / double($dbu)}]
+set die_y1 [expr {[$die yMax] / double($dbu)}]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+
+proc find_macro {macros wrapper} {
+    set found {}
+    foreach inst $macros {
+        if {[string match "$wrapper/*" [string map {\\/ /} [$inst getName]]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one macro inside $wrapper, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+set placed {}
+foreach {row wrappers} $macro_rows {
+    set orient [dict get $macro_orient $row]
+    set x [expr {$core_x0 + $west_width}]
+    foreach wrapper $wrappers {
+        set inst [find_macro $macros $wrapper]
+        set master [$inst getMaster]
+        set width [expr {[$master getWidth] / double($dbu)}]
+        set height [expr {[$master getHeight] / double($dbu)}]
+        set x [expr {$core_x0 + ceil(($x - $core_x0) / $site_width) * $site_width}]
+        if {$row eq "north"} {
+            set y [expr {$core_y0 + floor(($core_y1 - $height - $core_y0) / $row_height) * $row_height}]
+        } else {
+            set y $core_y0
+        }
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+        $inst setPlacementStatus FIRM
+        lappend placed $inst
+        set x [expr {$x + $width + $macro_channel}]
+    }
+}
+if {[llength $placed] != [llength $macros]} {
+    error "placed [llength $placed] of [llength $macros] macros"
+}
+
+# halos as hard blockages, deeper on the pin edge
+set boxes {}
+foreach inst $placed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    if {[$inst getOrient] eq "R0"} {
+        set below $halo_pin
+        set above $halo_other
+    } else {
+        set below $halo_other
+        set above $halo_pin
+    }
+    set_macro_halo -macro_name [$inst getName] -halo [list $halo_other $halo_pin $halo_other $halo_other]
+    create_blockage -region [list [expr {max($x0 - $halo_other, $die_x0)}] [expr {max($y0 - $below, $die_y0)}] \
+        [expr {min($x1 + $halo_other, $die_x1)}] [expr {min($y1 + $above, $die_y1)}]]
+    lappend boxes [list $x0 $y0 $x1 $y1]
+}
+
+# soft blockages in the channels between neighbours of one row
+foreach left $boxes {
+    foreach right $boxes {
+        lassign $left lx0 ly0 lx1 ly1
+        lassign $right rx0 ry0 rx1 ry1
+        set gap [expr {$rx0 - $lx1}]
+        if {$gap > 0 && $gap <= $macro_channel + 1.0 && abs($ly0 - $ry0) < 1.0} {
+            create_blockage -soft -region [list [expr {$lx1 + $halo_other}] [expr {max($ly0, $ry0)}] \
+                [expr {$rx0 - $halo_other}] [expr {min($ly1, $ry1)}]]
+        }
+    }
+}
+
+cut_rows -halo_width_x $halo_other -halo_width_y $halo_other
+
+# pins by edge, the forwarded clock beside the AXI4-Lite pins
+set east_start 0.0
+foreach inst $placed {
+    set east_start [expr {max($east_start, [[$inst getBBox] xMax] / double($dbu) + $halo_other)}]
+}
+set ingress_end [expr {$core_x0 + $west_width - $halo_other}]
+set_io_pin_constraint -region "top:$core_x0-$ingress_end" -pin_names [get_ports $ingress_pins]
+set_io_pin_constraint -region "bottom:$east_start-$core_x1" \
+    -pin_names [concat [get_ports $report_pins] [get_ports $axil_pins] [get_ports axil_clk_out]]
+set_io_pin_constraint -group -order -pin_names [concat [get_ports $axil_pins] [get_ports axil_clk_out]]
+set_io_pin_constraint -region "left:*" -pin_names [get_ports $west_pins]
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+
+write_db $out/floorplan.odb
+write_def $out/floorplan.def

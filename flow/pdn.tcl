@@ -1,0 +1,45 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db $out/scan.odb
+
+# supplies, with the SRAM array and periphery both on VDD
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Metal1 rails and TopMetal1 straps north to south, which are the block's supply pins.
+# TopMetal2 stays free for the chip.
+define_pdn_grid -name core -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
+    -offset [expr {$topmetal1_pitch / 4}] -snap_to_grid
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Metal5 straps east to west, each over a rail of its own net, so that the rails' via stacks
+# up to TopMetal1 pass through them. They run parallel to the rails and join only TopMetal1,
+# so they form a grid of their own to keep the rails out of the channel check.
+define_pdn_grid -name band
+add_pdn_stripe -grid band -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
+    -offset [expr {$row_height - $metal5_width / 2}] -starts_with POWER
+add_pdn_connect -grid band -layers {Metal5 TopMetal1}
+
+# The SRAM supply pins stand upright on Metal4, VDD! near the pin edge and VDDARRAY! beyond it.
+# Straps at this pitch cross both parts of every macro in either orientation.
+define_pdn_grid -macro -name sram -cells {RM_IHPSG13_.*} -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $metal5_width -pitch $macro_metal5_pitch \
+    -offset [expr {$macro_metal5_pitch / 4}]
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}
+
+write_db $out/pdn.odb
+write_def $out/pdn.def

@@ -1,0 +1,71 @@
+set top prach_top
+set out $::env(FLOW_OUT)
+
+# views
+set lef_files $::env(LEF_FILES)
+set lib_files $::env(LIB_FILES)
+set rc_script $::env(RC_SCRIPT)
+set sdc_file $::env(SDC_FILE)
+
+# The outline comes from the first synthesis. It has 647,200 um2 of cells, and 112,400 um2 more
+# once the 7,721 registers take their scan twins. Placement adds about 34,600 um2 (timing repair,
+# port buffers and tie cells) and the macros cover 826,900 um2, so 1,621,100 um2 fill 3,117,500 um2
+# of core at 52%. Margins of three rows and 21 sites keep the die at the origin. A 4:1 die then
+# takes 31.5 sites per row plus 147, and 232 rows of 7,455 sites give a core of 3,578.40 by
+# 876.96 um (3,138,100 um2) in a die of 3,598.56 by 899.64 um.
+set core_rows 232
+set core_sites 7455
+set core_margins {11.34 11.34 10.08 10.08}
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set target_utilization 52.0
+
+# macro rows from the west, turned so that their pins face the central band
+set macro_rows {
+    north {u_bank0 u_bank1 u_config}
+    south {u_bank2 u_bank3 u_profile u_report}
+}
+set macro_orient {north R0 south MX}
+set west_width 240.0
+set macro_channel 40.0
+set halo_pin 20.0
+set halo_other 10.0
+
+# pins by edge
+set ingress_pins {s_axis_ing_*}
+set report_pins {m_axis_rep_*}
+set axil_pins {s_axil_*}
+set west_pins {clk rst_n ing_clk ing_rst_n test_mode scan_en scan_in* scan_out*}
+set pin_hor_layer Metal3
+set pin_ver_layer Metal2
+
+# tracks on the cells' grid
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+
+# routing
+set min_route_layer Metal1
+set max_route_layer TopMetal1
+
+# scan twins
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# power grid
+set rail_width 0.44
+set metal5_width 2.0
+# fourteen rows, so that both nets' straps fall on rails of their own net
+set metal5_pitch 52.92
+set macro_metal5_pitch 15.0
+set topmetal1_width 2.2
+set topmetal1_pitch 75.6
+
+# placement
+set dont_use {sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_antennanp
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set place_density 0.60
