@@ -117,7 +117,7 @@ Cycle  Step
 6      write at the bank
 =====  ==========================================================================
 
-Without contention an update is written in cycle 6, within the seven cycles that the requirements allow. A repetition-0 update uses no read, and its operand is zero.
+Without contention an update is written in cycle 6, within the seven cycles that the requirements allow. A repetition-0 update uses no read, and its operand is zero. It takes only its write slot, at the same distance from its dispatch as a read-modify-write, so writes stay in order.
 
 Port slots
 ~~~~~~~~~~
@@ -129,7 +129,9 @@ While the correlator reads a bank it owns the even cycles of that bank's port (a
 Forwarding
 ~~~~~~~~~~
 
-An update reads the bank in cycle r. If an earlier update to the same word writes after cycle r, the word that was read is stale, and the update takes the sum of the latest such update instead. That sum is always in the sum register or the in-flight table by the later update's own sum cycle, because reads are issued in order and at least one cycle apart. An update is therefore never held for a sum that does not exist yet. It is held in the dispatch register only while its port slots are taken. The forwarding loop is the sum register, the 9-bit address compare, the operand select and the four 16-bit adds, back to the sum register, and it must close in one 8.333 ns cycle.
+An update reads the bank in cycle r. If an earlier update to the same word writes after cycle r, the word that was read is stale, and the update takes the sum of the latest such update instead. That sum is always in the sum register or the in-flight table by the later update's own sum cycle, because reads are issued in order and at least one cycle apart. An update is therefore never held for a sum that does not exist yet. It is held in the dispatch register only while its port slots are taken, for at most three cycles, or five in shared mode.
+
+The in-flight table keeps each sum for three cycles after it is formed. The 9-bit address compare is made at dispatch against the updates issued one, two and three cycles earlier, and its result travels with the update as a registered one-hot select. The one-cycle forwarding loop is therefore the sum register, the operand select and the four 16-bit adds, back to the sum register, and it must close in one 8.333 ns cycle. A read issued three cycles earlier can still be in flight only when it was issued in shared mode, just before the correlator released the bank. For the same reason an ordinary update waits one cycle after shared mode ends if the previous read was issued in shared mode, because both would otherwise write in one cycle. The bank port samples shared mode when an update leaves the dispatch register, and ordinary writes issued before shared mode began are done by the third cycle after it, one cycle inside the four-cycle lead.
 
 The Murphi model of this pipeline (make model) checks that every update is applied exactly once and in order, that no read and write meet in one cycle, and that the pipeline never deadlocks. Its findings are listed under Verification.
 
