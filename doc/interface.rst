@@ -52,7 +52,7 @@ AXI4-Lite
 
 The slave takes one transaction at a time. A write needs both its address and its data, which may come in either order or together. awready and wready rise together for one cycle once both are valid, and bvalid follows. A read raises arready for one cycle and rvalid follows. A new transaction is accepted only after the response of the previous one has been taken.
 
-Responses are OKAY (00) for a decoded access and SLVERR (10) otherwise. A read with SLVERR returns zero. A write with SLVERR changes nothing.
+Responses are OKAY (00) for a decoded access and SLVERR (10) otherwise. A read with SLVERR returns zero. A write with SLVERR changes nothing, except a CONFIG write that was already done when a core reset came and that is then answered with SLVERR (see Resets). When a read and a write are offered in the same cycle, the write is taken first.
 
 Register map
 ~~~~~~~~~~~~
@@ -85,7 +85,7 @@ Requests that meet
 Requests                                        Outcome
 ==============================================  ===================================================================
 context load and AXI4-Lite access to CONFIG     The context load takes the port first and the AXI4-Lite access waits. A job uses the word as it was when its context load read it, which is at the start of that job. A write whose response was given before the cell's ``tlast`` beat entered the block is used by every job of that occasion. A write given during an occasion's jobs takes effect from the first job whose context load follows it.
-stream read and AXI4-Lite read of QUEUE         The stream takes the read port first, and the AXI4-Lite read waits for a free cycle. The AXI4-Lite read returns the word last written at that address before it is served. The stream never loses or repeats a word because of it.
+stream read and AXI4-Lite read of QUEUE         The stream takes the read port first, and the AXI4-Lite read waits for a free cycle. A read that meets a write on the same address waits one cycle and returns the new word. The stream never loses or repeats a word because of it.
 update and correlator read on one bank          The correlator owns the even cycles of the bank, and updates read and write on odd cycles. Updates to that bank that come at least four cycles apart are written in cycle 7 or 8. Closer updates wait for free slots, and none is lost.
 two updates to one word in flight               The later update takes the earlier one's sum (forwarding). The word ends as the sum of every update in arrival order.
 write and read on one bank port in one cycle    The write wins. The read waits for the next cycle in which its read and write slots are both free, at most three cycles, or five while the correlator shares the bank.
@@ -106,4 +106,6 @@ s_axil_aresetn (AXI4-Lite)    Clears the AXI4-Lite slave. A transaction in progr
 rst_n and s_axil_aresetn      As each alone, and the divider stops with axil_clk_out low until both are released.
 ============================  ====================================================================================================
 
-A port accepts transfers again from the first cycle after its reset, as seen in its own domain through its reset synchronizer, is released. The release takes two cycles of that domain's clock.
+A port accepts transfers again from the first cycle after its reset, as seen in its own domain through its reset synchronizer, is released. The release takes two cycles of that domain's clock. A reset of another domain reaches a port through that port's synchronizer: ``s_axis_ing_tready`` falls at once on an ingress reset but two to three ing_clk cycles after a core reset, and beats taken in that gap are flushed. The AXI4-Lite readies fall two to three axil_clk cycles after a core reset, and a transaction accepted in that gap is answered with SLVERR.
+
+The report level in STATUS counts words until they leave on the stream, including up to four in the output buffer.

@@ -64,6 +64,8 @@ Each cell has one pending antenna-0 half. An antenna-0 beat is stored there. An 
 * a beat with a repetition of 12 or more,
 * a beat whose sample index would reach 139.
 
+Beats dropped for a repetition of 12 or more, or for a sample index of 139, leave the counters and the cell's last repetition as they were. Every other beat of an open cell advances its antenna's counter, dropped or not. One lost beat therefore shifts that antenna's count, and the rest of the repetition is dropped as unpaired, about two beats per sample in ``DROP_COUNT``, until the repetition changes or ``tlast`` arrives. Beats flushed by a reset are not counted.
+
 Occasion state
 ~~~~~~~~~~~~~~
 
@@ -79,7 +81,7 @@ running   one of its jobs is being correlated
 
 Each cell has an occasion-valid flag, which is set at reset and after each occasion end. It is cleared by any dropped beat of the cell, by a beat that arrives while the cell is queued or running (an overrun, counted in ``OVERRUN_COUNT`` and dropped), and by an ingress reset while the cell has accepted beats since its last ``tlast``. At the ``tlast`` beat the occasion ends. It is valid when the flag is set, a pending half is not left over, and a repetition-0 pair with sample index 138 has been accepted since the previous occasion end. Because the sample index is counted without gaps, the last condition means that every repetition-0 word was written.
 
-A valid occasion queues one job entry and puts the cell into the queued state. An invalid occasion queues an entry marked invalid, which gives exactly one summary report marked invalid, and the cell stays open. Either way the cell's occasion number (8 bits, cleared by a core reset) is stored with the entry and then incremented. When the job queue is full the occasion is lost, counted in ``LOST_COUNT``, and its occasion number is still used up. A cell returns to open when the last pass of its last job has read the bank.
+A ``tlast`` beat dropped by the pairing rules still ends the occasion, as invalid. A ``tlast`` beat dropped as an overrun does not end it. A pending half left over at ``tlast`` is discarded and not counted. A valid occasion queues one job entry and puts the cell into the queued state. The ingress unit locks the cell itself from its ``tlast`` until the sequencer's lock has taken over two cycles later, so no beat slips in between. An invalid occasion queues an entry marked invalid, which gives exactly one summary report marked invalid, and the cell stays open. Either way the cell's occasion number (8 bits, cleared by a core reset) is stored with the entry and then incremented. When the job queue is full the occasion is lost, counted in ``LOST_COUNT``, and its occasion number is still used up. A cell returns to open when the last pass of its last job has read the bank.
 
 Accumulation
 ------------

@@ -1,0 +1,223 @@
+module prach_report_queue (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // detector
+    input  logic        rep_wr_valid,
+    output logic        rep_wr_ready,
+    input  logic [31:0] rep_wr_data,
+    output logic        rep_room,
+    output logic [8:0]  rep_level,
+
+    // queue window
+    input  logic        qrd_req,
+    input  logic [7:0]  qrd_addr,
+    output logic        qrd_ack,
+    output logic [31:0] qrd_data,
+
+    // report stream
+    output logic [31:0] m_axis_rep_tdata,
+    output logic        m_axis_rep_tlast,
+    output logic        m_axis_rep_tvalid,
+    input  logic        m_axis_rep_tready,
+
+    // u_report
+    output logic        mem_a_we,
+    output logic [7:0]  mem_a_addr,
+    output logic [31:0] mem_a_din,
+    output logic        mem_b_re,
+    output logic [7:0]  mem_b_addr,
+    input  logic [31:0] mem_b_dout
+);
+
+    localparam logic [8:0] CAPACITY = 9'd256;
+    localparam logic [8:0] ROOM_LIMIT = 9'd116;
+    localparam int SLOTS = 4;
+
+    logic       running;
+    logic [7:0] write_pointer;
+    logic [7:0] read_pointer;
+    logic [8:0] unread;
+    logic       write_accept;
+    logic       word_sent;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running <= 1'b0;
+        end else begin
+            running <= 1'b1;
+        end
+    end
+
+    // write port
+
+    assign rep_wr_ready = running && rep_level != CAPACITY;
+    assign write_accept = rep_wr_valid && rep_wr_ready;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mem_a_we <= 1'b0;
+            write_pointer <= '0;
+        end else begin
+            mem_a_we <= write_accept;
+            if (write_accept) begin
+                write_pointer <= write_pointer + 8'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (write_accept) begin
+            mem_a_addr <= write_pointer;
+            mem_a_din <= rep_wr_data;
+        end
+    end
+
+    // Level counts every word from its acceptance until it leaves on the stream, including the
+    // words in the output buffer, so a slot is never rewritten before its word is sent.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rep_level <= '0;
+            rep_room <= 1'b0;
+        end else begin
+            rep_level <= rep_level + {8'd0, write_accept} - {8'd0, word_sent};
+            rep_room <= rep_level + {8'd0, write_accept} - {8'd0, word_sent} <= ROOM_LIMIT;
+        end
+    end
+
+    // read port: the stream first, window reads in free cycles
+
+    logic [2:0] in_flight;
+    logic [2:0] buffered;
+    logic       stream_read;
+    logic       window_read;
+    logic       window_busy;
+    logic       window_clash;
+    logic [1:0] read_valid;
+    logic [1:0] read_window;
+    logic       capture_valid;
+    logic       capture_window;
+    logic [31:0] capture_word;
+
+    // A window read of the word being written in the same macro cycle waits one cycle, so that
+    // it returns the new word and the two ports never meet on one address.
+    assign window_clash = write_accept && write_pointer == qrd_addr;
+    assign stream_read = unread != 9'd0 && in_flight + buffered - {2'd0, word_sent} < 3'(SLOTS);
+    assign window_read = !stream_read && qrd_req && !window_busy && !window_clash;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            unread <= '0;
+            read_pointer <= '0;
+            mem_b_re <= 1'b0;
+        end else begin
+            unread <= unread + {8'd0, write_accept} - {8'd0, stream_read};
+            mem_b_re <= stream_read || window_read;
+            if (stream_read) begin
+                read_pointer <= read_pointer + 8'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (stream_read) begin
+            mem_b_addr <= read_pointer;
+        end else if (window_read) begin
+            mem_b_addr <= qrd_addr;
+        end
+    end
+
+    // read pipeline: macro inputs, macro read, capture at the pins
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_valid <= '0;
+            read_window <= '0;
+            capture_valid <= 1'b0;
+            capture_window <= 1'b0;
+            window_busy <= 1'b0;
+        end else begin
+            read_valid <= {read_valid[0], stream_read || window_read};
+            read_window <= {read_window[0], window_read};
+            capture_valid <= read_valid[1];
+            capture_window <= read_window[1];
+            if (window_read) begin
+                window_busy <= 1'b1;
+            end else if (qrd_ack) begin
+                window_busy <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        capture_word <= mem_b_dout;
+    end
+
+    assign in_flight = {2'd0, read_valid[0] && !read_window[0]}
+                     + {2'd0, read_valid[1] && !read_window[1]}
+                     + {2'd0, capture_valid && !capture_window};
+
+    // window answer
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            qrd_ack <= 1'b0;
+        end else begin
+            qrd_ack <= capture_valid && capture_window;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (capture_valid && capture_window) begin
+            qrd_data <= capture_word;
+        end
+    end
+
+    // output buffer
+
+    logic [32:0] slot_word [SLOTS];
+    logic [1:0]  slot_head;
+    logic [1:0]  slot_tail;
+    logic        second_word;
+    logic        summary;
+    logic        push;
+    logic        push_last;
+
+    assign push = capture_valid && !capture_window;
+    assign push_last = second_word && summary;
+    assign word_sent = m_axis_rep_tvalid && m_axis_rep_tready;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            buffered <= '0;
+            slot_head <= '0;
+            slot_tail <= '0;
+            second_word <= 1'b0;
+            summary <= 1'b0;
+        end else begin
+            buffered <= buffered + {2'd0, push} - {2'd0, word_sent};
+            if (push) begin
+                slot_tail <= slot_tail + 2'd1;
+                second_word <= !second_word;
+                if (!second_word) begin
+                    summary <= capture_word[31:30] == 2'b10;
+                end
+            end
+            if (word_sent) begin
+                slot_head <= slot_head + 2'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (push) begin
+            slot_word[slot_tail] <= {push_last, capture_word};
+        end
+    end
+
+    logic slot_last;
+
+    assign m_axis_rep_tvalid = buffered != 3'd0;
+    assign {slot_last, m_axis_rep_tdata} = slot_word[slot_head];
+    assign m_axis_rep_tlast = m_axis_rep_tvalid && slot_last;
+
+endmodule
