@@ -1,0 +1,170 @@
+include tools/sim.mk
+
+CHECKS_OUT ?= build/checks
+BENCH_FILES ?= model/prach_model.sv tb/prach_stimulus_pkg.sv tb/prach_tb.sv
+PYTHON ?= python3
+
+IHP_CELL_LIB = $(firstword $(IHP_LIBS))
+IHP_MACRO_LIBS = $(wordlist 2,$(words $(IHP_LIBS)),$(IHP_LIBS))
+SKY130_CELL_LIB = $(firstword $(SKY130_LIBS))
+SKY130_MACRO_LIBS = $(wordlist 2,$(words $(SKY130_LIBS)),$(SKY130_LIBS))
+
+# the sky130 reference runs at its own 85 MHz
+SKY130_PERIOD := 11.765
+
+.PHONY: port-check port-reports port-names x-check scan-check target-check update-latency forward-loop \
+    checks-bad port-reports-bad port-names-bad x-check-bad scan-check-bad target-check-bad
+
+# port checks
+
+PORT_OUT ?= $(CHECKS_OUT)/port
+PORT_NETLIST_IHP ?= $(OUT)/synth.v
+PORT_NETLIST_SKY130 ?= $(REF_OUT)/synth.v
+PORT_NETLIST_FINAL ?= $(wildcard $(OUT)/final.v)
+PORT_RTL ?= $(RTL_COMMON)
+
+port-check: port-reports port-names
+
+port-reports: $(PORT_NETLIST_IHP) $(PORT_NETLIST_SKY130)
+	rm -rf $(PORT_OUT)/reports && mkdir -p $(PORT_OUT)/reports
+	$(call sim_ihp,prach_tb,$(RTL_IHP) $(BENCH_FILES) +test=port,$(PORT_OUT)/reports/rtl_ihp.log)
+	$(call sim_sky130,prach_tb,$(RTL_SKY130) $(BENCH_FILES) +test=port +period_ns=$(SKY130_PERIOD),$(PORT_OUT)/reports/rtl_sky130.log)
+	$(call sim_ihp,prach_tb,$(PORT_NETLIST_IHP) $(BENCH_FILES) +test=port,$(PORT_OUT)/reports/netlist_ihp.log)
+	$(call sim_sky130,prach_tb,$(PORT_NETLIST_SKY130) $(BENCH_FILES) +test=port +period_ns=$(SKY130_PERIOD),$(PORT_OUT)/reports/netlist_sky130.log)
+	$(PYTHON) tests/port_reports.py $(foreach run,rtl_ihp rtl_sky130 netlist_ihp netlist_sky130,$(run)=$(PORT_OUT)/reports/$(run).log)
+
+port-names: $(PORT_NETLIST_IHP) $(PORT_NETLIST_SKY130)
+	mkdir -p $(PORT_OUT)
+	$(PYTHON) tests/port_names.py --cells $(IHP_CELL_LIB) $(SKY130_CELL_LIB) --macros $(IHP_MACRO_LIBS) $(SKY130_MACRO_LIBS) \
+	    --rtl $(PORT_RTL) --kit rtl/ihp $(PORT_NETLIST_IHP) --kit rtl/sky130 $(PORT_NETLIST_SKY130) \
+	    $(if $(PORT_NETLIST_FINAL),--kit rtl/ihp $(PORT_NETLIST_FINAL)) \
+	    > $(PORT_OUT)/names.log 2>&1 || (cat $(PORT_OUT)/names.log; exit 1)
+	tail -n 1 $(PORT_OUT)/names.log
+
+# unknown control outputs
+
+X_OUT ?= $(CHECKS_OUT)/x
+X_RTL ?= $(RTL_IHP)
+X_NETLIST ?= $(OUT)/synth.v
+
+x-check: $(X_NETLIST)
+	rm -rf $(X_OUT) && mkdir -p $(X_OUT)
+	$(call sim_ihp,prach_x_tb,$(X_RTL) tests/prach_x_tb.sv,$(X_OUT)/rtl.log)
+	grep -q '^X PASS' $(X_OUT)/rtl.log
+	$(call sim_ihp,prach_x_tb,$(X_NETLIST) tests/prach_x_tb.sv,$(X_OUT)/netlist.log)
+	grep -q '^X PASS' $(X_OUT)/netlist.log
+	tail -n 2 $(X_OUT)/rtl.log $(X_OUT)/netlist.log
+
+# scan chains
+
+SCAN_OUT ?= $(CHECKS_OUT)/scan
+SCAN_DB ?= $(OUT)/stitch.odb
+SCAN_NETLIST ?= $(firstword $(wildcard $(OUT)/final.v) $(SCAN_OUT)/layout.v)
+SCAN_CHAINS ?= 8
+
+$(SCAN_OUT)/layout.v: $(SCAN_DB) tests/write_netlist.tcl
+	mkdir -p $(SCAN_OUT)
+	CHECK_DB=$(SCAN_DB) CHECK_NETLIST=$@ $(call pnr_run,tests/write_netlist.tcl,$(SCAN_OUT)/write_netlist.log)
+
+scan-check: $(SCAN_NETLIST)
+	mkdir -p $(SCAN_OUT)
+	rm -f $(SCAN_OUT)/chains.f $(SCAN_OUT)/shift.log
+	$(PYTHON) tests/scan_chains.py --liberty $(IHP_LIBS) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	    --plusargs $(SCAN_OUT)/chains.f > $(SCAN_OUT)/chains.log 2>&1 || (cat $(SCAN_OUT)/chains.log; exit 1)
+	tail -n 1 $(SCAN_OUT)/chains.log
+	$(call sim_ihp,prach_scan_tb,$(SCAN_NETLIST) tests/prach_scan_tb.sv -f $(SCAN_OUT)/chains.f,$(SCAN_OUT)/shift.log)
+	grep -q '^SCAN PASS' $(SCAN_OUT)/shift.log
+	tail -n 9 $(SCAN_OUT)/shift.log
+
+# update latency and forwarding loop
+
+TARGET_OUT ?= $(CHECKS_OUT)/target
+LATENCY_RTL ?= $(RTL_IHP)
+LOOP_DB ?= $(lastword $(wildcard $(OUT)/place.odb $(OUT)/cts.odb $(OUT)/final.odb))
+LOOP_CLOCK_TREE ?= $(if $(filter %place.odb,$(LOOP_DB)),0,1)
+LOOP_SDC ?= $(SDC_FUNC)
+LOOP_SPEF ?=
+
+target-check: update-latency forward-loop
+
+update-latency:
+	mkdir -p $(TARGET_OUT)
+	$(call sim_ihp,prach_latency_tb,$(LATENCY_RTL) tests/prach_latency_tb.sv,$(TARGET_OUT)/latency.log)
+	grep -q '^LATENCY PASS' $(TARGET_OUT)/latency.log
+	grep FIGURE $(TARGET_OUT)/latency.log
+
+forward-loop:
+	mkdir -p $(TARGET_OUT)
+	test -f "$(LOOP_DB)" || (echo "no placed or routed database in $(OUT)"; exit 1)
+	$(IHP_ENV) SDC_FILE=$(LOOP_SDC) LOOP_DB=$(LOOP_DB) LOOP_CLOCK_TREE=$(LOOP_CLOCK_TREE) LOOP_SPEF=$(LOOP_SPEF) \
+	    $(call pnr_run,tests/forward_loop.tcl,$(TARGET_OUT)/forward_loop.log)
+	grep -q '^forward loop: PASS' $(TARGET_OUT)/forward_loop.log
+	grep '^u_bank_port' $(TARGET_OUT)/forward_loop.log
+
+# Each check is run on a bad input that it must reject. The inputs are written below BAD_OUT,
+# and a run passes only when the check fails with its own message.
+
+BAD_OUT ?= $(CHECKS_OUT)/bad
+
+# $(1) target and variables, $(2) log, $(3) expected message
+expect_failure = echo "$(firstword $(1)) on a bad input, log in $(2)"; \
+    if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(1) > $(2) 2>&1; then \
+        echo "$(firstword $(1)) passed on a bad input"; exit 1; \
+    fi; \
+    grep -m 3 '$(3)' $(2) || (echo "$(firstword $(1)) failed without '$(3)'"; exit 1)
+
+# $(1) original, $(2) bad copy
+changed = ! cmp -s $(1) $(2) || (echo "$(2) is unchanged, the edit no longer matches $(1)"; exit 1)
+
+checks-bad: port-reports-bad port-names-bad x-check-bad scan-check-bad target-check-bad
+
+# two report bits swapped at the outputs of the IHP netlist
+port-reports-bad: $(PORT_NETLIST_IHP)
+	mkdir -p $(BAD_OUT)
+	sed -e 's/m_axis_rep_tdata\[0\]/swap_bit/g' -e 's/m_axis_rep_tdata\[1\]/m_axis_rep_tdata[0]/g' \
+	    -e 's/swap_bit/m_axis_rep_tdata[1]/g' $(PORT_NETLIST_IHP) > $(BAD_OUT)/swapped_bits.v
+	$(call changed,$(PORT_NETLIST_IHP),$(BAD_OUT)/swapped_bits.v)
+	@$(call expect_failure,port-reports PORT_OUT=$(BAD_OUT)/port PORT_NETLIST_IHP=$(BAD_OUT)/swapped_bits.v,$(BAD_OUT)/port_reports.log,report word [0-9]* is)
+
+# a kit buffer in the top's RTL, and a macro moved out of its wrapper in the sky130 netlist
+port-names-bad: $(PORT_NETLIST_SKY130)
+	rm -rf $(BAD_OUT)/rtl && mkdir -p $(BAD_OUT)/rtl
+	cp $(RTL_COMMON) $(BAD_OUT)/rtl/
+	sed -i 's/assign axil_clk_out = axil_clk;/sky130_fd_sc_hd__clkbuf_4 u_out (.A(axil_clk), .X(axil_clk_out));/' \
+	    $(BAD_OUT)/rtl/prach_top.sv
+	$(call changed,rtl/prach_top.sv,$(BAD_OUT)/rtl/prach_top.sv)
+	sed -e 's|\\u_profile/u_sram |\\u_profile_sram |' $(PORT_NETLIST_SKY130) > $(BAD_OUT)/moved_macro.v
+	$(call changed,$(PORT_NETLIST_SKY130),$(BAD_OUT)/moved_macro.v)
+	@$(call expect_failure,port-names PORT_OUT=$(BAD_OUT)/port PORT_RTL="$(addprefix $(BAD_OUT)/rtl/,$(notdir $(RTL_COMMON)))" \
+	    PORT_NETLIST_SKY130=$(BAD_OUT)/moved_macro.v,$(BAD_OUT)/port_names.log,FAIL)
+
+# the write response valid without its reset
+x-check-bad:
+	rm -rf $(BAD_OUT)/x_rtl && mkdir -p $(BAD_OUT)/x_rtl
+	cp $(RTL_IHP) $(BAD_OUT)/x_rtl/
+	sed -i "0,/s_axil_bvalid <= 1'b0;/{//d}" $(BAD_OUT)/x_rtl/prach_axil.sv
+	$(call changed,rtl/prach_axil.sv,$(BAD_OUT)/x_rtl/prach_axil.sv)
+	@$(call expect_failure,x-check X_OUT=$(BAD_OUT)/x X_RTL="$(addprefix $(BAD_OUT)/x_rtl/,$(notdir $(RTL_IHP)))",$(BAD_OUT)/x_check.log,unknown s_axil_bvalid)
+
+# one chain cut (the first scan input tied low), and one register whose scan enable is tied low
+scan-check-bad: $(SCAN_NETLIST)
+	mkdir -p $(BAD_OUT)
+	sed "0,/\.SCD(/s/\.SCD([^)]*)/.SCD(1'b0)/" $(SCAN_NETLIST) > $(BAD_OUT)/cut_chain.v
+	$(call changed,$(SCAN_NETLIST),$(BAD_OUT)/cut_chain.v)
+	@$(call expect_failure,scan-check SCAN_OUT=$(BAD_OUT)/scan_cut SCAN_NETLIST=$(BAD_OUT)/cut_chain.v,$(BAD_OUT)/scan_cut.log,is cut)
+	sed "0,/\.SCE(/s/\.SCE([^)]*)/.SCE(1'b0)/" $(SCAN_NETLIST) > $(BAD_OUT)/stuck_register.v
+	$(call changed,$(SCAN_NETLIST),$(BAD_OUT)/stuck_register.v)
+	@$(call expect_failure,scan-check SCAN_OUT=$(BAD_OUT)/scan_stuck SCAN_NETLIST=$(BAD_OUT)/stuck_register.v,$(BAD_OUT)/scan_stuck.log,SCAN FAIL)
+
+# a bank port that writes one cycle late, and the loop timed against a 4 ns clock
+target-check-bad:
+	rm -rf $(BAD_OUT)/latency_rtl && mkdir -p $(BAD_OUT)/latency_rtl
+	cp $(RTL_IHP) $(BAD_OUT)/latency_rtl/
+	sed -i -e 's/assign write_plain = stage_valid\[2\] & ~stage_shared\[2\];/assign write_plain = stage_valid[3] \& ~stage_shared[3];/' \
+	    -e 's/bank_addr <= stage_addr\[2\];/bank_addr <= stage_addr[3];/' -e 's/bank_din <= sum_next;/bank_din <= stage3_sum;/' \
+	    $(BAD_OUT)/latency_rtl/prach_bank_port.sv
+	$(call changed,rtl/prach_bank_port.sv,$(BAD_OUT)/latency_rtl/prach_bank_port.sv)
+	@$(call expect_failure,update-latency TARGET_OUT=$(BAD_OUT)/latency LATENCY_RTL="$(addprefix $(BAD_OUT)/latency_rtl/,$(notdir $(RTL_IHP)))",$(BAD_OUT)/latency.log,LATENCY FAIL)
+	sed 's/-period 8.333 /-period 4.0 /' $(SDC_FUNC) > $(BAD_OUT)/short_clock.sdc
+	$(call changed,$(SDC_FUNC),$(BAD_OUT)/short_clock.sdc)
+	@$(call expect_failure,forward-loop TARGET_OUT=$(BAD_OUT)/loop LOOP_SDC=$(BAD_OUT)/short_clock.sdc,$(BAD_OUT)/forward_loop.log,misses the cycle)
