@@ -9,6 +9,9 @@ PNR := laypnr
 pnr_run = $(PNR) -no_init -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1 \
     || (tail -20 $(2); exit 1)
 
-# simulation and equivalence
+# simulation
 SIM := poppy
-EQUIV := eqcheck
+
+# equivalence, with the reference and the job written by the script
+EQUIV_SCRIPTS := tools/equiv.sh tools/equiv_netlist.tcl
+equiv_run = tools/equiv.sh > $(1) 2>&1 || (tail -20 $(1); exit 1); tail -1 $(1)
