@@ -1,3 +1,5 @@
+SHELL := /bin/bash
+
 include tools/tools.mk
 
 THREADS ?= 6
@@ -48,7 +50,7 @@ IHP_ENV = THREADS=$(THREADS) NUM_LANES=$(NUM_LANES) FLOW_OUT=$(OUT) SDC_FILE=$(S
     LIB_FILES="$(IHP_LIBS)" TECH_LEF=$(IHP_TECH_LEF) LEF_FILES="$(IHP_LEFS)" \
     RC_SCRIPT=$(IHP_PLATFORM)/setRC.tcl
 
-.PHONY: synth floorplan place check-floorplan ref clean
+.PHONY: synth floorplan place check-floorplan equiv ref clean
 .DELETE_ON_ERROR:
 
 synth: $(OUT)/synth.v
@@ -70,12 +72,23 @@ $(OUT)/scan.odb $(OUT)/scan.def &: $(OUT)/floorplan.odb flow/scan_swap.tcl $(FLO
 $(OUT)/pdn.odb $(OUT)/pdn.def &: $(OUT)/scan.odb flow/pdn.tcl $(FLOW_SETTINGS)
 	$(IHP_ENV) $(call pnr_run,flow/pdn.tcl,$(OUT)/pdn.log)
 
-$(OUT)/place.odb $(OUT)/place.def &: $(OUT)/pdn.odb flow/place.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(IHP_LIBS)
+$(OUT)/place.odb $(OUT)/place.def $(OUT)/place.v &: $(OUT)/pdn.odb flow/place.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(IHP_LIBS)
 	$(IHP_ENV) $(call pnr_run,flow/place.tcl,$(OUT)/place.log)
 
 CHECK_DEF ?= $(OUT)/place.def
 check-floorplan: $(CHECK_DEF)
 	$(IHP_ENV) CHECK_DEF=$(CHECK_DEF) $(call pnr_run,flow/check_floorplan.tcl,$(OUT)/check_floorplan.log)
+
+# equivalence of the placed netlist with the RTL, in functional mode with the scan outputs left out
+EQUIV_DB ?= $(OUT)/place.odb
+EQUIV_BUDGET_S ?= 600
+equiv: $(OUT)/equiv.pass
+
+$(OUT)/equiv.pass: $(EQUIV_DB) $(OUT)/synth.v $(RTL_IHP) $(IHP_LIBS) $(EQUIV_SCRIPTS)
+	$(IHP_ENV) EQUIV_DIR=$(OUT)/equiv EQUIV_DB=$(EQUIV_DB) STAGES_DIR=$(OUT)/stages TOP=prach_top \
+	    RTL_FILES="$(RTL_IHP)" CLOCK_PORTS="clk ing_clk" HELD_INPUTS="scan_en=0 test_mode=0" \
+	    SCAN_OUTPUTS=scan_out EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) $(call equiv_run,$(OUT)/equiv.log)
+	touch $@
 
 $(REF_OUT)/synth.v: $(RTL_SKY130) $(SDC_REF) $(SYNTH_SCRIPT) $(SKY130_LIBS) Makefile tools/tools.mk
 	mkdir -p $(REF_OUT)
@@ -91,3 +104,44 @@ $(REF_OUT)/ref_timing.txt: $(REF_OUT)/synth.v flow/ref_timing.tcl $(SDC_REF)
 
 clean:
 	rm -rf $(OUT) $(REF_OUT)
+
+# continuous integration, every step run and recorded even after a failure
+SIGNOFF_CONFIG := signoff/prach.toml
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_STEPS ?= function place equiv early floorplan
+CI_LOGS ?= build/ci
+
+.PHONY: ci ci-function ci-place ci-equiv ci-early ci-floorplan
+
+ci:
+	@mkdir -p $(CI_LOGS)
+	@rm -f $(CI_LOGS)/results.txt
+	@set -o pipefail; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory ci-$$step 2>&1 | tee $(CI_LOGS)/$$step.log; then \
+	        result=PASS; passed=$$((passed + 1)); \
+	    else \
+	        result=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    echo "$$result $$step $$(($$(date +%s) - start)) s" | tee -a $(CI_LOGS)/results.txt; \
+	done; \
+	echo "$$passed passed, $$failed failed" >> $(CI_LOGS)/results.txt; \
+	echo; \
+	cat $(CI_LOGS)/results.txt; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/prach.ci -j $(THREADS)
+
+ci-place: place
+
+ci-equiv: equiv
+
+ci-early: $(OUT)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/place.def --out build/signoff/prach.early -j $(THREADS)
+
+ci-floorplan: check-floorplan
+
+-include model/model.mk
