@@ -145,3 +145,6 @@ ci-early: $(OUT)/place.def
 ci-floorplan: check-floorplan
 
 -include model/model.mk
+
+include flow/layout.mk
+include tests/checks.mk

@@ -1,7 +1,8 @@
-# test clock, which reaches every register in this mode
-create_clock -name clk -period 40.0 [get_ports clk]
-set_clock_uncertainty -setup 1.2 [get_clocks clk]
-set_clock_uncertainty -hold 0.050 [get_clocks clk]
+# Test clock, which reaches every register in this mode. It has a name of its own, so that a
+# session that holds both modes measures each mode's port budgets on that mode's clock alone.
+create_clock -name test_clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 1.2 [get_clocks test_clk]
+set_clock_uncertainty -hold 0.050 [get_clocks test_clk]
 
 # The divider's gate is held open, so the forwarded clock is clk itself.
 create_generated_clock -name axil_clk_out -source [get_ports clk] -divide_by 1 [get_ports axil_clk_out]
@@ -28,7 +29,7 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # every port against the test clock, 40% of the period outside
-set tester [at_mean_arrival clk]
+set tester [at_mean_arrival test_clk]
 set inputs [all_inputs -no_clocks]
 set outputs [get_ports -filter "direction == output" {s_axis_ing_* m_axis_rep_* s_axil_* scan_out[*]}]
 set_input_delay {*}$tester -max 16.0 $inputs

@@ -5,6 +5,7 @@ set out $::env(FLOW_OUT)
 set lef_files $::env(LEF_FILES)
 set lib_files $::env(LIB_FILES)
 set rc_script $::env(RC_SCRIPT)
+set rcx_rules [file join [file dirname $rc_script] rcx_patterns.rules]
 set sdc_file $::env(SDC_FILE)
 
 # The outline comes from the first synthesis. It has 647,200 um2 of cells, and 112,400 um2 more
@@ -69,3 +70,28 @@ set topmetal1_pitch 75.6
 set dont_use {sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_antennanp
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set place_density 0.60
+
+# Scan chains run up and down columns of this width. Of 10 to 45 um, 30 gave the least wire.
+set scan_chains 8
+set scan_column_width 30.0
+set port_buffer sg13g2_buf_1
+set clock_gate sg13g2_slgcp_1
+
+# clock tree, within the fanout limit of 8 that the cells' library sets
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set macro_clock_pins {A_CLK B_CLK}
+set macro_clock_levels 2
+set macro_clock_buffer sg13g2_buf_4
+
+# Timing repair keeps 0.1 ns of hold in hand, because the SRAM inputs lost up to 0.18 ns of
+# hold slack between the placement estimate and the global routes.
+set setup_margin 0.0
+set hold_margin 0.1
+
+# Routing. Global routing leaves most of Metal2 and half of Metal3 free for pin access.
+set min_signal_layer Metal2
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -1,0 +1,47 @@
+SDC_SHIFT := constraints/prach_shift.sdc
+IHP_FAST_LIBS := $(IHP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(foreach macro,$(IHP_MACROS),$(IHP_SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
+
+LAYOUT_ENV = $(IHP_ENV) FAST_LIB_FILES="$(IHP_FAST_LIBS)" SHIFT_SDC_FILE=$(SDC_SHIFT)
+
+.PHONY: stitch cts global-route route gds check-scan layout-picture
+
+stitch: $(OUT)/stitch.odb
+cts: $(OUT)/cts.odb $(OUT)/clock_cts.txt
+global-route: $(OUT)/global_route.odb
+route: $(OUT)/final.odb $(OUT)/clock_final.txt
+gds: $(OUT)/final.gds
+
+$(OUT)/stitch.odb $(OUT)/stitch.def &: $(OUT)/place.odb flow/scan_stitch.tcl $(FLOW_SETTINGS) $(SDC_FUNC)
+	$(LAYOUT_ENV) $(call pnr_run,flow/scan_stitch.tcl,$(OUT)/stitch.log)
+
+SCAN_DEF ?= $(OUT)/stitch.def
+check-scan: $(SCAN_DEF)
+	$(LAYOUT_ENV) CHECK_DEF=$(SCAN_DEF) $(call pnr_run,flow/check_scan.tcl,$(OUT)/check_scan.log)
+
+$(OUT)/cts.odb $(OUT)/cts.def &: $(OUT)/stitch.odb flow/cts.tcl flow/report_scenes.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT)
+	$(LAYOUT_ENV) $(call pnr_run,flow/cts.tcl,$(OUT)/cts.log)
+
+$(OUT)/clock_%.txt: $(OUT)/%.odb flow/clock_report.tcl
+	$(LAYOUT_ENV) CLOCK_STAGE=$* $(call pnr_run,flow/clock_report.tcl,$(OUT)/clock_$*.log)
+
+$(OUT)/global_route.odb: $(OUT)/cts.odb flow/global_route.tcl flow/report_scenes.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT)
+	$(LAYOUT_ENV) $(call pnr_run,flow/global_route.tcl,$(OUT)/global_route.log)
+
+$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v &: $(OUT)/global_route.odb flow/route.tcl flow/report_scenes.tcl $(FLOW_SETTINGS)
+	$(LAYOUT_ENV) $(call pnr_run,flow/route.tcl,$(OUT)/route.log)
+
+# stream out with the kit's cell and SRAM layouts
+IHP_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $(foreach macro,$(IHP_MACROS),$(IHP_SRAM)/gds/$(macro).gds)
+
+$(OUT)/final.gds: $(OUT)/final.def flow/gds.py
+	TOP=prach_top KLAYOUT_TECH=$(IHP_PLATFORM)/sg13g2.lyt LAYER_MAP=$(IHP_PLATFORM)/sg13g2.map \
+	    LEF_FILES="$(IHP_LEFS)" GDS_FILES="$(IHP_GDS)" DEF_FILE=$(OUT)/final.def GDS_OUT=$@ \
+	    klayout -zz -r flow/gds.py > $(OUT)/gds.log 2>&1 || (tail -20 $(OUT)/gds.log; exit 1)
+
+layout-picture: $(OUT)/final.png
+$(OUT)/final.png: $(OUT)/final.gds flow/picture.py
+	PICTURE_GDS=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1600 \
+	    LAYER_PROPERTIES=$(IHP_PLATFORM)/sg13g2.lyp PICTURE_LAYERS="189/4 10/0 30/0 50/0 67/0 126/0" \
+	    klayout -zz -r flow/picture.py > $(OUT)/picture.log 2>&1 || (tail -20 $(OUT)/picture.log; exit 1)

@@ -1,0 +1,54 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set fast_lib_files $::env(FAST_LIB_FILES)
+foreach lib [concat $lib_files $fast_lib_files] {
+    read_liberty $lib
+}
+read_db $out/global_route.odb
+set shift_sdc_file $::env(SHIFT_SDC_FILE)
+set ::clock_tree_built 1
+read_sdc -mode func $sdc_file
+read_sdc -mode shift $shift_sdc_file
+define_scene func_slow -mode func -liberty $lib_files
+define_scene func_fast -mode func -liberty $fast_lib_files
+define_scene shift_slow -mode shift -liberty $lib_files
+define_scene shift_fast -mode shift -liberty $fast_lib_files
+set_mode func
+source $rc_script
+source [file join [file dirname [info script]] report_scenes.tcl]
+set_dont_use $dont_use
+set_routing_layers -signal $min_signal_layer-$max_route_layer -clock $min_signal_layer-$max_route_layer
+
+# Fill goes in before detailed routing, because the kit's decap cells break a Metal1 rule
+# and plain fill placed first routes clean.
+filler_placement $fill_cells
+check_placement
+global_connect
+
+detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $min_signal_layer \
+    -top_routing_layer $max_route_layer -verbose 1
+set antennas [check_antennas -report_file $out/route_antennas.rpt]
+if {$antennas > 0} {
+    remove_fillers
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $min_signal_layer \
+        -top_routing_layer $max_route_layer -verbose 1
+    check_antennas -report_file $out/route_antennas.rpt
+}
+check_placement
+global_connect
+
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/final.v
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_design_area
+report_scenes $out/final.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -format full_clock_expanded > $out/final_paths.txt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -format full_clock_expanded >> $out/final_paths.txt
