@@ -76,7 +76,7 @@ With NUM_LANES = 3 the ID register reads 0x5052_4113. The counters are 32 bits w
 
 CONFIG writes honour ``s_axil_wstrb``: only the bytes whose strobe is set are written. The configuration memory is not cleared by any reset. Its layout is given in the specification, section Context.
 
-QUEUE reads return the stored word at a queue address without removing it, for diagnosis. Which words are live follows from the stream's read pointer, which is not visible.
+QUEUE reads return the stored word at a queue address without removing it, for diagnosis. The k-th report word written since the last core reset (counting from 0) is stored at queue address k mod 256. Which words are still waiting follows from the stream's read pointer, which is not visible.
 
 Requests that meet
 ------------------

@@ -64,7 +64,7 @@ Each cell has one pending antenna-0 half. An antenna-0 beat is stored there. An 
 * a beat with a repetition of 12 or more,
 * a beat whose sample index would reach 139.
 
-Beats dropped for a repetition of 12 or more, or for a sample index of 139, leave the counters and the cell's last repetition as they were. Every other beat of an open cell advances its antenna's counter, dropped or not. One lost beat therefore shifts that antenna's count, and the rest of the repetition is dropped as unpaired, about two beats per sample in ``DROP_COUNT``, until the repetition changes or ``tlast`` arrives. Beats flushed by a reset are not counted.
+Beats dropped for a repetition of 12 or more, or for a sample index of 139, leave the counters and the cell's last repetition as they were. Every other beat of an open cell advances its antenna's counter, dropped or not. A beat that arrives while its cell is queued or running (an overrun) advances nothing. The counters start at zero after a core reset. One lost beat therefore shifts that antenna's count, and the rest of the repetition is dropped as unpaired, about two beats per sample in ``DROP_COUNT``, until the repetition changes or ``tlast`` arrives. Beats flushed by a reset are not counted.
 
 Occasion state
 ~~~~~~~~~~~~~~

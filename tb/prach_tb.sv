@@ -1,0 +1,1239 @@
+module prach_tb;
+
+  import prach_model_pkg::*;
+  import prach_stimulus_pkg::*;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam int AXIL_TIMEOUT = 600;
+
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] OVERRUN_COUNT = 12'h008;
+  localparam logic [11:0] DROP_COUNT = 12'h00C;
+  localparam logic [11:0] INVALID_COUNT = 12'h010;
+  localparam logic [11:0] WAIT_COUNT = 12'h014;
+  localparam logic [11:0] JOB_COUNT = 12'h018;
+  localparam logic [11:0] LOST_COUNT = 12'h01C;
+  localparam logic [11:0] CONFIG = 12'h400;
+  localparam logic [11:0] QUEUE = 12'h800;
+  localparam logic [31:0] ID_VALUE = 32'h5052_4113;
+  localparam int JOB_CYCLES = 13066;
+
+  // clocks and resets
+  real clk_period = 8.333;
+  real ing_period = 8.138;
+  logic clk = 0;
+  logic ing_clk = 0;
+  logic rst_n = 1;
+  logic ing_rst_n = 1;
+  logic s_axil_aresetn = 1;
+
+  // ports
+  logic [31:0] s_axis_ing_tdata = '0;
+  logic [7:0] s_axis_ing_tuser = '0;
+  logic s_axis_ing_tlast = 0;
+  logic s_axis_ing_tvalid = 0;
+  wire s_axis_ing_tready;
+  wire [31:0] m_axis_rep_tdata;
+  wire m_axis_rep_tlast;
+  wire m_axis_rep_tvalid;
+  logic m_axis_rep_tready = 0;
+  wire axil_clk_out;
+  logic [11:0] s_axil_awaddr = '0;
+  logic s_axil_awvalid = 0;
+  wire s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_wvalid = 0;
+  wire s_axil_wready;
+  wire [1:0] s_axil_bresp;
+  wire s_axil_bvalid;
+  logic s_axil_bready = 0;
+  logic [11:0] s_axil_araddr = '0;
+  logic s_axil_arvalid = 0;
+  wire s_axil_arready;
+  wire [31:0] s_axil_rdata;
+  wire [1:0] s_axil_rresp;
+  wire s_axil_rvalid;
+  logic s_axil_rready = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  prach_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ing_clk(ing_clk),
+    .ing_rst_n(ing_rst_n),
+    .s_axis_ing_tdata(s_axis_ing_tdata),
+    .s_axis_ing_tuser(s_axis_ing_tuser),
+    .s_axis_ing_tlast(s_axis_ing_tlast),
+    .s_axis_ing_tvalid(s_axis_ing_tvalid),
+    .s_axis_ing_tready(s_axis_ing_tready),
+    .m_axis_rep_tdata(m_axis_rep_tdata),
+    .m_axis_rep_tlast(m_axis_rep_tlast),
+    .m_axis_rep_tvalid(m_axis_rep_tvalid),
+    .m_axis_rep_tready(m_axis_rep_tready),
+    .axil_clk_out(axil_clk_out),
+    .s_axil_aresetn(s_axil_aresetn),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // bench state
+  string test_name = "workload";
+  int seed = 1;
+  int error_count = 0;
+  bit started = 0;
+  longint core_cycle = 0;
+  prach_model model;
+  prach_random stimulus_rng;
+  prach_random ingress_rng;
+  prach_random report_rng;
+  prach_random axil_rng;
+  prach_random traffic_rng;
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("BENCH FAIL at %0t: %s", $time, message);
+    if (error_count >= 10) begin
+      $display("BENCH FAIL: stopped after %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial
+    forever #(ing_period / 2.0) ing_clk = ~ing_clk;
+
+  always @(posedge clk)
+    core_cycle <= core_cycle + 1;
+
+  // reset edges as each domain sees them
+  int ing_core_reset_edges = 0;
+  int ing_core_release_edges = 0;
+  int ing_release_edges = 0;
+  int axil_core_reset_edges = 0;
+  int axil_core_release_edges = 0;
+  int axil_release_edges = 0;
+  int axil_edges = 0;
+
+  always @(posedge ing_clk) begin
+    ing_core_reset_edges <= rst_n ? 0 : ing_core_reset_edges + 1;
+    ing_core_release_edges <= !rst_n ? 0 : (ing_core_release_edges < 100 ? ing_core_release_edges + 1 : 100);
+    ing_release_edges <= !ing_rst_n ? 0 : (ing_release_edges < 100 ? ing_release_edges + 1 : 100);
+  end
+
+  always @(posedge axil_clk_out) begin
+    axil_edges <= axil_edges + 1;
+    axil_core_reset_edges <= rst_n ? 0 : axil_core_reset_edges + 1;
+    axil_core_release_edges <= !rst_n ? 0 : (axil_core_release_edges < 100 ? axil_core_release_edges + 1 : 100);
+    axil_release_edges <= !s_axil_aresetn ? 0 : (axil_release_edges < 100 ? axil_release_edges + 1 : 100);
+  end
+
+  // ingress stream master
+  beat_t ingress_queue [$];
+  bit ingress_enable = 1;
+  int ingress_gap_percent = 0;
+  longint first_beat_cycle = -1;
+  realtime last_beat_time = 0;
+  int beats_accepted = 0;
+
+  initial begin : ingress_master
+    bit advance;
+    beat_t b;
+    advance = 0;
+    wait (started);
+    forever begin
+      @(negedge ing_clk);
+      if (advance) begin
+        s_axis_ing_tvalid = 0;
+        advance = 0;
+      end
+      if (!s_axis_ing_tvalid && ingress_enable && ingress_queue.size() > 0 && !ingress_rng.chance(ingress_gap_percent)) begin
+        {s_axis_ing_tdata, s_axis_ing_tuser, s_axis_ing_tlast} = ingress_queue[0];
+        s_axis_ing_tvalid = 1;
+      end
+      if (s_axis_ing_tvalid && s_axis_ing_tready) begin
+        b = ingress_queue.pop_front();
+        model.beat(b.data, b.user, b.last);
+        if (first_beat_cycle < 0)
+          first_beat_cycle = core_cycle;
+        last_beat_time = $realtime;
+        beats_accepted++;
+        advance = 1;
+      end
+    end
+  end
+
+  task automatic send(beat_list stream);
+    foreach (stream.beats[k])
+      ingress_queue.push_back(stream.beats[k]);
+  endtask
+
+  task automatic wait_ingress_empty();
+    while (ingress_queue.size() > 0)
+      @(negedge ing_clk);
+    @(negedge ing_clk);
+    @(negedge ing_clk);
+  endtask
+
+  task automatic pause_ingress();
+    ingress_enable = 0;
+    while (s_axis_ing_tvalid)
+      @(negedge ing_clk);
+  endtask
+
+  // report stream slave
+  int ready_percent = 100;
+  bit hold_ready = 0;
+  bit print_reports = 0;
+  longint summary_cycles [$];
+  logic [31:0] queue_history [$];
+  int words_received = 0;
+
+  initial begin : report_slave
+    wait (started);
+    forever begin
+      @(negedge clk);
+      m_axis_rep_tready = !hold_ready && report_rng.chance(ready_percent);
+      if (m_axis_rep_tvalid && m_axis_rep_tready)
+        receive(m_axis_rep_tdata, m_axis_rep_tlast);
+    end
+  end
+
+  function automatic void receive(logic [31:0] data, logic last);
+    report_word_t want;
+    if (print_reports)
+      $display("REPORT %08x", data);
+    queue_history.push_back(data);
+    words_received++;
+    if (last)
+      summary_cycles.push_back(core_cycle);
+    if (model.expected.size() == 0) begin
+      fail($sformatf("unexpected report word %08x (last %0b)", data, last));
+      return;
+    end
+    want = model.next_word();
+    if (data !== want.data || last !== want.last)
+      fail($sformatf("report word %0d is %08x (last %0b), the model gives %08x (last %0b)", words_received - 1, data, last,
+                     want.data, want.last));
+  endfunction
+
+  // port monitors, sampled once every master has driven the cycle
+  always @(negedge clk) begin
+    #1;
+    if (started && m_axis_rep_tvalid && !rst_n)
+      fail("m_axis_rep_tvalid high in core reset");
+  end
+
+  always @(negedge ing_clk) begin
+    #1;
+    if (started && s_axis_ing_tready) begin
+      if (!ing_rst_n || ing_release_edges < 2)
+        fail("s_axis_ing_tready high before the ingress reset was released");
+      if (ing_core_reset_edges >= 3 || (rst_n && ing_core_release_edges < 2))
+        fail("s_axis_ing_tready high while the core is in reset");
+    end
+  end
+
+  bit write_outstanding = 0;
+  bit read_outstanding = 0;
+  bit write_accept;
+  bit read_accept;
+
+  always @(negedge axil_clk_out) begin
+    #1;
+    if (!started) begin
+    end else if (!s_axil_aresetn || axil_release_edges < 2) begin
+      if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)
+        fail("AXI4-Lite ready or response high in AXI4-Lite reset");
+      write_outstanding = 0;
+      read_outstanding = 0;
+    end else begin
+      write_accept = s_axil_awvalid && s_axil_awready;
+      read_accept = s_axil_arvalid && s_axil_arready;
+      if (s_axil_awready !== s_axil_wready)
+        fail("awready and wready differ");
+      if ((axil_core_reset_edges >= 3 || (rst_n && axil_core_release_edges < 2))
+          && (s_axil_awready || s_axil_wready || s_axil_arready))
+        fail("AXI4-Lite ready high while the core is in reset");
+      if (s_axil_bvalid && !write_outstanding)
+        fail("bvalid without an accepted write");
+      if (s_axil_rvalid && !read_outstanding)
+        fail("rvalid without an accepted read");
+      if (s_axil_rvalid && s_axil_rresp == SLVERR && s_axil_rdata != 0)
+        fail($sformatf("read with SLVERR returns %08x", s_axil_rdata));
+      if ((write_accept || read_accept) && (write_outstanding || read_outstanding || (write_accept && read_accept)))
+        fail("AXI4-Lite transaction accepted before the previous response was taken");
+      if (s_axil_bvalid && s_axil_bready)
+        write_outstanding = 0;
+      if (s_axil_rvalid && s_axil_rready)
+        read_outstanding = 0;
+      if (write_accept)
+        write_outstanding = 1;
+      if (read_accept)
+        read_outstanding = 1;
+    end
+  end
+
+  // AXI4-Lite master
+  realtime last_accept_time = 0;
+  bit axil_skew = 1;
+
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                            output logic [1:0] response, output bit abandoned);
+    int address_delay = axil_skew ? axil_rng.range(0, 2) : 0;
+    int data_delay = axil_skew ? axil_rng.range(0, 2) : 0;
+    int cycles = 0;
+    bit address_done = 0;
+    bit data_done = 0;
+    bit response_done = 0;
+    abandoned = 0;
+    response = 2'bxx;
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe;
+
+    // address and data, in either order
+    while (!(address_done && data_done)) begin
+      @(negedge axil_clk_out);
+      if (address_done)
+        s_axil_awvalid = 0;
+      if (data_done)
+        s_axil_wvalid = 0;
+      if (!s_axil_aresetn || cycles > AXIL_TIMEOUT) begin
+        abandoned = 1;
+        break;
+      end
+      if (!address_done && cycles >= address_delay)
+        s_axil_awvalid = 1;
+      if (!data_done && cycles >= data_delay)
+        s_axil_wvalid = 1;
+      if (s_axil_awvalid && s_axil_awready) begin
+        address_done = 1;
+        last_accept_time = $realtime;
+      end
+      if (s_axil_wvalid && s_axil_wready)
+        data_done = 1;
+      cycles++;
+    end
+
+    // response
+    cycles = 0;
+    while (!abandoned) begin
+      @(negedge axil_clk_out);
+      s_axil_awvalid = 0;
+      s_axil_wvalid = 0;
+      if (response_done || !s_axil_aresetn || cycles > AXIL_TIMEOUT) begin
+        abandoned = !response_done;
+        break;
+      end
+      s_axil_bready = axil_rng.chance(70);
+      if (s_axil_bvalid && s_axil_bready) begin
+        response = s_axil_bresp;
+        response_done = 1;
+      end
+      cycles++;
+    end
+    s_axil_awvalid = 0;
+    s_axil_wvalid = 0;
+    s_axil_bready = 0;
+    if (abandoned && s_axil_aresetn)
+      fail($sformatf("AXI4-Lite write to %03x timed out", address));
+  endtask
+
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                           output bit abandoned);
+    int cycles = 0;
+    bit address_done = 0;
+    bit response_done = 0;
+    abandoned = 0;
+    response = 2'bxx;
+    data = 'x;
+    s_axil_araddr = address;
+
+    while (!address_done) begin
+      @(negedge axil_clk_out);
+      if (!s_axil_aresetn || cycles > AXIL_TIMEOUT) begin
+        abandoned = 1;
+        break;
+      end
+      s_axil_arvalid = 1;
+      if (s_axil_arready) begin
+        address_done = 1;
+        last_accept_time = $realtime;
+      end
+      cycles++;
+    end
+
+    cycles = 0;
+    while (!abandoned) begin
+      @(negedge axil_clk_out);
+      s_axil_arvalid = 0;
+      if (response_done || !s_axil_aresetn || cycles > AXIL_TIMEOUT) begin
+        abandoned = !response_done;
+        break;
+      end
+      s_axil_rready = axil_rng.chance(70);
+      if (s_axil_rvalid && s_axil_rready) begin
+        data = s_axil_rdata;
+        response = s_axil_rresp;
+        response_done = 1;
+      end
+      cycles++;
+    end
+    s_axil_arvalid = 0;
+    s_axil_rready = 0;
+    if (abandoned && s_axil_aresetn)
+      fail($sformatf("AXI4-Lite read of %03x timed out", address));
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hf,
+                                logic [1:0] want = OKAY);
+    logic [1:0] response;
+    bit abandoned;
+    axil_write(address, data, strobe, response, abandoned);
+    if (!abandoned && response !== want)
+      fail($sformatf("write to %03x answers %02b, expected %02b", address, response, want));
+    if (!abandoned && response === OKAY && address >= CONFIG && address < CONFIG + 12'h200)
+      model.write_config(address, data, strobe);
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data, input logic [1:0] want = OKAY);
+    logic [1:0] response;
+    bit abandoned;
+    axil_read(address, data, response, abandoned);
+    if (!abandoned && response !== want)
+      fail($sformatf("read of %03x answers %02b, expected %02b", address, response, want));
+  endtask
+
+  task automatic check_register(logic [11:0] address, logic [31:0] want, string name);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== want)
+      fail($sformatf("%s reads %08x, expected %08x", name, data, want));
+  endtask
+
+  // configuration words whose last write may or may not have been done
+  bit config_open [64][2];
+  logic [31:0] config_alternative [64][2];
+
+  function automatic void config_unknown(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    int word = address[8:3];
+    int half = address[2];
+    logic [31:0] merged = model.read_config(address);
+    for (int b = 0; b < 4; b++)
+      if (strobe[b])
+        merged[8 * b +: 8] = data[8 * b +: 8];
+    config_open[word][half] = 1;
+    config_alternative[word][half] = merged;
+  endfunction
+
+  function automatic void check_config_read(logic [11:0] address, logic [31:0] data);
+    int word = address[8:3];
+    int half = address[2];
+    if (config_open[word][half] && data === config_alternative[word][half]) begin
+      model.write_config(address, data, 4'hf);
+      config_open[word][half] = 0;
+    end else if (data !== model.read_config(address)) begin
+      fail($sformatf("CONFIG %03x reads %08x, expected %08x", address, data, model.read_config(address)));
+    end else begin
+      config_open[word][half] = 0;
+    end
+  endfunction
+
+  task automatic read_back_config();
+    for (int word = 0; word < 64; word++)
+      for (int half = 0; half < 2; half++) begin
+        logic [11:0] address = CONFIG + 12'(8 * word + 4 * half);
+        logic [31:0] data;
+        read_register(address, data);
+        check_config_read(address, data);
+      end
+  endtask
+
+  // configuration traffic beside the streams, with reads of any word and writes to the spare words 8 to 63
+  bit traffic_run = 0;
+  bit traffic_active = 0;
+  int traffic_count = 0;
+
+  task automatic config_traffic();
+    traffic_active = 1;
+    while (traffic_run) begin
+      logic [11:0] address = CONFIG + 12'(8 * traffic_rng.range(0, 63) + 4 * traffic_rng.range(0, 1));
+      logic [31:0] data;
+      logic [1:0] response;
+      bit abandoned;
+      if (traffic_rng.chance(50) && address >= CONFIG + 12'h40) begin
+        logic [3:0] strobe = 4'(traffic_rng.range(1, 15));
+        data = traffic_rng.next();
+        axil_write(address, data, strobe, response, abandoned);
+        if (abandoned || response === SLVERR)
+          config_unknown(address, data, strobe);
+        else if (response === OKAY)
+          model.write_config(address, data, strobe);
+        else
+          fail($sformatf("write to %03x answers %02b", address, response));
+      end else begin
+        axil_read(address, data, response, abandoned);
+        if (!abandoned && response === OKAY)
+          check_config_read(address, data);
+        else if (!abandoned && response !== SLVERR)
+          fail($sformatf("read of %03x answers %02b", address, response));
+      end
+      if (abandoned) begin
+        traffic_active = 0;
+        return;
+      end
+      traffic_count++;
+    end
+    traffic_active = 0;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_run = 0;
+    while (traffic_active)
+      @(negedge axil_clk_out);
+  endtask
+
+  // stimulus
+  task automatic configure_cell(int cell_id, int roots, int ncs, int threshold);
+    logic [63:0] word = '0;
+    for (int r = 0; r < 4; r++)
+      if (stimulus_rng.chance(20))
+        word[8 * r +: 8] = 8'(stimulus_rng.range(0, 1) ? stimulus_rng.range(139, 255) : 0);
+      else
+        word[8 * r +: 8] = 8'(stimulus_rng.range(1, 138));
+    word[39:32] = 8'(ncs);
+    word[47:40] = 8'(threshold);
+    word[49:48] = 2'(roots - 1);
+    word[63:50] = 14'(stimulus_rng.next());
+    write_register(CONFIG + 12'(8 * cell_id), word[31:0]);
+    write_register(CONFIG + 12'(8 * cell_id + 4), word[63:32]);
+  endtask
+
+  function automatic int random_ncs();
+    int sizes [] = '{0, 2, 4, 7, 10, 13, 15, 18, 22, 26, 32, 38, 46, 59, 69, 76, 93, 119, 139, 200};
+    return sizes[stimulus_rng.range(0, sizes.size() - 1)];
+  endfunction
+
+  function automatic occasion make_occasion(int cell_id, int repetitions, int preambles);
+    occasion o = new(cell_id, repetitions, stimulus_rng.range(60, 220));
+    logic [63:0] word = model.context_words[cell_id];
+    int size = prach_model::zone_size(word[39:32]);
+    int zones = N / size;
+    for (int k = 0; k < preambles; k++) begin
+      int slot = stimulus_rng.range(0, int'(word[49:48]));
+      o.add_preamble(stimulus_rng, int'(word[8 * slot +: 8]), size * stimulus_rng.range(0, zones - 1),
+                     stimulus_rng.range(0, size - 1), stimulus_rng.range(250, 600));
+    end
+    o.build(stimulus_rng);
+    return o;
+  endfunction
+
+  function automatic beat_list pair(int cell_id, int repetition, bit last);
+    beat_list stream = new();
+    beat_t b;
+    b.data = stimulus_rng.next() & 32'h07ff_07ff;
+    b.user = {4'(repetition), 1'b0, 3'(cell_id)};
+    b.last = 0;
+    stream.beats.push_back(b);
+    b.data = stimulus_rng.next() & 32'h07ff_07ff;
+    b.user[3] = 1;
+    b.last = last;
+    stream.beats.push_back(b);
+    return stream;
+  endfunction
+
+  function automatic beat_list interleave(beat_list lists [$]);
+    beat_list result = new();
+    merge(stimulus_rng, lists, result);
+    return result;
+  endfunction
+
+  // the first beats of a merged stream, extended so that every cell stops on a stored antenna-0 half
+  function automatic beat_list cut(beat_list merged, int length);
+    beat_list result = new();
+    int last_antenna [NUM_CELLS] = '{default: -1};
+    for (int k = 0; k < merged.beats.size(); k++)
+      if (k < length || last_antenna[merged.beats[k].user[2:0]] == 1) begin
+        result.beats.push_back(merged.beats[k]);
+        last_antenna[merged.beats[k].user[2:0]] = merged.beats[k].user[3];
+      end
+    return result;
+  endfunction
+
+  // waits
+  task automatic wait_cycles(int cycles);
+    repeat (cycles)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_reports(int limit);
+    longint start = core_cycle;
+    while (model.expected.size() > 0 || ingress_queue.size() > 0 || s_axis_ing_tvalid) begin
+      @(posedge clk);
+      if (core_cycle - start > limit) begin
+        fail($sformatf("%0d report words still missing after %0d cycles", model.expected.size(), limit));
+        return;
+      end
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic wait_cell_free(int cell_id, int limit);
+    longint start = core_cycle;
+    while (model.cell_busy[cell_id]) begin
+      @(posedge clk);
+      if (core_cycle - start > limit) begin
+        fail($sformatf("cell %0d still busy after %0d cycles", cell_id, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_counters(bit no_waits = 1);
+    check_register(OVERRUN_COUNT, model.overrun_count, "OVERRUN_COUNT");
+    check_register(DROP_COUNT, model.drop_count, "DROP_COUNT");
+    check_register(INVALID_COUNT, model.invalid_count, "INVALID_COUNT");
+    check_register(JOB_COUNT, model.job_count, "JOB_COUNT");
+    check_register(LOST_COUNT, 0, "LOST_COUNT");
+    if (no_waits)
+      check_register(WAIT_COUNT, 0, "WAIT_COUNT");
+  endtask
+
+  task automatic check_idle();
+    check_register(STATUS, 0, "STATUS when idle");
+    if (model.expected.size() != 0)
+      fail($sformatf("%0d report words never arrived", model.expected.size()));
+  endtask
+
+  // resets, each applied just after an edge of its own domain
+  task automatic assert_core_reset();
+    @(posedge clk);
+    #1;
+    rst_n = 0;
+    model.core_reset();
+    queue_history.delete();
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge clk);
+    #1;
+    rst_n = 1;
+  endtask
+
+  // the resets fall after time zero so that every asynchronous reset sees an edge, and are released
+  // off the clock edges and apart, as the ports would see them
+  task automatic start();
+    foreach (config_open[word])
+      config_open[word] = '{0, 0};
+    #1;
+    rst_n = 0;
+    ing_rst_n = 0;
+    s_axil_aresetn = 0;
+    wait_cycles(3);
+    started = 1;
+    wait_cycles(7);
+    #1.3;
+    ing_rst_n = 1;
+    wait_cycles(3);
+    #2.1;
+    s_axil_aresetn = 1;
+    wait_cycles(2);
+    #0.7;
+    rst_n = 1;
+    repeat (6)
+      @(posedge axil_clk_out);
+  endtask
+
+  function automatic int max_interval(longint times [$]);
+    longint largest = 0;
+    for (int k = 1; k < times.size(); k++)
+      if (times[k] - times[k - 1] > largest)
+        largest = times[k] - times[k - 1];
+    return int'(largest);
+  endfunction
+
+  // runs
+  task automatic run_workload();
+    beat_list lists [$];
+    for (int c = 0; c < NUM_CELLS; c++)
+      configure_cell(c, 4, random_ncs(), stimulus_rng.range(40, 120));
+    for (int c = 0; c < NUM_CELLS; c++) begin
+      occasion o = make_occasion(c, stimulus_rng.range(1, 3), stimulus_rng.range(1, 3));
+      lists.push_back(o.stream);
+    end
+    send(interleave(lists));
+    wait_ingress_empty();
+    if (model.detection_count == 0)
+      fail("the workload gives no detection");
+    wait_reports(700000);
+
+    $display("FIGURE root_cycles %0d", max_interval(summary_cycles));
+    $display("FIGURE occasion_cycles %0d", summary_cycles[$] - first_beat_cycle);
+    if (summary_cycles.size() != 32)
+      fail($sformatf("%0d summaries, expected 32", summary_cycles.size()));
+    check_counters();
+    check_idle();
+  endtask
+
+  task automatic run_port();
+    beat_list lists [$];
+    print_reports = 1;
+    configure_cell(0, 1, random_ncs(), 64);
+    configure_cell(1, 1, random_ncs(), 64);
+    for (int c = 0; c < 2; c++) begin
+      occasion o = make_occasion(c, 2, 2);
+      lists.push_back(o.stream);
+    end
+    send(interleave(lists));
+    wait_reports(60000);
+    if (summary_cycles.size() != 2)
+      fail($sformatf("%0d summaries, expected 2", summary_cycles.size()));
+    check_counters();
+    check_idle();
+  endtask
+
+  task automatic run_bank_share();
+    int early [] = '{0, 2, 3};
+    beat_list lists [$];
+    beat_list tails [NUM_CELLS];
+    int order [$];
+
+    // early cells on two repetitions, their bank partners on seven
+    foreach (early[k]) begin
+      configure_cell(early[k], 1, random_ncs(), 64);
+      configure_cell(early[k] + 4, 1, random_ncs(), 64);
+    end
+    foreach (early[k]) begin
+      occasion first = make_occasion(early[k], 2, 2);
+      occasion second = make_occasion(early[k] + 4, 7, 2);
+      tails[early[k] + 4] = new();
+      for (int b = 3 * 2 * N; b < second.stream.beats.size(); b++)
+        tails[early[k] + 4].beats.push_back(second.stream.beats[b]);
+      second.stream.beats = second.stream.beats[0:3 * 2 * N - 1];
+      lists.push_back(first.stream);
+      lists.push_back(second.stream);
+    end
+    ready_percent = 80;
+    send(interleave(lists));
+    wait_ingress_empty();
+
+    // each partner finishes while its early cell is correlated on the shared bank
+    foreach (model.expected[w])
+      if (model.expected[w].last)
+        order.push_back(model.expected[w].cell_id);
+    foreach (order[k]) begin
+      if (k > 0)
+        wait_cell_free(order[k - 1], 20000);
+      send(tails[order[k] + 4]);
+    end
+    wait_reports(80000);
+    if (summary_cycles.size() != 6)
+      fail($sformatf("%0d summaries, expected 6", summary_cycles.size()));
+    check_counters();
+    check_idle();
+  endtask
+
+  task automatic run_truncated();
+    occasion short_occasion = new(1, 0, 120);
+    occasion first = new(1, 0, 120);
+    occasion second = new(5, 0, 120);
+    int first_lengths [] = '{N, 1, 2, N, 1, 1, 3, N};
+    int second_lengths [] = '{N, 1, 1, 2, 1, N, 5, 1, 1, 2, 1, N};
+    configure_cell(1, 1, 13, 64);
+    configure_cell(5, 1, 22, 64);
+    foreach (first_lengths[k])
+      first.lengths.push_back(first_lengths[k]);
+    foreach (second_lengths[k])
+      second.lengths.push_back(second_lengths[k]);
+    first.add_preamble(stimulus_rng, int'(model.context_words[1][7:0]), 0, 3, 300);
+    second.add_preamble(stimulus_rng, int'(model.context_words[5][7:0]), 0, 9, 300);
+    first.build(stimulus_rng);
+    second.build(stimulus_rng);
+
+    // cell 1 without the correlator, straight after a short invalid occasion of its own, then cell 5 on the
+    // same bank while cell 1 is correlated
+    short_occasion.lengths.push_back(60);
+    short_occasion.build(stimulus_rng);
+    send(short_occasion.stream);
+    send(first.stream);
+    send(second.stream);
+    wait_ingress_empty();
+    if (model.invalid_count != 1 || model.job_count != 3)
+      fail("the truncated run does not give one invalid occasion and two jobs in the model");
+    wait_reports(60000);
+    check_counters();
+    check_idle();
+  endtask
+
+  task automatic run_core_reset();
+    beat_list lists [$];
+    occasion o;
+    int edges;
+    realtime release_time;
+    int accept_edges;
+    int cells [] = '{2, 3, 6, 7};
+    foreach (cells[k])
+      configure_cell(cells[k], 1, random_ncs(), 64);
+    ready_percent = 70;
+    traffic_run = 1;
+    fork
+      config_traffic();
+    join_none
+
+    // cells 2 and 3 valid and correlating, cells 6 and 7 partly sent
+    lists.push_back(make_occasion(2, 2, 1).stream);
+    lists.push_back(make_occasion(3, 2, 1).stream);
+    send(interleave(lists));
+    wait_ingress_empty();
+    wait_cycles(400);
+    lists.delete();
+    lists.push_back(make_occasion(6, 3, 1).stream);
+    lists.push_back(make_occasion(7, 3, 1).stream);
+    send(cut(interleave(lists), 9 * N));
+    while (ingress_queue.size() > 0)
+      @(negedge ing_clk);
+    pause_ingress();
+    stop_traffic();
+
+    // the reset falls in the cycle after a CONFIG write is accepted, so the core cannot have served it
+    fork
+      begin
+        logic [1:0] response;
+        bit abandoned;
+        axil_write(CONFIG + 12'h0A0, ~model.read_config(CONFIG + 12'h0A0), 4'hf, response, abandoned);
+        if (response !== SLVERR)
+          fail($sformatf("write accepted before the core reset answers %02b, expected SLVERR", response));
+      end
+    join_none
+    do begin
+      @(negedge axil_clk_out);
+      #2;
+    end while (!write_accept);
+    @(posedge axil_clk_out);
+    #1;
+    rst_n = 0;
+    model.core_reset();
+    queue_history.delete();
+    ingress_queue.delete();
+    edges = axil_edges;
+
+    // a read and two beats wait at the ports through the reset, presented once each side has seen it
+    wait_cycles(10);
+    send(pair(6, 0, 1));
+    send(pair(7, 0, 1));
+    ingress_enable = 1;
+    fork
+      check_register(CONFIG + 12'h010, model.read_config(CONFIG + 12'h010), "CONFIG after the core reset");
+    join_none
+    wait_cycles(30);
+    if (axil_edges - edges < 18)
+      fail($sformatf("axil_clk_out gave %0d edges in 40 core cycles of reset", axil_edges - edges));
+    release_core_reset();
+    release_time = $realtime;
+
+    // first accesses after the release
+    while (ingress_queue.size() >= 4)
+      @(negedge ing_clk);
+    accept_edges = int'((last_beat_time - release_time) / ing_period);
+    $display("first ingress beat accepted %0d ingress cycles after the core reset", accept_edges);
+    if (accept_edges > 10)
+      fail("ingress too slow to accept after the core reset");
+    while (last_accept_time < release_time)
+      @(negedge axil_clk_out);
+    accept_edges = int'((last_accept_time - release_time) / (2 * clk_period));
+    $display("first AXI4-Lite access accepted %0d cycles after the core reset", accept_edges);
+    if (accept_edges > 10)
+      fail("AXI4-Lite too slow to accept after the core reset");
+    wait_cycles(40);
+    traffic_run = 1;
+    fork
+      config_traffic();
+    join_none
+
+    // invalid summaries for cells 6 and 7, then a clean occasion
+    wait_ingress_empty();
+    if (model.invalid_count != 2 || model.job_count != 2)
+      fail("the core reset does not end two occasions invalid in the model");
+    wait_reports(20000);
+    o = make_occasion(6, 2, 2);
+    send(o.stream);
+    wait_reports(40000);
+    stop_traffic();
+    $display("%0d configuration accesses beside the streams", traffic_count);
+    read_back_config();
+    check_counters();
+    check_idle();
+  endtask
+
+  task automatic run_ing_reset();
+    beat_list lists [$];
+    occasion o;
+    realtime release_time;
+    int accept_edges;
+    int cells [] = '{0, 1, 4, 5};
+    foreach (cells[k])
+      configure_cell(cells[k], 1, random_ncs(), 64);
+    ready_percent = 70;
+    traffic_run = 1;
+    fork
+      config_traffic();
+    join_none
+
+    // cell 4 correlating while cells 0, 1 and 5 are cut off
+    o = make_occasion(4, 1, 2);
+    send(o.stream);
+    wait_ingress_empty();
+    lists.push_back(make_occasion(0, 2, 1).stream);
+    lists.push_back(make_occasion(1, 2, 1).stream);
+    lists.push_back(make_occasion(5, 2, 1).stream);
+    send(cut(interleave(lists), 8 * N));
+    while (ingress_queue.size() > 0)
+      @(negedge ing_clk);
+    pause_ingress();
+
+    @(posedge ing_clk);
+    #1;
+    ing_rst_n = 0;
+    model.ingress_reset();
+    ingress_queue.delete();
+    send(pair(0, 0, 1));
+    send(pair(1, 0, 1));
+    send(pair(5, 0, 1));
+    ingress_enable = 1;
+    repeat (30)
+      @(posedge ing_clk);
+    #1;
+    release_time = $realtime;
+    ing_rst_n = 1;
+
+    while (ingress_queue.size() >= 6)
+      @(negedge ing_clk);
+    accept_edges = int'((last_beat_time - release_time) / ing_period);
+    $display("first ingress beat accepted %0d ingress cycles after the ingress reset", accept_edges);
+    if (accept_edges > 10)
+      fail("ingress too slow to accept after its reset");
+    wait_ingress_empty();
+    if (model.invalid_count != 3)
+      fail("the ingress reset does not end three occasions invalid in the model");
+
+    wait_reports(30000);
+    o = make_occasion(0, 2, 2);
+    send(o.stream);
+    wait_reports(40000);
+    stop_traffic();
+    read_back_config();
+    check_counters();
+    check_idle();
+  endtask
+
+  task automatic run_axil_reset();
+    occasion o;
+    int edges;
+    realtime release_time;
+    int accept_edges;
+    logic [31:0] data;
+    configure_cell(7, 1, random_ncs(), 64);
+    ready_percent = 70;
+    ingress_gap_percent = 30;
+    o = make_occasion(7, 3, 2);
+    send(o.stream);
+    traffic_run = 1;
+    fork
+      config_traffic();
+    join_none
+
+    // reset while a transaction is in flight
+    wait_cycles(stimulus_rng.range(300, 600));
+    wait (s_axil_awvalid || s_axil_wvalid || s_axil_arvalid || write_outstanding || read_outstanding);
+    @(posedge axil_clk_out);
+    #1;
+    s_axil_aresetn = 0;
+    traffic_run = 0;
+    edges = axil_edges;
+    repeat (12)
+      @(posedge clk);
+    if (axil_edges - edges < 5)
+      fail("axil_clk_out stopped in AXI4-Lite reset");
+    while (traffic_active)
+      @(posedge clk);
+    @(posedge axil_clk_out);
+    #1;
+    release_time = $realtime;
+    s_axil_aresetn = 1;
+
+    // a write presented in the first cycle after the release
+    axil_skew = 0;
+    write_register(CONFIG + 12'h48, 32'hA5C3_0F96);
+    axil_skew = 1;
+    accept_edges = int'((last_accept_time - release_time) / (2 * clk_period));
+    $display("first AXI4-Lite write accepted %0d cycles after the AXI4-Lite reset", accept_edges);
+    if (accept_edges > 10)
+      fail("AXI4-Lite too slow to accept after its reset");
+    read_back_config();
+    wait_reports(60000);
+    check_counters();
+    check_idle();
+    if (summary_cycles.size() != 1)
+      fail($sformatf("%0d summaries, expected 1", summary_cycles.size()));
+  endtask
+
+  task automatic run_backpressure();
+    occasion o;
+    longint start;
+    logic [31:0] status;
+    logic [31:0] waits;
+    logic [31:0] final_waits;
+
+    // with 69 zones and no threshold every job writes 140 words, so the third job waits for room
+    configure_cell(3, 3, 2, 0);
+    hold_ready = 1;
+    o = make_occasion(3, 2, 2);
+    send(o.stream);
+    wait_ingress_empty();
+    start = core_cycle;
+    wait_cycles(2 * JOB_CYCLES + 4000);
+    read_register(STATUS, status);
+    read_register(WAIT_COUNT, waits);
+    $display("while held: STATUS %08x, WAIT_COUNT %0d", status, waits);
+    if (status[0] !== 1 || status[24:16] < 250)
+      fail($sformatf("STATUS %08x while held, expected busy and a full queue", status));
+    if (waits == 0)
+      fail("WAIT_COUNT is zero while a job waits for queue room");
+    hold_ready = 0;
+    ready_percent = 60;
+    wait_reports(40000);
+    read_register(WAIT_COUNT, final_waits);
+    $display("WAIT_COUNT %0d after release", final_waits);
+    if (final_waits < waits)
+      fail("WAIT_COUNT went down");
+    if (summary_cycles.size() != 3)
+      fail($sformatf("%0d summaries, expected 3", summary_cycles.size()));
+    check_counters(0);
+    check_idle();
+  endtask
+
+  task automatic run_errors();
+    beat_list lists [$];
+    occasion o;
+    occasion missing;
+    occasion high;
+    occasion extra;
+    occasion long_repetition;
+    beat_list overrun = new();
+    int cells [] = '{1, 2, 3, 5};
+    foreach (cells[k])
+      configure_cell(cells[k], 1, random_ncs(), 64);
+    ready_percent = 80;
+
+    // cell 1 correlating, with two pairs straight after its tlast
+    o = make_occasion(1, 2, 1);
+    send(o.stream);
+    send(pair(1, 1, 0));
+    send(pair(1, 1, 0));
+    wait_ingress_empty();
+    wait_cycles(300);
+
+    // overrun on cell 1, and three broken occasions
+    for (int k = 0; k < 4; k++) begin
+      beat_list two = pair(1, 1, 0);
+      overrun.beats.push_back(two.beats[0]);
+      overrun.beats.push_back(two.beats[1]);
+    end
+    lists.push_back(overrun);
+    missing = new(2, 2, 100);
+    missing.build(stimulus_rng);
+    missing.stream.beats.delete(2 * N - 1);
+    lists.push_back(missing.stream);
+    high = new(3, 2, 100);
+    extra = new(3, 1, 100);
+    extra.first_repetition = 12;
+    extra.lengths[0] = 5;
+    high.build(stimulus_rng);
+    extra.build(stimulus_rng);
+    extra.stream.beats[$].last = 0;
+    for (int k = 0; k < 10; k++)
+      high.stream.beats.insert(2 * N + k, extra.stream.beats[k]);
+    lists.push_back(high.stream);
+    long_repetition = new(5, 2, 100);
+    long_repetition.lengths[0] = N + 1;
+    long_repetition.build(stimulus_rng);
+    lists.push_back(long_repetition.stream);
+    send(interleave(lists));
+    wait_ingress_empty();
+    if (model.overrun_count != 12 || model.drop_count != 13 || model.invalid_count != 3)
+      fail("error stimulus did not give 12 overruns, 13 drops and 3 invalid occasions in the model");
+
+    // after the overrun cell 1 gives one invalid occasion, then cell 2 recovers
+    wait_cell_free(1, 20000);
+    o = make_occasion(1, 2, 1);
+    send(o.stream);
+    o = make_occasion(2, 1, 2);
+    send(o.stream);
+    wait_ingress_empty();
+    if (model.invalid_count != 4 || model.job_count != 6)
+      fail("the error run does not give four invalid summaries and six in all in the model");
+    wait_reports(40000);
+    check_counters();
+    check_idle();
+  endtask
+
+  task automatic run_registers();
+    beat_list lists [$];
+    occasion o;
+    logic [31:0] data;
+    logic [11:0] unmapped [] = '{12'h020, 12'h024, 12'h3FC, 12'h600, 12'h7FC, 12'hC00, 12'hFFC};
+    logic [11:0] read_only [] = '{ID, STATUS, OVERRUN_COUNT, DROP_COUNT, INVALID_COUNT, WAIT_COUNT, JOB_COUNT, LOST_COUNT,
+                                  QUEUE, QUEUE + 12'h3FC};
+    int queue_reads = 0;
+
+    // identification, status and counters after reset
+    check_register(ID, ID_VALUE, "ID");
+    check_register(12'h003, ID_VALUE, "ID at an unaligned address");
+    check_register(STATUS, 0, "STATUS");
+    check_counters();
+
+    // SLVERR cases
+    foreach (unmapped[k]) begin
+      read_register(unmapped[k], data, SLVERR);
+      write_register(unmapped[k], 32'hFFFF_FFFF, 4'hf, SLVERR);
+    end
+    foreach (read_only[k])
+      write_register(read_only[k], 32'h1234_5678, 4'hf, SLVERR);
+    check_register(ID, ID_VALUE, "ID after a write");
+    check_counters();
+
+    // every configuration word, whole and by byte
+    for (int word = 0; word < 64; word++)
+      for (int half = 0; half < 2; half++)
+        write_register(CONFIG + 12'(8 * word + 4 * half), stimulus_rng.next());
+    read_back_config();
+    for (int word = 0; word < 64; word++)
+      for (int half = 0; half < 2; half++)
+        write_register(CONFIG + 12'(8 * word + 4 * half), stimulus_rng.next(), 4'(stimulus_rng.range(0, 15)));
+    read_back_config();
+
+    // a read and a write together
+    fork
+      write_register(CONFIG + 12'h1F8, 32'h0BAD_F00D, 4'b0110);
+      check_register(ID, ID_VALUE, "ID beside a write");
+    join
+    check_register(CONFIG + 12'h1F8, model.read_config(CONFIG + 12'h1F8), "CONFIG beside a read");
+
+    // QUEUE window read while the stream sends one full job and an invalid summary
+    configure_cell(0, 1, 2, 0);
+    configure_cell(6, 1, 139, 64);
+    ready_percent = 8;
+    o = make_occasion(0, 1, 1);
+    lists.push_back(o.stream);
+    o = new(6, 1, 100);
+    o.lengths[0] = 100;
+    o.build(stimulus_rng);
+    lists.push_back(o.stream);
+    send(interleave(lists));
+    wait_ingress_empty();
+    wait_cycles(200);
+    read_register(STATUS, data);
+    if (data[0] !== 1)
+      fail($sformatf("STATUS %08x during a job, expected busy", data));
+    while (model.expected.size() > 0) begin
+      if (queue_history.size() > 0) begin
+        int k = stimulus_rng.range(0, queue_history.size() - 1);
+        check_register(QUEUE + 12'(4 * k), queue_history[k], $sformatf("QUEUE word %0d", k));
+        queue_reads++;
+      end
+      wait_cycles(20);
+    end
+    wait_reports(1000);
+    foreach (queue_history[k])
+      check_register(QUEUE + 12'(4 * k), queue_history[k], $sformatf("QUEUE word %0d", k));
+    $display("%0d QUEUE reads while the stream ran, %0d words", queue_reads, queue_history.size());
+
+    // a context write during the first of two jobs reaches the second
+    configure_cell(2, 2, 13, 64);
+    o = make_occasion(2, 1, 2);
+    send(o.stream);
+    wait_ingress_empty();
+    wait_cycles(JOB_CYCLES / 2);
+    configure_cell(2, 2, 22, 48);
+    model.reload(2, 1);
+    wait_reports(40000);
+    check_counters();
+    check_idle();
+  endtask
+
+  // watchdog
+  initial begin
+    longint limit;
+    wait (started);
+    limit = (test_name == "workload") ? 800000 : 160000;
+    #(limit * clk_period);
+    fail($sformatf("watchdog after %0d core cycles", limit));
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    model = new();
+    stimulus_rng = new(seed);
+    ingress_rng = new(seed + 101);
+    report_rng = new(seed + 202);
+    axil_rng = new(seed + 303);
+    traffic_rng = new(seed + 404);
+    $display("test %s, seed %0d, clk %0.3f ns, ing_clk %0.3f ns", test_name, seed, clk_period, ing_period);
+    start();
+
+    case (test_name)
+      "workload": run_workload();
+      "port": run_port();
+      "bank_share": run_bank_share();
+      "truncated": run_truncated();
+      "core_reset": run_core_reset();
+      "ing_reset": run_ing_reset();
+      "axil_reset": run_axil_reset();
+      "backpressure": run_backpressure();
+      "errors": run_errors();
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("%0d beats, %0d report words, %0d summaries, %0d detections in the model", beats_accepted, words_received,
+             summary_cycles.size(), model.detection_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  end
+
+endmodule
