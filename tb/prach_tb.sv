@@ -2,6 +2,7 @@ module prach_tb;
 
   import prach_model_pkg::*;
   import prach_stimulus_pkg::*;
+  import prach_model_pkg::N;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -109,6 +110,7 @@ module prach_tb;
   longint core_cycle = 0;
   prach_model model;
   prach_random stimulus_rng;
+  prach_random fill_rng;
   prach_random ingress_rng;
   prach_random report_rng;
   prach_random axil_rng;
@@ -468,6 +470,14 @@ module prach_tb;
       config_open[word][half] = 0;
     end
   endfunction
+
+  // The configuration memory is cleared by no reset, so every word is written before a test
+  // reads all of them back.
+  task automatic fill_config();
+    for (int word = 0; word < 64; word++)
+      for (int half = 0; half < 2; half++)
+        write_register(CONFIG + 12'(8 * word + 4 * half), fill_rng.next());
+  endtask
 
   task automatic read_back_config();
     for (int word = 0; word < 64; word++)
@@ -1210,8 +1220,11 @@ module prach_tb;
     report_rng = new(seed + 202);
     axil_rng = new(seed + 303);
     traffic_rng = new(seed + 404);
+    fill_rng = new(seed + 505);
     $display("test %s, seed %0d, clk %0.3f ns, ing_clk %0.3f ns", test_name, seed, clk_period, ing_period);
     start();
+    if (test_name inside {"core_reset", "ing_reset", "axil_reset", "registers"})
+      fill_config();
 
     case (test_name)
       "workload": run_workload();
