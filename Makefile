@@ -107,7 +107,7 @@ clean:
 
 # continuous integration, every step run and recorded even after a failure
 SIGNOFF_CONFIG := signoff/prach.toml
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS ?= function place equiv early floorplan
 CI_LOGS ?= build/ci
 

@@ -51,10 +51,23 @@ module prach_top #(
     logic busy;
 
     // The divider stops only while both resets are asserted, so that a core reset alone keeps
-    // the AXI4-Lite clock running for the slave to hold its readies low.
+    // the AXI4-Lite clock running for the slave to hold its readies low. Its release is
+    // synchronized to clk like every other reset.
+    logic divider_reset_n_in;
+    logic divider_reset_n;
+
+    assign divider_reset_n_in = rst_n | s_axil_aresetn;
+
+    prach_reset_sync u_divider_reset_sync (
+        .clk(clk),
+        .rst_n_in(divider_reset_n_in),
+        .test_mode(test_mode),
+        .rst_n_out(divider_reset_n)
+    );
+
     prach_clock_div u_clock_div (
         .clk_in(clk),
-        .rst_n(rst_n | s_axil_aresetn),
+        .rst_n(divider_reset_n),
         .test_mode(test_mode),
         .clk_out(axil_clk)
     );
