@@ -110,20 +110,30 @@ set missed [llength [lmap {name on} $registers {if {$on} continue; set name}]]
 check [expr {$missed == 0}] "$missed of [dict size $registers] scan registers on no chain"
 check [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] "chain lengths $lengths"
 
-# a synchronizer's first stage feeds its second stage alone
+# a synchronizer's first stage drives its second stage alone, unbuffered and side by side
 dict for {name on} $registers {
     if {![string match *u_stage1 $name]} {
         continue
     }
-    set second "[string range $name 0 end-1]2"
+    set first [$block findInst $name]
+    set second_name "[string range $name 0 end-1]2"
+    set second [$block findInst $second_name]
+    if {$second eq "NULL"} {
+        check 0 "$name has a second stage"
+        continue
+    }
     set others 0
-    foreach target [reach [[[$block findInst $name] findITerm Q] getNet]] {
-        lassign $target kind object
-        if {$kind ne "pin" || [[$object getInst] getName] ne $second} {
+    foreach iterm [[[$first findITerm Q] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $second} {
             incr others
         }
     }
-    check [expr {$others == 0}] "$name feeds $second alone"
+    check [expr {$others == 0}] "$name drives $second_name alone"
+    set first_box [$first getBBox]
+    set second_box [$second getBBox]
+    set beside [expr {[$first_box yMin] == [$second_box yMin]
+        && ([$first_box xMax] == [$second_box xMin] || [$second_box xMax] == [$first_box xMin])}]
+    check $beside "$name beside $second_name"
 }
 
 # scan enable at every register, and a test enable at every clock gate, none inverted

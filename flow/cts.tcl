@@ -62,18 +62,26 @@ foreach inst $macros {
     if {![dict size $leaves]} {
         error "no capture registers at $name"
     }
-    lassign [lsort -integer -decreasing -stride 2 -index 1 $leaves] leaf count
 
-    set net $leaf
-    for {set level 0} {$level < $macro_clock_levels} {incr level} {
-        set driver [[$net getFirstOutput] getInst]
-        if {![string match *buf* [[$driver getMaster] getName]]} {
+    # Macros side by side can share that net, so a full one passes the macro on to the leaf
+    # with the next most capture registers.
+    set net ""
+    foreach {leaf count} [lsort -integer -decreasing -stride 2 -index 1 $leaves] {
+        set candidate $leaf
+        for {set level 0} {$level < $macro_clock_levels} {incr level} {
+            set driver [[$candidate getFirstOutput] getInst]
+            if {![string match *buf* [[$driver getMaster] getName]]} {
+                break
+            }
+            set candidate [[$driver findITerm A] getNet]
+        }
+        if {[llength [$candidate getITerms]] - 1 < $cts_cluster_size} {
+            set net $candidate
             break
         }
-        set net [[$driver findITerm A] getNet]
     }
-    if {[llength [$net getITerms]] - 1 >= $cts_cluster_size} {
-        error "no room on [$net getName] for the clock of $name"
+    if {$net eq ""} {
+        error "no room above any capture register leaf for the clock of $name"
     }
 
     set pins {}

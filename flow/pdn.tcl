@@ -19,12 +19,13 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topme
     -offset [expr {$topmetal1_pitch / 4}] -snap_to_grid
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# Metal5 straps east to west, each over a rail of its own net, so that the rails' via stacks
-# up to TopMetal1 pass through them. They run parallel to the rails and join only TopMetal1,
-# so they form a grid of their own to keep the rails out of the channel check.
+# Metal5 straps east to west, each along the middle of a row. They run parallel to the rails
+# and join only TopMetal1, so they form a grid of their own to keep the rails out of the channel
+# check. They keep off the rails because a strap over a rail would put its TopMetal1 via partly
+# over the rail's own stack wherever a TopMetal1 piece ends inside the strap.
 define_pdn_grid -name band
 add_pdn_stripe -grid band -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
-    -offset [expr {$row_height - $metal5_width / 2}] -starts_with POWER
+    -offset [expr {$row_height / 2}] -starts_with POWER
 add_pdn_connect -grid band -layers {Metal5 TopMetal1}
 
 # The SRAM supply pins stand upright on Metal4, VDD! near the pin edge and VDDARRAY! beyond it.

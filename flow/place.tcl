@@ -75,7 +75,103 @@ source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 
+# Synchronizer stages. A first stage whose input is constant gets a tie cell of its own, because
+# synthesis shares one tie net with thousands of unreset pins and placement then pulled the
+# stage towards them. The net between the stages is kept whole, so that no repair puts a
+# buffer on it.
+set block [ord::get_db_block]
+set synchronizers {}
+foreach first [$block getInsts] {
+    set name [$first getName]
+    if {![string match *u_stage1 $name]} {
+        continue
+    }
+    set second [$block findInst "[string range $name 0 end-1]2"]
+    if {$second eq "NULL"} {
+        error "no second stage beside $name"
+    }
+    set stage_net [[$first findITerm Q] getNet]
+    if {$stage_net ne [[$second findITerm D] getNet]} {
+        error "$name does not drive its second stage"
+    }
+    $stage_net setDoNotTouch 1
+
+    set tie ""
+    set data [$first findITerm D]
+    set driver [[$data getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $tie_cells} {
+        set tie [odb::dbInst_create $block [[$driver getInst] getMaster] ${name}_tie]
+        set tie_net [odb::dbNet_create $block ${name}_constant]
+        [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+        $data disconnect
+        $data connect $tie_net
+        $tie setDoNotTouch 1
+        $tie_net setDoNotTouch 1
+    }
+    lappend synchronizers [list $first $second $tie]
+}
+global_connect
+
 global_placement -timing_driven -density $place_density
+
+# Each synchronizer goes to the free row place nearest to its second stage, with the first
+# stage and any tie cell just west of it. The cells stay firm, so that no later legalization
+# parts them.
+set taken {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+foreach synchronizer $synchronizers {
+    lassign $synchronizer first second tie
+    set cells [list $first $second]
+    if {$tie ne ""} {
+        set cells [linsert $cells 0 $tie]
+    }
+    set width [tcl::mathop::+ {*}[lmap inst $cells {[$inst getMaster] getWidth}]]
+    set height [[$second getMaster] getHeight]
+    lassign [$second getLocation] second_x second_y
+    set wanted_x [expr {$second_x + [[$second getMaster] getWidth] - $width}]
+
+    set best ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set last [expr {[$box xMin] + ([$box dx] - $width) / $site * $site}]
+        if {$last < [$box xMin]} {
+            continue
+        }
+        set x [expr {[$box xMin] + round(double($wanted_x - [$box xMin]) / $site) * $site}]
+        set x [expr {min(max($x, [$box xMin]), $last)}]
+        set y [$box yMin]
+        set free 1
+        foreach area $taken {
+            lassign $area x0 y0 x1 y1
+            if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} {
+                set free 0
+                break
+            }
+        }
+        set cost [expr {abs($x - $wanted_x) + abs($y - $second_y)}]
+        if {$free && ($best eq "" || $cost < [lindex $best 0])} {
+            set best [list $cost $x $y [$row getOrient]]
+        }
+    }
+    if {$best eq ""} {
+        error "no row place for [$second getName]"
+    }
+
+    lassign $best cost x y orient
+    lappend taken [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    foreach inst $cells {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr x [[$inst getMaster] getWidth]
+    }
+}
 report_design_area
 
 # port buffers, then slew, load and fanout

@@ -25,6 +25,7 @@ foreach inst [$block getInsts] {
 # still feeds one flip-flop alone and no chain can end on it.
 set units {}
 set paired {}
+set stage_nets {}
 dict for {name inst} $registers {
     if {![string match *u_stage1 $name]} {
         continue
@@ -39,6 +40,7 @@ dict for {name inst} $registers {
     }
     lappend units [list $inst $second]
     lappend paired $second_name
+    lappend stage_nets [[$inst findITerm Q] getNet]
 }
 dict for {name inst} $registers {
     if {![string match *u_stage1 $name] && $name ni $paired} {
@@ -83,6 +85,12 @@ if {[llength $chains] != $scan_chains
     error "chains of $lengths registers are not balanced"
 }
 
+# Placement keeps the nets between synchronizer stages untouchable, which also refuses the
+# scan connections, so they are opened for the stitch alone.
+foreach net $stage_nets {
+    $net setDoNotTouch 0
+}
+
 # stitch each chain from its input port to its output port
 set ties {}
 set index 0
@@ -111,6 +119,10 @@ foreach chain $chains {
     $input disconnect
     $input connect $previous
     incr index
+}
+
+foreach net $stage_nets {
+    $net setDoNotTouch 1
 }
 
 # tie cells that served only the scan outputs

@@ -60,7 +60,7 @@ set scan_twins {
 # power grid
 set rail_width 0.44
 set metal5_width 2.0
-# fourteen rows, so that both nets' straps fall on rails of their own net
+# fourteen rows, seven between the two nets' straps, so that every strap lies midway between rails
 set metal5_pitch 52.92
 set macro_metal5_pitch 15.0
 set topmetal1_width 2.2
@@ -70,6 +70,7 @@ set topmetal1_pitch 75.6
 set dont_use {sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_antennanp
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set place_density 0.60
+set tie_cells {sg13g2_tiehi sg13g2_tielo}
 
 # Scan chains run up and down columns of this width. Of 10 to 45 um, 30 gave the least wire.
 set scan_chains 8
