@@ -306,3 +306,29 @@ Verification
 ------------
 
 The reference model (model/prach_model.sv) implements this document. The top-level testbench compares every report against it. The figures that the requirements bind are printed by the sustained workload run as ``FIGURE root_cycles``, the largest interval between consecutive summaries of jobs that belong to one occasion of all cells (at most 13,066), and ``FIGURE occasion_cycles``, from the first ingress beat to the last summary (at most 600,000).
+
+Floorplan
+---------
+
+The block is a strip with a 4:1 outline. The front end lies beyond its north edge, the uplink processor beyond its south edge, and the clocks enter at the west end, so data flow from west to east.
+
+======================  =======================================================================
+Item                    Value
+======================  =======================================================================
+Die                     3,598.56 um by 899.64 um
+Core                    3,578.40 um by 876.96 um (232 rows of 7,455 sites), 3,138,114 um2
+Utilization             52% at first placement, with every register counted as its scan twin
+Macros                  826,900 um2, seven SRAMs
+Routing                 Metal1 to TopMetal1, TopMetal2 left to the chip
+======================  =======================================================================
+
+The core size follows from the first synthesis: 647,200 um2 of standard cells, 112,400 um2 more once every register is a scan register, about 34,600 um2 for repair, port buffers and ties, and the macros, which come to 1,621,100 um2 and fill the core at 52%. The plan's estimate of 3,340 by 835 um assumed 5,600 registers, and the synthesized design has 7,718.
+
+Bank 0, bank 1 and the configuration memory stand in a row along the north edge in R0, and bank 2, bank 3, the profile buffer and the report queue along the south edge mirrored (MX), so every macro's pins face the central band where the bank ports, lanes, chirp generator and detector are placed. The ingress unit and the scheduler sit at the west end beside the clock inputs, and the report queue and the AXI4-Lite slave at the east end beside their pins. Halos are 20 um on the pin edge and 10 um elsewhere, and the channels between macros carry soft blockages. Read words, the chirp broadcast and the lane results cross the band on Metal5 and TopMetal1.
+
+The power grid has Metal1 rails, Metal5 straps from east to west in the band and over the macros (where they cross the SRAM supply pins on Metal4), and TopMetal1 straps from north to south, which are the block's supply pins. The straps leave at least 70% of the Metal5 and TopMetal1 tracks of the band free for signals.
+
+Clocking
+--------
+
+clk enters at the west edge and drives one tree within the fanout limit of 8. The divider stands near the root, and axil_clk drives the AXI4-Lite slave and, through a buffer, the axil_clk_out pin. The lanes, the chirp generator and the detector hang behind the clock gate u_core_gate. Each SRAM clock pin has a buffer of its own, taken from the tree two levels above the leaf that clocks most of its read-capture registers, so the macro is clocked slightly ahead of the registers that capture its read word. ing_clk drives the ingress side of the FIFO only. In shift mode test_mode selects clk for the ingress domain and opens the divider's gate, and eight scan chains of 964 or 965 registers run from scan_in to scan_out along the core from west to east.

@@ -521,7 +521,7 @@ module prach_top #(
     );
 
     prach_sram_512x32 u_profile (
-        .clk(clk),
+        .clk(clk_gated),
         .ce(profile_ce),
         .we(profile_we),
         .addr(profile_addr),
