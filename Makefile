@@ -148,3 +148,4 @@ ci-floorplan: check-floorplan
 
 include flow/layout.mk
 include tests/checks.mk
+include flow/handoff.mk
