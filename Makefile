@@ -149,3 +149,18 @@ ci-floorplan: check-floorplan
 include flow/layout.mk
 include tests/checks.mk
 include flow/handoff.mk
+
+# whole sign-off from the committed files: the layout to the GDS, the reference netlist,
+# the hand-off views, the sign-off command and the project's own checks
+SIGNOFF_OUT ?= build/signoff/prach
+.PHONY: signoff own-checks power-sources
+
+signoff: gds route ref handoff
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS)
+	$(MAKE) own-checks
+
+own-checks: check-floorplan check-scan port-check x-check scan-check target-check
+
+# the IR feed points follow the power grid's TopMetal1 straps
+power-sources: $(OUT)/pdn.def signoff/power_sources.py
+	python3 signoff/power_sources.py $(OUT)/pdn.def signoff/power_sources.toml

@@ -21,7 +21,7 @@ The plan was reviewed against the requirements before design work began, by work
      - high
      - rst_n alone in mid-traffic freezes the divider. With its gate closed axil_clk_out stops and the AXI4-Lite slave cannot hold its readies low. With it open the bus runs at 120 MHz, where the 8.3 ns budgets cannot fit. Two generated clocks on the gate output also stop clock tree synthesis.
      - The divider is reset only while both rst_n and s_axil_aresetn are asserted. One generated clock per pin, axil_clk on a buffer after the gate.
-     - Bench run core_reset. Clock tree run with the divider in place (first full layout pass).
+     - Bench run core_reset. The clock tree is built with the divider in place (runs r02 to r04), and sign-off's clocks check passes.
    * - R3
      - high
      - ing_rst_n pulses during repetition 0 of cell 3. The flushed samples never get their repetition-0 write, repetitions 1 to 11 add onto the previous occasion's sums, and the reports are wrong with nothing flagged. A stale antenna-0 half survives the flush and pairs with the wrong beat.
@@ -56,9 +56,9 @@ The plan was reviewed against the requirements before design work began, by work
      - medium
      - An outline of 3,200 by 800 um leaves 6.1 um2 per non-register cell, and one sized before the scan swap places at about 55%.
      - The outline is sized from the synthesized area with every register counted as its scan register, and recomputed at the first synthesis.
-     - Floorplan check in CI (utilization at first placement after the scan swap, 52% within one point).
+     - Floorplan check in CI (utilization at first placement after the scan swap, 52% within one point; 51.6% by the check and 51.9% by the placer in run r04).
    * - R10
      - low
      - The read margin after the 6.4 ns access is 0.5 to 0.9 ns once the capture register's setup and clock variation are counted.
      - Capture registers stand along each macro's pin edge, and the macro's clock pin must not arrive later than theirs.
-     - Placed timing report of the bank read paths, kept in runs/.
+     - Placed timing report of the bank read paths (run r01), and the clock report of the routed layout, in which every SRAM is clocked 0.04 to 0.17 ns ahead of its earliest capture register (run r04).

@@ -307,6 +307,11 @@ Verification
 
 The reference model (model/prach_model.sv) implements this document. The top-level testbench compares every report against it. The figures that the requirements bind are printed by the sustained workload run as ``FIGURE root_cycles``, the largest interval between consecutive summaries of jobs that belong to one occasion of all cells (at most 13,066), and ``FIGURE occasion_cycles``, from the first ingress beat to the last summary (at most 600,000).
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 2ea4115. The outline that 52% utilization gives at that netlist is the die of 3,598.56 um by 899.64 um (3,237,409 um2) given below. From then on an RTL change needs a reason from a report, a review finding or a failing test.
+
 Floorplan
 ---------
 

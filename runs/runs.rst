@@ -21,6 +21,33 @@ Each row is one run of the flow on the full design (eight cells, NUM_LANES = 3, 
      - +0.82
      - 0.00
      - not timed
-     - 
-     - 
+     - not routed
+     - not routed
      - 1,620,208
+   * - r02_first_signoff.rst
+     - 24b463c
+     - GDS, sign-off (five checks failed)
+     - +0.882
+     - 0.00
+     - +0.074
+     - 0
+     - 2 (router)
+     - 1,655,856
+   * - r03_sync_pairs_and_grid.rst
+     - b71806c
+     - GDS
+     - +0.924
+     - 0.00
+     - +0.053
+     - 0
+     - 0 (router)
+     - not recorded
+   * - r04_signoff.rst
+     - 2ea4115
+     - GDS, sign-off (all checks pass)
+     - +0.937
+     - 0.00
+     - +0.024
+     - 0
+     - 0
+     - 1,658,855

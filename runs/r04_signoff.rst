@@ -1,0 +1,39 @@
+r04: sign-off of the frozen RTL
+===============================
+
+The layout of commit 2ea4115, with the fixes of r02 and r03, rebuilt from the netlist to the GDS in 1 minute 47 seconds on 10 threads, and two whole sign-off runs on it (``signoff run signoff/prach.toml``, 10 jobs, about 25 minutes each). The first passed every check but record, which needs a row in runs/signoff.csv. The second was run with ``--record`` to write that row.
+
+::
+
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    11 of 11 items passed
+   PASS  gatesim      20 of 20 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+         note: not a full proof: 250 of 25113 compare points rest on 20000 random cycles
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          13 of 13 items passed
+   ERROR record       runs/signoff.csv has no row for prach: run once with --record, and commit it
+
+=================================  ===================
+Figure                             Value
+=================================  ===================
+Setup slack, func slow             +0.937 ns
+Setup slack, shift slow            +4.309 ns
+Hold slack, worst (fast)           +0.024 ns
+Clock skew / insertion, clk        0.122 ns / 1.82 ns
+Port skew                          0.065 ns
+Synthesized cells                  36,511
+Cell area (no macros)              831,970 um2
+Utilization after routing          52.9%
+Wire length                        2.45 m
+Router violations, DRC markers     0, 0
+IR drop, worst rail                0.08% (0.99 mV)
+Power, workload, typical           62.4 mW
+Line and branch coverage           99.9%, 99.5%
+Mutants caught, all / control      90% / 95%
+=================================  ===================
+
+The project's own checks pass on the same build (``make own-checks``): the floorplan and scan checks, the port checks (the same 12 report words from both RTLs and both netlists, and no kit cell outside the wrappers), the unknown-output check on the RTL and the IHP netlist, a shift through all eight chains of 965 registers, the update written in cycle 6, and the forwarding loop with +2.63 ns of slack.
+
+What this run does not show: the static drop is fed at TopMetal2 straps assumed every 200 um per net, since the chip's grid is not known yet. The kit's extra DRC rules are left out, as at a release of over 10,000 cells. The sky130 SRAMs have typical views only, so the reference figures are estimates. Eight registers of the ingress unit rest on random cycles in the rtl check (r02).
