@@ -28,7 +28,7 @@ Signal pins are on Metal2 (north and south edges) and Metal3 (west edge). The ex
 Power
 -----
 
-The chip joins the block's TopMetal1 straps from its TopMetal2 straps, which cross them. The block's own static drop, fed where TopMetal2 crosses the straps, must leave room in the specification's 3% per rail for the chip's grid above it, because the two drops add. The block's measured drop is given in the README with the run that measured it.
+The chip joins the block's TopMetal1 straps (2.2 um wide, 75.6 um apart per net) from its TopMetal2 straps, which cross them. The block's own static drop and the chip grid's drop above it add, and together they must stay within the specification's 3% per rail. The block was signed off with its feed points where TopMetal2 straps, taken every 200 um per net from east to west (VDD at y = 50 um plus multiples of 200 um, VSS at y = 150 um plus multiples of 200 um), cross its TopMetal1 straps of the same net (signoff/power_sources.py). Its drop was then 0.08% (0.99 mV) on the worse rail at 62.4 mW of the sustained workload (run r04), which leaves about 2.9% for the chip's grid. A chip grid with fewer crossings must be checked again with its own feed points.
 
 Clocks and timing
 -----------------
@@ -41,3 +41,21 @@ Resets
 ------
 
 rst_n, ing_rst_n and s_axil_aresetn are asserted asynchronously and released inside the block through a synchronizer in each domain. Any of them may be asserted alone at any time, with the effects given in the interface description, section Resets.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views below into build/handoff from the routed database. Each Liberty view is written in a session with only its own corner loaded, from the functional constraints without the driving cell, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses above the block.
+
+=================================  ===================================================================
+View                               Content
+=================================  ===================================================================
+prach_top.gds                      the block with the kit's cells and SRAMs merged
+prach_top.lef                      the abstract: pins on their metal, supply pins on TopMetal1, obstructions Metal1 to TopMetal1
+prach_top_CORNER.lib               timing views for slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
+prach_top.v                        the routed netlist, without fill cells
+prach_top_CORNER.spef              the extracted parasitics
+prach_top_func.sdc, constraints    the written SDC of the functional mode, and the constraints of both modes as committed
+=================================  ===================================================================
+
+Note that the timing views leave out the crossing exceptions between clk and ing_clk, so they are slightly tighter than the block's own timing, and that s_axil_bresp[0] and s_axil_rresp[0] are constant and have no arcs. The SPEF files all carry the platform's nominal extraction, while sign-off times the slow corner with maximum and the fast corner with minimum RC.

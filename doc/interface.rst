@@ -52,7 +52,7 @@ AXI4-Lite
 
 The slave takes one transaction at a time. A write needs both its address and its data, which may come in either order or together. awready and wready rise together for one cycle once both are valid, and bvalid follows. A read raises arready for one cycle and rvalid follows. A new transaction is accepted only after the response of the previous one has been taken.
 
-Responses are OKAY (00) for a decoded access and SLVERR (10) otherwise. A read with SLVERR returns zero. A write with SLVERR changes nothing, except a CONFIG write that was already done when a core reset came and that is then answered with SLVERR (see Resets). When a read and a write are offered in the same cycle, the write is taken first.
+Responses are OKAY (00) for a decoded access and SLVERR (10) otherwise. bresp and rresp keep the last response while bvalid and rvalid are low. A read with SLVERR returns zero. A write with SLVERR changes nothing, except a CONFIG write that was already done when a core reset came and that is then answered with SLVERR (see Resets). When a read and a write are offered in the same cycle, the write is taken first.
 
 Register map
 ~~~~~~~~~~~~

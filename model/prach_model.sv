@@ -39,11 +39,19 @@ package prach_model_pkg;
     logic [7:0] occasion_number [NUM_CELLS];
     logic [7:0] entry_occasion [NUM_CELLS];
 
+    // A valid occasion that ends while the job queue is full is lost and the cell stays open, but the
+    // ingress unit's own lock still takes the beats right behind its tlast as overruns. The bench
+    // sets how many of them it delivers back to back.
+    bit job_queue_full;
+    int lost_lock_beats;
+    int lock_left [NUM_CELLS];
+
     // counters
     int unsigned overrun_count;
     int unsigned drop_count;
     int unsigned invalid_count;
     int unsigned job_count;
+    int unsigned lost_count;
     int unsigned detection_count;
 
     report_word_t expected [$];
@@ -67,11 +75,14 @@ package prach_model_pkg;
         last_word_seen[c] = 0;
         beats_seen[c] = 0;
         occasion_number[c] = '0;
+        lock_left[c] = 0;
       end
+      job_queue_full = 0;
       overrun_count = 0;
       drop_count = 0;
       invalid_count = 0;
       job_count = 0;
+      lost_count = 0;
       expected.delete();
     endfunction
 
@@ -103,24 +114,34 @@ package prach_model_pkg;
       int cell_id = user[2:0];
       int antenna = user[3];
       logic [3:0] repetition = user[7:4];
-      int index;
+      int index = 0;
 
-      if (repetition != previous_repetition[cell_id]) begin
-        sample_count[cell_id][0] = 0;
-        sample_count[cell_id][1] = 0;
-      end
-      previous_repetition[cell_id] = repetition;
-      index = sample_count[cell_id][antenna];
-
-      // the count stops at 139, so every later beat of the repetition is dropped
-      if (index < N)
-        sample_count[cell_id][antenna] = index + 1;
       beats_seen[cell_id] = 1;
 
-      if (cell_busy[cell_id]) begin
+      // an overrun advances nothing and ends no occasion, even with tlast
+      if (cell_busy[cell_id] || lock_left[cell_id] > 0) begin
+        if (!cell_busy[cell_id])
+          lock_left[cell_id]--;
         overrun_count++;
         occasion_valid[cell_id] = 0;
-      end else if (repetition >= MAX_REPETITIONS || index >= N) begin
+        return;
+      end
+
+      // Drops for a repetition of 12 or more and for index 139 leave the counters and the last
+      // repetition alone. The count stops at 139, so every later beat of the repetition is dropped.
+      if (repetition < MAX_REPETITIONS) begin
+        if (repetition != previous_repetition[cell_id]) begin
+          sample_count[cell_id][0] = 0;
+          sample_count[cell_id][1] = 0;
+        end
+        index = sample_count[cell_id][antenna];
+        if (index < N) begin
+          previous_repetition[cell_id] = repetition;
+          sample_count[cell_id][antenna] = index + 1;
+        end
+      end
+
+      if (repetition >= MAX_REPETITIONS || index >= N) begin
         drop(cell_id);
       end else if (antenna == 0) begin
         if (half_stored[cell_id])
@@ -138,12 +159,10 @@ package prach_model_pkg;
         drop(cell_id);
       end
 
-      // a dropped overrun beat ends no occasion, even with tlast
       if (last) begin
         sample_count[cell_id][0] = 0;
         sample_count[cell_id][1] = 0;
-        if (!cell_busy[cell_id])
-          end_occasion(cell_id);
+        end_occasion(cell_id);
       end
     endfunction
 
@@ -166,7 +185,11 @@ package prach_model_pkg;
     endfunction
 
     function void end_occasion(int cell_id);
-      if (occasion_valid[cell_id] && !half_stored[cell_id] && last_word_seen[cell_id]) begin
+      bit valid = occasion_valid[cell_id] && !half_stored[cell_id] && last_word_seen[cell_id];
+      if (valid && job_queue_full) begin
+        lost_count++;
+        lock_left[cell_id] = lost_lock_beats;
+      end else if (valid) begin
         cell_busy[cell_id] = 1;
         run_entry(cell_id, occasion_number[cell_id]);
       end else begin
@@ -177,6 +200,7 @@ package prach_model_pkg;
       end
       occasion_number[cell_id]++;
       occasion_valid[cell_id] = 1;
+      half_stored[cell_id] = 0;
       last_word_seen[cell_id] = 0;
       beats_seen[cell_id] = 0;
     endfunction

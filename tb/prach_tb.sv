@@ -269,6 +269,21 @@ module prach_tb;
   bit read_outstanding = 0;
   bit write_accept;
   bit read_accept;
+  logic [1:0] held_bresp;
+  logic [1:0] held_rresp;
+
+  // responses hold between transfers
+  always @(negedge axil_clk_out) begin
+    #1;
+    if (started && s_axil_aresetn && axil_release_edges >= 2) begin
+      if (!s_axil_bvalid && s_axil_bresp !== held_bresp)
+        fail($sformatf("bresp moves from %02b to %02b while bvalid is low", held_bresp, s_axil_bresp));
+      if (!s_axil_rvalid && s_axil_rresp !== held_rresp)
+        fail($sformatf("rresp moves from %02b to %02b while rvalid is low", held_rresp, s_axil_rresp));
+    end
+    held_bresp = s_axil_bresp;
+    held_rresp = s_axil_rresp;
+  end
 
   always @(negedge axil_clk_out) begin
     #1;
@@ -634,7 +649,7 @@ module prach_tb;
     check_register(DROP_COUNT, model.drop_count, "DROP_COUNT");
     check_register(INVALID_COUNT, model.invalid_count, "INVALID_COUNT");
     check_register(JOB_COUNT, model.job_count, "JOB_COUNT");
-    check_register(LOST_COUNT, 0, "LOST_COUNT");
+    check_register(LOST_COUNT, model.lost_count, "LOST_COUNT");
     if (no_waits)
       check_register(WAIT_COUNT, 0, "WAIT_COUNT");
   endtask
@@ -1039,6 +1054,28 @@ module prach_tb;
       fail($sformatf("STATUS %08x while held, expected busy and a full queue", status));
     if (waits == 0)
       fail("WAIT_COUNT is zero while a job waits for queue room");
+
+    // sixteen invalid entries fill the job queue behind the waiting job
+    for (int k = 0; k < 16; k++)
+      send(pair(1, 0, 1));
+    wait_ingress_empty();
+    wait_cycles(50);
+    read_register(STATUS, status);
+    if (status[12:8] !== 16)
+      fail($sformatf("STATUS %08x after sixteen invalid occasions, expected a full job queue", status));
+
+    // A valid end of cell 7 is lost. Its FIFO backlog brings the pair behind its tlast in the next
+    // two cycles, where the ingress unit's own lock must take both beats as overruns.
+    model.job_queue_full = 1;
+    model.lost_lock_beats = 2;
+    o = make_occasion(7, 2, 1);
+    send(o.stream);
+    send(pair(7, 0, 0));
+    wait_ingress_empty();
+    model.job_queue_full = 0;
+    if (model.lost_count != 1 || model.overrun_count != 2)
+      fail("the full job queue does not give one lost occasion and two overruns in the model");
+
     hold_ready = 0;
     ready_percent = 60;
     wait_reports(40000);
@@ -1046,8 +1083,13 @@ module prach_tb;
     $display("WAIT_COUNT %0d after release", final_waits);
     if (final_waits < waits)
       fail("WAIT_COUNT went down");
-    if (summary_cycles.size() != 3)
-      fail($sformatf("%0d summaries, expected 3", summary_cycles.size()));
+
+    // the overruns spoil the next occasion of cell 7, which takes the following occasion number
+    o = make_occasion(7, 1, 1);
+    send(o.stream);
+    wait_reports(5000);
+    if (summary_cycles.size() != 20)
+      fail($sformatf("%0d summaries, expected 20", summary_cycles.size()));
     check_counters(0);
     check_idle();
   endtask
@@ -1073,7 +1115,8 @@ module prach_tb;
     wait_ingress_empty();
     wait_cycles(300);
 
-    // overrun on cell 1, and three broken occasions
+    // Overrun on cell 1, and three broken occasions. The repetition-12 beats of cell 3 sit between
+    // the antennas of samples in repetition 1, whose pairing must go on behind them.
     for (int k = 0; k < 4; k++) begin
       beat_list two = pair(1, 1, 0);
       overrun.beats.push_back(two.beats[0]);
@@ -1092,16 +1135,16 @@ module prach_tb;
     extra.build(stimulus_rng);
     extra.stream.beats[$].last = 0;
     for (int k = 0; k < 10; k++)
-      high.stream.beats.insert(2 * N + k, extra.stream.beats[k]);
+      high.stream.beats.insert(2 * N + 21 * k + 7, extra.stream.beats[k]);
     lists.push_back(high.stream);
     long_repetition = new(5, 2, 100);
-    long_repetition.lengths[0] = N + 1;
+    long_repetition.lengths[0] = N + 2;
     long_repetition.build(stimulus_rng);
     lists.push_back(long_repetition.stream);
     send(interleave(lists));
     wait_ingress_empty();
-    if (model.overrun_count != 12 || model.drop_count != 13 || model.invalid_count != 3)
-      fail("error stimulus did not give 12 overruns, 13 drops and 3 invalid occasions in the model");
+    if (model.overrun_count != 12 || model.drop_count != 15 || model.invalid_count != 3)
+      fail("error stimulus did not give 12 overruns, 15 drops and 3 invalid occasions in the model");
 
     // after the overrun cell 1 gives one invalid occasion, then cell 2 recovers
     wait_cell_free(1, 20000);
@@ -1197,6 +1240,24 @@ module prach_tb;
     configure_cell(2, 2, 22, 48);
     model.reload(2, 1);
     wait_reports(40000);
+    check_counters();
+    check_idle();
+
+    // a write accepted just before the readies fall in a core reset answers SLVERR and changes nothing
+    write_register(CONFIG + 12'h1F0, 32'h5A5A_0FF0);
+    repeat (4)
+      @(posedge axil_clk_out);
+    #1;
+    rst_n = 0;
+    model.core_reset();
+    queue_history.delete();
+    @(posedge axil_clk_out);
+    axil_skew = 0;
+    write_register(CONFIG + 12'h1F0, 32'hA5A5_F00F, 4'hf, SLVERR);
+    axil_skew = 1;
+    wait_cycles(20);
+    release_core_reset();
+    check_register(CONFIG + 12'h1F0, 32'h5A5A_0FF0, "CONFIG after a write that the core reset refused");
     check_counters();
     check_idle();
   endtask
