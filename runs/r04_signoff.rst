@@ -1,7 +1,7 @@
 r04: sign-off of the frozen RTL
 ===============================
 
-The layout of commit 2ea4115, with the fixes of r02 and r03, rebuilt from the netlist to the GDS in 1 minute 47 seconds on 10 threads, and two whole sign-off runs on it (``signoff run signoff/prach.toml``, 10 jobs, about 25 minutes each). The first passed every check but record, which needs a row in runs/signoff.csv. The second was run with ``--record`` to write that row.
+The layout of commit 2ea4115, with the fixes of r02 and r03, rebuilt from the netlist to the GDS in 1 minute 47 seconds on 10 threads, and two whole sign-off runs on it (``signoff run signoff/prach.toml``, 10 jobs, about 25 minutes each). The first passed every check but record, which needs a row in runs/signoff.csv. The second was run with ``--record`` to write that row, and ended in ``SIGNOFF PASS prach: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``.
 
 ::
 

@@ -1,0 +1,70 @@
+# Kelantan-PRACH
+
+Kelantan-PRACH is a short-format PRACH preamble detector for eight cells (four sectors of two carriers) with two receive antennas each. It accumulates the repeated symbols of each occasion in four SRAM banks, correlates the sum against up to four Zadoff-Chu roots per cell at all 139 cyclic delays in three correlator lanes, and reports each detected preamble with its timing advance and power on an AXI4-Stream. It is implemented on IHP SG13G2 at 120 MHz as one flat hard block with seven SRAM macros, and the same SystemVerilog is synthesized on sky130 at 85 MHz as a reference.
+
+![Layout of the IHP block](doc/layout.png)
+
+The north row holds banks 0 and 1 and the configuration memory, the south row banks 2 and 3, the profile buffer and the report queue, with their pins facing the central band of logic.
+
+The IHP block signs off: the whole sign-off run of the layout of commit 2ea4115 ends in SIGNOFF PASS (runs/r04_signoff.rst), and the project's own checks pass on the same build. The limits it was held to are the specification's, in `signoff/prach.limits.toml`; nothing is pending.
+
+## Targets and results
+
+Figures are from the layout of commit 2ea4115 and its sign-off run (runs/r04_signoff.rst), unless a row names another source. Timing is by the sign-off command with extracted parasitics and 5% OCV, at the slow corner (1.08 V, 125 C) for setup and at every corner for hold.
+
+| Target | Limit | Result |
+|---|---|---|
+| Core clock, setup | 120 MHz (8.333 ns) | +0.937 ns worst slack, slow corner |
+| Ingress clock 122.88 MHz, AXI4-Lite clock 60 MHz (divided) | met | included in the worst slack above |
+| Hold, every mode and corner | 0.05 ns uncertainty | +0.024 ns worst slack (fast corner) |
+| Scan shift mode | 25 MHz | +4.309 ns setup, +0.024 ns hold |
+| Port budgets, drivers, loads, derates | specification's limits | sdc and clocks checks pass, port skew 0.065 ns |
+| Outline | 4:1 | 3,598.56 by 899.64 um (4.000:1) |
+| Utilization at first placement | 52% | 51.9% (flow/check_floorplan.tcl reads 51.6%), 52.9% after routing |
+| Layers | Metal1 to TopMetal1 | nothing on TopMetal2 (routing check) |
+| Static IR drop per rail | 3% | 0.08% (0.99 mV), fed at the crossings of TopMetal2 straps taken every 200 um per net |
+| Update latency, FIFO output to bank write | 7 cycles | written in cycle 6 (`make target-check`) |
+| Forwarding loop | one 8.333 ns cycle | +2.63 ns worst slack of the loop (`make target-check`) |
+| One root on both antennas | 13,066 cycles | 13,066 (bench workload run) |
+| Eight cells, four roots, in 5 ms | 600,000 cycles | 422,774 (bench workload run) |
+| Size | about 30,000 cells (lock: 60,000) | 36,511 cells after synthesis, 34,781 without buffers and ties, NUM_LANES = 3 |
+| Port: bit-identical reports on the two-cell workload | IHP and sky130 netlists | same 12 report words from both RTLs and both netlists (`make port-check`) |
+| Port: no kit cell outside the wrappers | | passes on the RTL and on both netlists |
+| DRC, LVS | no violation | 0 DRC markers (main rules), LVS clean |
+| Clock skew, clk | | 0.122 ns, insertion delay 1.78 ns (slow) |
+| Power, sustained workload | | 62.4 mW (typical corner) |
+
+The sky130 reference (`make ref`, commit 2ea4115) synthesizes to 23,768 cells and 318,774 um2 of cells with 3,132,984 um2 of macros. Static timing without wires gives +1.540 ns of setup slack on clk at 85 MHz and +1.388 ns on ing_clk. The sky130 SRAMs have typical views only, so these figures are estimates.
+
+RTL freeze: the RTL is frozen at commit 2ea4115, with the die of 3,598.56 by 899.64 um (3,237,409 um2) that 52% utilization gives at that netlist. From then on an RTL change needs a reason from a report, a review row or a failing test.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the RTL, one module per file; `rtl/ihp/` and `rtl/sky130/` hold the kit wrappers, the only files that name kit cells or macros |
+| `tb/`, `model/` | the top-level testbench, the bit-exact reference model, the Murphi model of the update pipeline |
+| `tests/` | the project's own checks (port checks, unknown outputs, scan shift, latency and loop targets) and unit testbenches |
+| `constraints/` | the SDC by mode (`func`, `shift`) and the sky130 reference constraints |
+| `flow/` | one Tcl script per layout stage, with the settings by stage |
+| `signoff/` | the sign-off configuration, the specification's limits and the IR feed points with their generator |
+| `doc/` | specification, interface, integration notes, design review, port record |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `tools/` | the tool include, the synthesis script and the notes on each tool and its version |
+
+## Use
+
+The tools are named only in `tools/` (see `tools/README.rst` for versions and which tool runs each step). The sign-off command `signoff` is a tool the project needs; it is installed on the machine and is not part of the repository.
+
+| Command | What it does |
+|---|---|
+| `make synth`, `make place` | synthesis and the IHP flow through placement (`build/prach/`) |
+| `make route`, `make gds` | scan stitching, clock tree, routing and the GDS |
+| `make ref` | the sky130 reference synthesis at 85 MHz |
+| `make model` | the Murphi model of the update pipeline (needs the Debian package rumur) |
+| `make port-check x-check scan-check target-check` | the project's own checks |
+| `make ci` | the test command: what CI runs through `.ci/run` |
+| `make handoff` | the hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC (`build/handoff/`) |
+| `make signoff` | the layout to the GDS, the reference, the views, the whole sign-off and the project's own checks |
+
+`build/` is a scratch folder. Every result is rebuilt from the committed files.
