@@ -6,7 +6,7 @@ Kelantan-PRACH is a short-format PRACH preamble detector for eight cells (four s
 
 The north row holds banks 0 and 1 and the configuration memory, the south row banks 2 and 3, the profile buffer and the report queue, with their pins facing the central band of logic.
 
-The IHP block signs off: the whole sign-off run of the layout of commit 2ea4115 ends in SIGNOFF PASS (runs/r04_signoff.rst), and the project's own checks pass on the same build. The limits it was held to are the specification's, in `signoff/prach.limits.toml`; nothing is pending.
+The IHP block signs off: the whole sign-off run of the layout of commit 2ea4115 ends in SIGNOFF PASS (runs/r04_signoff.rst), and the project's own checks pass on the same build. The limits it was held to are the specification's, in `signoff/prach.limits.toml`. No sign-off item is pending. One row of the project's own in `signoff/pending` notes that the limit's planned size (60,000 cells) is twice the requirements' 30,000.
 
 ## Targets and results
 
@@ -47,7 +47,7 @@ RTL freeze: the RTL is frozen at commit 2ea4115, with the die of 3,598.56 by 899
 | `tests/` | the project's own checks (port checks, unknown outputs, scan shift, latency and loop targets) and unit testbenches |
 | `constraints/` | the SDC by mode (`func`, `shift`) and the sky130 reference constraints |
 | `flow/` | one Tcl script per layout stage, with the settings by stage |
-| `signoff/` | the sign-off configuration, the specification's limits and the IR feed points with their generator |
+| `signoff/` | the sign-off configuration, the specification's limits, the IR feed points with their generator, and the pending list |
 | `doc/` | specification, interface, integration notes, design review, port record |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | the tool include, the synthesis script and the notes on each tool and its version |
