@@ -84,7 +84,7 @@ Requests that meet
 ==============================================  ===================================================================
 Requests                                        Outcome
 ==============================================  ===================================================================
-context load and AXI4-Lite access to CONFIG     The context load takes the port first and the AXI4-Lite access waits. A job uses the word as it was when its context load read it, which is at the start of that job. A write whose response was given before the cell's ``tlast`` beat entered the block is used by every job of that occasion. A write given during an occasion's jobs takes effect from the first job whose context load follows it.
+context load and AXI4-Lite access to CONFIG     The context load takes the port first and the AXI4-Lite access waits. A job uses the word as it was when its context load read it, which is during the last pass of the job before it, or at its start when the correlator was idle. A write whose response was given before the cell's ``tlast`` beat entered the block is used by every job of that occasion. A write given during an occasion's jobs takes effect from the first job whose context load follows it.
 stream read and AXI4-Lite read of QUEUE         The stream takes the read port first, and the AXI4-Lite read waits for a free cycle. A read that meets a write on the same address waits one cycle and returns the new word. The stream never loses or repeats a word because of it.
 update and correlator read on one bank          The correlator owns the even cycles of the bank, and updates read and write on odd cycles. Updates to that bank that come at least four cycles apart are written in cycle 7 or 8. Closer updates wait for free slots, and none is lost.
 two updates to one word in flight               The later update takes the earlier one's sum (forwarding). The word ends as the sum of every update in arrival order.

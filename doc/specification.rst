@@ -148,14 +148,14 @@ The job queue has 16 entries, each with a cell, its occasion number and an inval
 Start of a job
 ~~~~~~~~~~~~~~
 
-A job starts when all of these hold, and every cycle in which a job is ready but waits for one of the last two is counted in ``WAIT_COUNT``:
+A job starts when all of these hold. ``WAIT_COUNT`` counts the cycles in which a job has its context and no update in flight and the correlator could take it, but the detector or the report queue holds it back:
 
 * no update of the job's cell is in flight in its bank port,
 * the cell's configuration word has been read (a context load),
 * the detector has finished the search of the job before last, because that job's half of the profile buffer is about to be written again,
 * the report queue has room for the largest report of one job (140 words).
 
-The configuration word of a cell is read once at the start of each of its jobs. The sequencer has priority over AXI4-Lite at the configuration memory. The lanes, the chirp generator and the detector are clock-gated by a busy flag, which is set while the job queue holds an entry or a job, search or summary is in progress, and is cleared once the summary of the last queued entry is written.
+The configuration word of a cell is read once for each of its jobs. A job that follows another is committed, and its word read, during the last pass of the job before it, up to about 280 cycles ahead of its first bank read, so that the two run without a gap. From idle the first read comes 16 to 20 cycles after the commit. Each job's own word decides whether it is the entry's last (its root slot at or above the root count). The summary of a job follows its last bank read after 206 cycles with three lanes (214 with four). The sequencer has priority over AXI4-Lite at the configuration memory. The lanes, the chirp generator and the detector are clock-gated by a busy flag, which is set while the job queue holds an entry or a job, search or summary is in progress, and is cleared once the summary of the last queued entry is written.
 
 Context
 ~~~~~~~
@@ -304,6 +304,8 @@ Every wrapper gives read data one cycle after the address, held until the next r
 
 Verification
 ------------
+
+The Murphi model of one bank port (model/update_pipeline.m, make model) follows the pipeline of section Accumulation cycle by cycle: the dispatch register, the port slots with the cycle parity and the switch into and out of shared mode, the read-capture and sum registers, the in-flight table with forwarding, the hold and repetition-0 updates. Two words of the updated cell collide, and one word belongs to the cell under correlation. Sums count updates modulo 4 and carry the address they were read from. It checks that every write carries the right sum, that each word ends as the sum of its updates in order, that the port carries one operation per cycle and no update on a correlator cycle, that the hold stays within five cycles and that the pipeline drains. With the rules of this document it explores 742,468 states without an error in about 140 s. Each rule was also weakened once, and every weakened rule gave a counterexample, which became a directed case of the update path's unit testbench: forwarding turned off or taking the oldest sum, no write-slot check, a repetition-0 write that ignores the parity, a shared-mode lead of two cycles and a hold limit of four cycles. A lead of three cycles still passes, so the four-cycle lead has one cycle of margin. The model leaves out the scheduler, the other banks, cell_in_flight, the occasion end and the full 16-bit data, and its update stream may offer an item every cycle, more often than pairing can.
 
 The reference model (model/prach_model.sv) implements this document. The top-level testbench compares every report against it. The figures that the requirements bind are printed by the sustained workload run as ``FIGURE root_cycles``, the largest interval between consecutive summaries of jobs that belong to one occasion of all cells (at most 13,066), and ``FIGURE occasion_cycles``, from the first ingress beat to the last summary (at most 600,000).
 
