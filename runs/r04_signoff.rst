@@ -36,4 +36,17 @@ Mutants caught, all / control      90% / 95%
 
 The project's own checks pass on the same build (``make own-checks``): the floorplan and scan checks, the port checks (the same 12 report words from both RTLs and both netlists, and no kit cell outside the wrappers), the unknown-output check on the RTL and the IHP netlist, a shift through all eight chains of 965 registers, the update written in cycle 6, and the forwarding loop with +2.63 ns of slack.
 
+The flow's own clock report (flow/clock_report.tcl, build/prach/clock_final.txt) of the same layout:
+
+=========  ==========  ==========  ====================  ===========
+Clock      Corner      Registers   Insertion (ns)        Skew (ns)
+=========  ==========  ==========  ====================  ===========
+clk        slow        6,899       1.584 to 1.702        0.118
+ing_clk    slow        725         0.846 to 0.898        0.052
+axil_clk   slow        96          1.669 to 1.712        0.044
+clk        fast        6,899       0.723 to 0.767        0.044
+=========  ==========  ==========  ====================  ===========
+
+Every SRAM clock pin arrives 0.07 to 0.17 ns (slow) and 0.04 to 0.08 ns (fast) ahead of its earliest read-capture register.
+
 What this run does not show: the static drop is fed at TopMetal2 straps assumed every 200 um per net, since the chip's grid is not known yet. The kit's extra DRC rules are left out, as at a release of over 10,000 cells. The sky130 SRAMs have typical views only, so the reference figures are estimates. Eight registers of the ingress unit rest on random cycles in the rtl check (r02).
