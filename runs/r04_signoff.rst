@@ -49,4 +49,6 @@ clk        fast        6,899       0.723 to 0.767        0.044
 
 Every SRAM clock pin arrives 0.07 to 0.17 ns (slow) and 0.04 to 0.08 ns (fast) ahead of its earliest read-capture register.
 
+A ``make signoff`` from a clean clone of commit b493b81 (the frozen RTL with the sharper testbench) rebuilt the layout, the reference and the views and ran the whole sign-off and the own checks in 27 minutes on 10 threads. It ended in ``SIGNOFF PASS prach: 29 passed``, with record 17 of 17 (the figures within 2% of runs/signoff.csv) and lock not applicable in a clone without the locked files beside it, and every own check passed.
+
 What this run does not show: the static drop is fed at TopMetal2 straps assumed every 200 um per net, since the chip's grid is not known yet. The kit's extra DRC rules are left out, as at a release of over 10,000 cells. The sky130 SRAMs have typical views only, so the reference figures are estimates. Eight registers of the ingress unit rest on random cycles in the rtl check (r02).
