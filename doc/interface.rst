@@ -52,7 +52,7 @@ AXI4-Lite
 
 The slave takes one transaction at a time. A write needs both its address and its data, which may come in either order or together. awready and wready rise together for one cycle once both are valid, and bvalid follows. A read raises arready for one cycle and rvalid follows. A new transaction is accepted only after the response of the previous one has been taken.
 
-Responses are OKAY (00) for a decoded access and SLVERR (10) otherwise. bresp and rresp keep the last response while bvalid and rvalid are low. A read with SLVERR returns zero. A write with SLVERR changes nothing, except a CONFIG write that was already done when a core reset came and that is then answered with SLVERR (see Resets). When a read and a write are offered in the same cycle, the write is taken first.
+Responses are OKAY (00) for a decoded access and SLVERR (10) otherwise. bresp and rresp keep the last response while bvalid and rvalid are low. A read with SLVERR returns zero. A write with SLVERR changes nothing. When a read and a write are offered in the same cycle, the write is taken first. bvalid and rvalid stay high until their handshake, whatever reset of the core or the ingress comes meanwhile.
 
 Register map
 ~~~~~~~~~~~~
@@ -76,7 +76,7 @@ With NUM_LANES = 3 the ID register reads 0x5052_4113. The counters are 32 bits w
 
 CONFIG writes honour ``s_axil_wstrb``: only the bytes whose strobe is set are written. The configuration memory is not cleared by any reset. Its layout is given in the specification, section Context.
 
-QUEUE reads return the stored word at a queue address without removing it, for diagnosis. The k-th report word written since the last core reset (counting from 0) is stored at queue address k mod 256. Which words are still waiting follows from the stream's read pointer, which is not visible.
+QUEUE reads return the stored word at a queue address without removing it, for diagnosis. The k-th report word written since the last core reset (counting from 0) is stored at queue address k mod 256. The queue memory is not cleared by any reset, so after a core reset a QUEUE read returns the word stored before it until that address is written again. Which words are still waiting follows from the stream's read pointer, which is not visible.
 
 Requests that meet
 ------------------
@@ -85,11 +85,11 @@ Requests that meet
 Requests                                        Outcome
 ==============================================  ===================================================================
 context load and AXI4-Lite access to CONFIG     The context load takes the port first and the AXI4-Lite access waits. A job uses the word as it was when its context load read it, which is during the last pass of the job before it, or at its start when the correlator was idle. A write whose response was given before the cell's ``tlast`` beat entered the block is used by every job of that occasion. A write given during an occasion's jobs takes effect from the first job whose context load follows it.
-stream read and AXI4-Lite read of QUEUE         The stream takes the read port first, and the AXI4-Lite read waits for a free cycle. A read that meets a write on the same address waits one cycle and returns the new word. The stream never loses or repeats a word because of it.
+stream read and AXI4-Lite read of QUEUE         The stream takes the read port first, and the AXI4-Lite read waits for a free cycle. Between the fall of rst_n and the core reset the AXI4-Lite read goes first. A read that meets a write on the same address waits one cycle and returns the new word. The stream never loses or repeats a word because of it.
 update and correlator read on one bank          The correlator owns the even cycles of the bank, and updates read and write on odd cycles. Updates to that bank that come at least four cycles apart are written in cycle 7 or 8. Closer updates wait for free slots, and none is lost.
 two updates to one word in flight               The later update takes the earlier one's sum (forwarding). The word ends as the sum of every update in arrival order.
 write and read on one bank port in one cycle    The write wins. The read waits for the next cycle in which its read and write slots are both free, at most three cycles, or five while the correlator shares the bank.
-beat for a cell that is queued or running       The beat is dropped and counted, and the cell's next occasion is invalid.
+beat for a cell that is queued or running       The beat is dropped and counted in OVERRUN_COUNT. A ``tlast`` beat among them still ends its occasion, which gives one invalid summary after the summaries of the cell's earlier occasion. An occasion cut by the overrun ends invalid at its ``tlast``.
 ==============================================  ===================================================================
 
 Resets
@@ -100,12 +100,26 @@ Each reset can be asserted alone at any time. What it clears and what the other 
 ============================  ====================================================================================================
 Reset asserted alone          Effect
 ============================  ====================================================================================================
-rst_n (core)                  Clears the bank ports, the sequencer, the job queue, the detector, the report queue pointers, the counters and every cell's occasion state. The ingress FIFO and the pending halves are flushed, and tready stays low until the core is out of reset. The report stream's tvalid is low. axil_clk keeps running. The AXI4-Lite slave holds awready, wready and arready low while it sees the core reset, and answers a transaction that was already accepted with SLVERR (read data zero). An occasion interrupted by the reset ends invalid at its ``tlast``, by the repetition-0 rule, unless the reset came before its first beat. The configuration memory keeps its contents.
+rst_n (core)                  First closes the ports, then clears the bank ports, the sequencer, the job queue, the detector, the report queue pointers, the counters and every cell's occasion state. The ingress FIFO and the pending halves are flushed, and tready stays low until the core is out of reset. The report stream's tvalid is low while the core is in reset. axil_clk keeps running. The AXI4-Lite slave takes no transaction from the closing of the ports until the core is out of reset, and answers one that it had already taken as usual. An occasion interrupted by the reset ends invalid at its ``tlast``, by the repetition-0 rule, unless the reset came before its first beat. The configuration memory keeps its contents.
 ing_rst_n (ingress)           Clears the ingress FIFO on both sides and the pending halves, and tready stays low. Every cell that had accepted beats since its last ``tlast`` is marked invalid, and its next ``tlast`` gives one invalid summary. The sample index counters restart. Correlation, reports and AXI4-Lite go on.
 s_axil_aresetn (AXI4-Lite)    Clears the AXI4-Lite slave. A transaction in progress is abandoned: a CONFIG write that the core had already started completes, and one that it had not is not done. No response is given for it. axil_clk keeps running. The core logic and both streams go on.
 rst_n and s_axil_aresetn      As each alone, and the divider stops with axil_clk_out low until both are released.
 ============================  ====================================================================================================
 
-A port accepts transfers again from the first cycle after its reset, as seen in its own domain through its reset synchronizer, is released. The release takes two cycles of that domain's clock. A reset of another domain reaches a port through that port's synchronizer: ``s_axis_ing_tready`` falls at once on an ingress reset but two to three ing_clk cycles after a core reset, and beats taken in that gap are flushed. The AXI4-Lite readies fall two to three axil_clk cycles after a core reset, and a transaction accepted in that gap is answered with SLVERR.
+A port accepts transfers again from the first cycle after its reset, as seen in its own domain through its reset synchronizer, is released. The release takes two cycles of that domain's clock. ``s_axis_ing_tready`` falls at once on an ingress reset, and the AXI4-Lite readies at once on an AXI4-Lite reset.
+
+A core reset is applied in two steps, so that no port takes a transfer while logic behind it is in reset. Cycles are counted in clk from the edge after rst_n falls.
+
+==================================  ==================================================================================
+Step                                Timing
+==================================  ==================================================================================
+ports close                         ``s_axis_ing_tready`` is low from 10 ing_clk cycles after rst_n falls, and no AXI4-Lite ready rises from 7 axil_clk cycles after it
+core runs on                        beats already taken are read and reports are sent, and a transaction already taken is answered with its normal response
+core reset                          34 or 35 clk cycles after rst_n falls, however short the pulse
+core released                       38 or 39 clk cycles after rst_n rises, or after the core reset if rst_n rose before it
+ports open                          through the start-up handshake of each port, within 16 clk cycles after the core is released
+==================================  ==================================================================================
+
+The core reset needs clk running. At power-up rst_n must be held low for at least 40 clk cycles, because the delay that applies the core reset is a register line without a reset. Beats that the ingress side took before its tready fell and that the core has not read when the FIFO is flushed are lost without a count, as with an ingress reset.
 
 The report level in STATUS counts words until they leave on the stream, including up to four in the output buffer.

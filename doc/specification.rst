@@ -64,7 +64,7 @@ Each cell has one pending antenna-0 half. An antenna-0 beat is stored there. An 
 * a beat with a repetition of 12 or more,
 * a beat whose sample index would reach 139.
 
-Beats dropped for a repetition of 12 or more, or for a sample index of 139, leave the counters and the cell's last repetition as they were. Every other beat of an open cell advances its antenna's counter, dropped or not. A beat that arrives while its cell is queued or running (an overrun) advances nothing. The counters start at zero after a core reset. One lost beat therefore shifts that antenna's count, and the rest of the repetition is dropped as unpaired, about two beats per sample in ``DROP_COUNT``, until the repetition changes or ``tlast`` arrives. Beats flushed by a reset are not counted.
+Beats dropped for a repetition of 12 or more, or for a sample index of 139, leave the counters and the cell's last repetition as they were. Every other beat of an open cell advances its antenna's counter, dropped or not. A beat that arrives while its cell is queued or running (an overrun) advances nothing, except that an overrun ``tlast`` beat clears the counters as every ``tlast`` beat does. Every occasion therefore starts at index 0, also after a truncated or dropped one. The counters start at zero after a core reset. One lost beat therefore shifts that antenna's count, and the rest of the repetition is dropped as unpaired, about two beats per sample in ``DROP_COUNT``, until the repetition changes or ``tlast`` arrives. Beats flushed by a reset are not counted.
 
 Occasion state
 ~~~~~~~~~~~~~~
@@ -81,7 +81,7 @@ running   one of its jobs is being correlated
 
 Each cell has an occasion-valid flag, which is set at reset and after each occasion end. It is cleared by any dropped beat of the cell, by a beat that arrives while the cell is queued or running (an overrun, counted in ``OVERRUN_COUNT`` and dropped), and by an ingress reset while the cell has accepted beats since its last ``tlast``. At the ``tlast`` beat the occasion ends. It is valid when the flag is set, a pending half is not left over, and a repetition-0 pair with sample index 138 has been accepted since the previous occasion end. Because the sample index is counted without gaps, the last condition means that every repetition-0 word was written.
 
-A ``tlast`` beat dropped by the pairing rules still ends the occasion, as invalid. A ``tlast`` beat dropped as an overrun does not end it. A pending half left over at ``tlast`` is discarded and not counted. A valid occasion queues one job entry and puts the cell into the queued state. The ingress unit locks the cell itself from its ``tlast`` until the sequencer's lock has taken over two cycles later, so no beat slips in between. An invalid occasion queues an entry marked invalid, which gives exactly one summary report marked invalid, and the cell stays open. Either way the cell's occasion number (8 bits, cleared by a core reset) is stored with the entry and then incremented. When the job queue is full the occasion is lost, counted in ``LOST_COUNT``, and its occasion number is still used up. A cell returns to open when the last pass of its last job has read the bank.
+A ``tlast`` beat dropped by the pairing rules or as an overrun still ends the occasion, as invalid, and sets the flag again for the next one. An occasion that arrives while the cell's previous occasion is still queued or running therefore gives one invalid summary, after that occasion's summaries, and the occasion after it is judged on its own. A pending half left over at ``tlast`` is discarded and not counted. A valid occasion queues one job entry and puts the cell into the queued state. The ingress unit locks the cell itself from its ``tlast`` until the sequencer's lock has taken over two cycles later, so no beat slips in between. An invalid occasion queues an entry marked invalid, which gives exactly one summary report marked invalid, and the cell stays open. Either way the cell's occasion number (8 bits, cleared by a core reset) is stored with the entry and then incremented. When the job queue is full the occasion is lost, counted in ``LOST_COUNT``, and its occasion number is still used up. A cell returns to open when the last pass of its last job has read the bank.
 
 Accumulation
 ------------
@@ -126,7 +126,7 @@ Port slots
 
 Each bank has one single-port macro, so each cycle carries one read or one write. A read-modify-write takes the port twice, for the read in cycle r and for the write three cycles later. An update leaves the dispatch register in the first cycle r in which both its read slot and its write slot are free. A slot is taken by a write already issued or by a correlator read. A write therefore always wins over a read in the same cycle, and the read waits.
 
-While the correlator reads a bank it owns the even cycles of that bank's port (a free-running cycle parity, cleared by the core reset). Updates to the other cell of that bank then read on odd cycles and write four cycles later, on an odd cycle again, so the write comes in cycle 7, or in cycle 8 after a one-cycle wait for an odd read slot. A bank enters this shared mode at least four cycles before the correlator's first read of it, so that every write issued under the ordinary spacing is done before the correlator starts. In shared mode a bank sustains one update every four cycles for one cell. A cell at 30 kHz subcarrier spacing needs one every 29 cycles.
+While the correlator reads a bank it owns the even cycles of that bank's port (a free-running cycle parity, cleared by the core reset). Updates to the other cell of that bank then read on odd cycles and write four cycles later, on an odd cycle again, so the write comes in cycle 7, or in cycle 8 after a one-cycle wait for an odd read slot. A bank enters this shared mode at least four cycles before the correlator's first read of it, so that every write issued under the ordinary spacing is done before the correlator starts. The sequencer raises shared mode when it commits a job, at least 16 cycles before the job's first read, also when the job follows one on another bank without a gap, and holds it until the cycle after the job's last read. In shared mode a bank sustains one update every four cycles for one cell. A cell at 30 kHz subcarrier spacing needs one every 29 cycles.
 
 Forwarding
 ~~~~~~~~~~
@@ -155,7 +155,9 @@ A job starts when all of these hold. ``WAIT_COUNT`` counts the cycles in which a
 * the detector has finished the search of the job before last, because that job's half of the profile buffer is about to be written again,
 * the report queue has room for the largest report of one job (140 words).
 
-The configuration word of a cell is read once for each of its jobs. A job that follows another is committed, and its word read, during the last pass of the job before it, up to about 280 cycles ahead of its first bank read, so that the two run without a gap. From idle the first read comes 16 to 20 cycles after the commit. Each job's own word decides whether it is the entry's last (its root slot at or above the root count). The summary of a job follows its last bank read after 206 cycles with three lanes (214 with four). The sequencer has priority over AXI4-Lite at the configuration memory. The lanes, the chirp generator and the detector are clock-gated by a busy flag, which is set while the job queue holds an entry or a job, search or summary is in progress, and is cleared once the summary of the last queued entry is written.
+The room check keeps the correlator from waiting on the report stream in normal operation. It does not count the reports of the job before, whose search may still be to come, so under back-pressure the queue can fill all the same. The detector then waits at its next write until a word has left, and no report is lost or overwritten.
+
+The configuration word of a cell is read once for each of its jobs. A job that follows another is committed, and its word read, during the last pass of the job before it, up to about 280 cycles ahead of its first bank read, so that the two run without a gap. From idle the first read comes 16 to 20 cycles after the commit. Each job's own word decides whether it is the entry's last (its root slot at or above the root count). The summary of a job follows its last bank read after 206 cycles with three lanes (214 with four). The sequencer has priority over AXI4-Lite at the configuration memory. The lanes, the chirp generator and the detector are clock-gated by a busy flag, which is set while the job queue holds an entry, valid or invalid, or a job, search or summary is in progress, and is cleared once the summary of the last queued entry is written. An invalid occasion on an idle block therefore starts the detector's clock for its own summary.
 
 Context
 ~~~~~~~
@@ -286,7 +288,7 @@ axil_clk_out        port axil_clk_out    16.667 ns    forwarded axil_clk
 
 The divider is a toggle register and a clock gate in prach_clock_div, followed by a buffer on which axil_clk is defined. It is reset only while both rst_n and s_axil_aresetn are asserted, so a core reset alone leaves axil_clk running. Paths between clk and axil_clk are ordinary synchronous paths of one core period. The AXI4-Lite slave registers its requests in axil_clk, and the core side serves them. The ingress FIFO is the only crossing between ing_clk and clk: Gray-coded pointers through two-stage synchronizers, and data words that are read only after their pointer has been synchronized.
 
-Each domain has its own reset, asserted asynchronously and released through prach_reset_sync on its own clock. Where one domain's reset clears state that another domain reads, the reader sees that reset through its own synchronizer and ignores the state while it is set. Registers that carry request data across domains have no reset, so an asynchronous assertion cannot tear an address or data word that the other side is sampling. The FIFO and the pending antenna halves are cleared when either the ingress or the core side is reset, because the pointers are only consistent together. Every port holds its ready or valid signal low while the logic behind it, in any domain, is in reset. In test_mode the synchronizers of the resets are bypassed and the reset ports act directly, and test_mode switches the ingress domain to clk through prach_clock_mux and opens the divider's gate, so every register runs on clk.
+Each domain has its own reset, asserted asynchronously and released through prach_reset_sync on its own clock. The core reset is applied in two steps by prach_core_reset, so that no port takes a transfer into logic in reset. rst_n is caught on its falling edge, whatever its length, and first closes the ports: the ingress unit drops tready through its synchronizer, and the AXI4-Lite slave stops taking transactions. The core runs on meanwhile, so a transaction already taken is answered and beats already taken are read. The core reset itself follows 34 or 35 core cycles after rst_n falls, and is released 38 or 39 core cycles after rst_n rises, the spread being the synchronizers' resolution. The delay line has no reset, so at power-up rst_n must be held low for at least 40 core cycles while clk runs. Where one domain's reset clears state that another domain reads, the reader sees that reset through its own synchronizer and ignores the state while it is set. Registers that carry request data across domains have no reset, so an asynchronous assertion cannot tear an address or data word that the other side is sampling. The FIFO and the pending antenna halves are cleared when either the ingress or the core side is reset, because the pointers are only consistent together. Every port holds its ready or valid signal low while the logic behind it, in any domain, is in reset. In test_mode the synchronizers of the resets are bypassed and the reset ports act directly, and test_mode switches the ingress domain to clk through prach_clock_mux and opens the divider's gate, so every register runs on clk.
 
 Memories
 --------
@@ -312,7 +314,7 @@ The reference model (model/prach_model.sv) implements this document. The top-lev
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2ea4115. The outline that 52% utilization gives at that netlist is the die of 3,598.56 um by 899.64 um (3,237,409 um2) given below. From then on an RTL change needs a reason from a report, a review finding or a failing test.
+The RTL is frozen at commit 2ea4115. The outline that 52% utilization gives at that netlist is the die of 3,598.56 um by 899.64 um (3,237,409 um2) given below. From then on an RTL change needs a reason from a report, a review finding or a failing test. Two changes followed, both from review findings (Kelantan-PRACH design review, R15 and R16): the two-step core reset of prach_core_reset, and an overrun ``tlast`` that ends its occasion. They add 38 registers and leave the outline as it is.
 
 Floorplan
 ---------
