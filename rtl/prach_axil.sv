@@ -23,6 +23,7 @@ module prach_axil #(
 
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        core_open,
 
     // u_config
     output logic        mem_ce,
@@ -150,17 +151,16 @@ module prach_axil #(
                     bus_state <= BUS_WAIT;
                 end
                 BUS_WAIT: begin
-                    // a core reset answers the accepted transaction with an error
-                    if (!server_up_bus || acknowledge_seen) begin
+                    if (acknowledge_seen) begin
                         request <= 1'b0;
                         bus_state <= BUS_RESPOND;
                         if (request_write) begin
                             s_axil_bvalid <= 1'b1;
-                            write_error <= !server_up_bus || response_error;
+                            write_error <= response_error;
                         end else begin
                             s_axil_rvalid <= 1'b1;
-                            read_error <= !server_up_bus || response_error;
-                            s_axil_rdata <= server_up_bus ? response_data : '0;
+                            read_error <= response_error;
+                            s_axil_rdata <= response_data;
                         end
                     end
                 end
@@ -320,6 +320,8 @@ module prach_axil #(
 
     // request server
 
+    // The up flag falls as soon as the core starts to close, and the bus side then stops taking
+    // transactions. One that it has taken already is still served before the core reset.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             server_state <= SERVER_DOWN;
@@ -327,10 +329,13 @@ module prach_axil #(
             acknowledge <= 1'b0;
             qrd_req <= 1'b0;
         end else begin
+            if (!core_open) begin
+                server_up <= 1'b0;
+            end
             case (server_state)
                 // the bus side must see the core reset before requests are served again
                 SERVER_DOWN: begin
-                    if (down_ack_seen) begin
+                    if (down_ack_seen && core_open) begin
                         server_up <= 1'b1;
                         server_state <= SERVER_WAIT_UP;
                     end

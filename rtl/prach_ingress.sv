@@ -9,6 +9,7 @@ module prach_ingress (
 
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        core_open,
     input  logic [7:0]  cell_locked,
     output logic        upd_valid,
     input  logic        upd_ready,
@@ -145,17 +146,18 @@ module prach_ingress (
     logic        beat_last;
     logic        beat_advance;
 
-    // The core's up flag rises three cycles after its reset is released, so that the low pulse is
-    // long enough for the ingress side to see.
+    // The core's up flag rises four cycles after its reset is released, so that the low pulse is
+    // long enough for the ingress side to see. It falls as soon as the core starts to close, well
+    // before the core reset, so that tready is low before the fifo reader is reset.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             core_start <= '0;
+            core_up <= 1'b0;
         end else begin
             core_start <= {core_start[1:0], 1'b1};
+            core_up <= core_start[2] && core_open;
         end
     end
-
-    assign core_up = core_start[2];
 
     prach_sync #(.WIDTH(1)) u_hold_sync (
         .clk(clk),
@@ -300,7 +302,7 @@ module prach_ingress (
     assign last_word = pair && beat_rep == 4'd0 && index == LAST_INDEX;
     assign pend_left = store || (pend_valid[beat_cell] && !pair);
     assign end_valid = occasion_ok[beat_cell] && !drop && !pend_left && (rep0_done[beat_cell] || last_word);
-    assign item_valid = !locked && (pair || beat_last);
+    assign item_valid = beat_last || (!locked && pair);
     assign beat_advance = beat_valid && (!upd_valid || upd_ready);
 
     // update stream
@@ -321,9 +323,9 @@ module prach_ingress (
             upd_rep <= beat_rep;
             upd_index <= index;
             upd_data <= {beat_data, pend_data[beat_cell]};
-            upd_write <= pair;
+            upd_write <= pair && !locked;
             upd_last <= beat_last;
-            upd_invalid <= !end_valid;
+            upd_invalid <= locked || !end_valid;
         end
     end
 
@@ -390,7 +392,7 @@ module prach_ingress (
                 end
             end
         end else if (beat_advance) begin
-            if (locked) begin
+            if (locked && !beat_last) begin
                 occasion_ok[beat_cell] <= 1'b0;
             end else if (beat_last) begin
                 sample_count[beat_cell][0] <= '0;

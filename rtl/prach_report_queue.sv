@@ -1,6 +1,7 @@
 module prach_report_queue (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        core_open,
 
     // detector
     input  logic        rep_wr_valid,
@@ -85,7 +86,8 @@ module prach_report_queue (
         end
     end
 
-    // read port: the stream first, window reads in free cycles
+    // read port: the stream first, window reads in free cycles. While the core closes, a window
+    // read goes first, so that the transaction behind it is answered before the core reset.
 
     logic [2:0] in_flight;
     logic [2:0] buffered;
@@ -102,7 +104,7 @@ module prach_report_queue (
     // A window read of the word being written in the same macro cycle waits one cycle, so that
     // it returns the new word and the two ports never meet on one address.
     assign window_clash = write_accept && write_pointer == qrd_addr;
-    assign stream_read = unread != 9'd0 && in_flight + buffered - {2'd0, word_sent} < 3'(SLOTS);
+    assign stream_read = unread != 9'd0 && in_flight + buffered - {2'd0, word_sent} < 3'(SLOTS) && (core_open || !qrd_req);
     assign window_read = !stream_read && qrd_req && !window_busy && !window_clash;
 
     always_ff @(posedge clk or negedge rst_n) begin

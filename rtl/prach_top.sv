@@ -94,11 +94,14 @@ module prach_top #(
     logic rst_ing_n;
     logic rst_axil_n;
 
-    prach_reset_sync u_core_reset_sync (
+    logic core_open;
+
+    prach_core_reset u_core_reset (
         .clk(clk),
-        .rst_n_in(rst_n),
+        .rst_n(rst_n),
         .test_mode(test_mode),
-        .rst_n_out(rst_core_n)
+        .core_open(core_open),
+        .core_rst_n(rst_core_n)
     );
 
     prach_reset_sync u_ing_reset_sync (
@@ -140,6 +143,7 @@ module prach_top #(
         .s_axis_ing_tready(s_axis_ing_tready),
         .clk(clk),
         .rst_n(rst_core_n),
+        .core_open(core_open),
         .cell_locked(cell_locked),
         .upd_valid(upd_valid),
         .upd_ready(upd_ready),
@@ -546,6 +550,7 @@ module prach_top #(
     prach_report_queue u_report_queue (
         .clk(clk),
         .rst_n(rst_core_n),
+        .core_open(core_open),
         .rep_wr_valid(rep_wr_valid),
         .rep_wr_ready(rep_wr_ready),
         .rep_wr_data(rep_wr_data),
@@ -610,6 +615,7 @@ module prach_top #(
         .s_axil_rready(s_axil_rready),
         .clk(clk),
         .rst_n(rst_core_n),
+        .core_open(core_open),
         .mem_ce(config_ce),
         .mem_we(config_we),
         .mem_addr(config_addr),

@@ -56,7 +56,7 @@ reason = "FIFO words are read only after the write pointer that covers them has 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_ingress.core_start[2]", "u_ingress.ing_hold"]
+from = ["u_ingress.core_up", "u_ingress.ing_hold"]
 reason = "each side's flag that its pointer was cleared by a reset, passed through a two-stage synchronizer of the other side"
 
 # reset ports, each released through a synchronizer in its own domain
@@ -64,7 +64,7 @@ reason = "each side's flag that its pointer was cleared by a reset, passed throu
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset port, released through the core domain's synchronizer and, with s_axil_aresetn, through the divider's"
+reason = "core reset port, caught by a reset synchronizer and sampled by a second one before the delay line that applies the core reset through a third; with s_axil_aresetn, released through the divider's synchronizer"
 
 [[crossing]]
 scheme = "reset"
