@@ -10,6 +10,7 @@
     "rtl/ihp/prach_sram_512x32.sv",
     "rtl/ihp/prach_sram_64x64.sv",
     "rtl/ihp/prach_sram_2p_256x32.sv",
+    "rtl/prach_core_reset.sv",
     "rtl/prach_cos_rom.sv",
     "rtl/prach_chirp_gen.sv",
     "rtl/prach_corr_lane.sv",
@@ -73,6 +74,7 @@
       "+test=axil_reset",
       "+test=backpressure",
       "+test=errors +seed=3",
+      "+test=overrun",
       "+test=registers"
     ]
   },

@@ -118,12 +118,17 @@ package prach_model_pkg;
 
       beats_seen[cell_id] = 1;
 
-      // an overrun advances nothing and ends no occasion, even with tlast
+      // an overrun advances nothing, but its tlast still ends the occasion as invalid
       if (cell_busy[cell_id] || lock_left[cell_id] > 0) begin
         if (!cell_busy[cell_id])
           lock_left[cell_id]--;
         overrun_count++;
         occasion_valid[cell_id] = 0;
+        if (last) begin
+          sample_count[cell_id][0] = 0;
+          sample_count[cell_id][1] = 0;
+          end_occasion(cell_id);
+        end
         return;
       end
 

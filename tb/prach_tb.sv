@@ -108,6 +108,7 @@ module prach_tb;
   int error_count = 0;
   bit started = 0;
   longint core_cycle = 0;
+  logic [31:0] queue_history [$];
   prach_model model;
   prach_random stimulus_rng;
   prach_random fill_rng;
@@ -138,26 +139,96 @@ module prach_tb;
     core_cycle <= core_cycle + 1;
 
   // reset edges as each domain sees them
-  int ing_core_reset_edges = 0;
-  int ing_core_release_edges = 0;
   int ing_release_edges = 0;
-  int axil_core_reset_edges = 0;
-  int axil_core_release_edges = 0;
   int axil_release_edges = 0;
   int axil_edges = 0;
 
-  always @(posedge ing_clk) begin
-    ing_core_reset_edges <= rst_n ? 0 : ing_core_reset_edges + 1;
-    ing_core_release_edges <= !rst_n ? 0 : (ing_core_release_edges < 100 ? ing_core_release_edges + 1 : 100);
+  always @(posedge ing_clk)
     ing_release_edges <= !ing_rst_n ? 0 : (ing_release_edges < 100 ? ing_release_edges + 1 : 100);
-  end
 
   always @(posedge axil_clk_out) begin
     axil_edges <= axil_edges + 1;
-    axil_core_reset_edges <= rst_n ? 0 : axil_core_reset_edges + 1;
-    axil_core_release_edges <= !rst_n ? 0 : (axil_core_release_edges < 100 ? axil_core_release_edges + 1 : 100);
     axil_release_edges <= !s_axil_aresetn ? 0 : (axil_release_edges < 100 ? axil_release_edges + 1 : 100);
   end
+
+  // two-step core reset, counted in edges of each clock since rst_n last fell or rose
+  localparam int ING_CLOSE_EDGES = 10;
+  localparam int AXIL_CLOSE_EDGES = 7;
+  localparam int CORE_RESET_EDGES = 36;
+  localparam int CORE_RELEASE_EDGES = 38;
+  localparam int PORTS_OPEN_EDGES = 55;
+  localparam int EDGE_LIMIT = 1 << 30;
+
+  int fall_edges = EDGE_LIMIT;
+  int rise_edges = EDGE_LIMIT;
+  int ing_fall_edges = EDGE_LIMIT;
+  int axil_fall_edges = EDGE_LIMIT;
+  realtime fall_time = 0;
+  realtime rise_time = 0;
+  int core_resets = 0;
+  int words_after_fall = 0;
+  int responses_across_reset = 0;
+
+  // The edges are counted from the reset port's own edges, so that a pulse shorter than a cycle
+  // is followed as the block must follow it.
+  always @(negedge rst_n) begin
+    fall_edges = 0;
+    ing_fall_edges = 0;
+    axil_fall_edges = 0;
+    fall_time = $realtime;
+    words_after_fall = 0;
+  end
+
+  always @(posedge rst_n) begin
+    rise_edges = 0;
+    rise_time = $realtime;
+  end
+
+  // the model and the queue history follow the core reset, not the port
+  always @(posedge clk) begin
+    if (fall_edges < EDGE_LIMIT)
+      fall_edges++;
+    if (rise_edges < EDGE_LIMIT)
+      rise_edges++;
+    if (fall_edges == CORE_RESET_EDGES) begin
+      model.core_reset();
+      queue_history.delete();
+      core_resets++;
+      if (s_axil_bvalid === 1 || s_axil_rvalid === 1)
+        responses_across_reset++;
+    end
+  end
+
+  always @(posedge ing_clk)
+    if (ing_fall_edges < EDGE_LIMIT)
+      ing_fall_edges++;
+
+  always @(posedge axil_clk_out)
+    if (axil_fall_edges < EDGE_LIMIT)
+      axil_fall_edges++;
+
+  function automatic bit core_may_run();
+    return rst_n && rise_edges >= CORE_RELEASE_EDGES;
+  endfunction
+
+  function automatic bit core_held();
+    return fall_edges >= CORE_RESET_EDGES && !core_may_run();
+  endfunction
+
+  function automatic bit ingress_closed();
+    return ing_fall_edges >= ING_CLOSE_EDGES && !core_may_run();
+  endfunction
+
+  function automatic bit axil_closed();
+    return axil_fall_edges >= AXIL_CLOSE_EDGES && !core_may_run();
+  endfunction
+
+  // the counters follow rst_n in their own processes, so a caller that has just moved it waits for an edge first
+  task automatic wait_ports_open();
+    do
+      @(posedge clk);
+    while (!(rst_n && rise_edges >= PORTS_OPEN_EDGES));
+  endtask
 
   // ingress stream master
   beat_t ingress_queue [$];
@@ -166,6 +237,10 @@ module prach_tb;
   longint first_beat_cycle = -1;
   realtime last_beat_time = 0;
   int beats_accepted = 0;
+  longint last_tlast_cycle = -1;
+  int defer_cell = -1;
+  beat_t deferred [$];
+  longint deferred_cycles [$];
 
   initial begin : ingress_master
     bit advance;
@@ -184,9 +259,16 @@ module prach_tb;
       end
       if (s_axis_ing_tvalid && s_axis_ing_tready) begin
         b = ingress_queue.pop_front();
-        model.beat(b.data, b.user, b.last);
+        if (b.user[2:0] == defer_cell) begin
+          deferred.push_back(b);
+          deferred_cycles.push_back(core_cycle);
+        end else begin
+          model.beat(b.data, b.user, b.last);
+        end
         if (first_beat_cycle < 0)
           first_beat_cycle = core_cycle;
+        if (b.last)
+          last_tlast_cycle = core_cycle;
         last_beat_time = $realtime;
         beats_accepted++;
         advance = 1;
@@ -215,18 +297,22 @@ module prach_tb;
   // report stream slave
   int ready_percent = 100;
   bit hold_ready = 0;
+  int pass_words = 0;
   bit print_reports = 0;
   longint summary_cycles [$];
-  logic [31:0] queue_history [$];
+  longint job_summary_cycle [NUM_CELLS] = '{default: 0};
   int words_received = 0;
 
   initial begin : report_slave
     wait (started);
     forever begin
       @(negedge clk);
-      m_axis_rep_tready = !hold_ready && report_rng.chance(ready_percent);
-      if (m_axis_rep_tvalid && m_axis_rep_tready)
+      m_axis_rep_tready = (!hold_ready || pass_words > 0) && report_rng.chance(ready_percent);
+      if (m_axis_rep_tvalid && m_axis_rep_tready) begin
+        if (hold_ready)
+          pass_words--;
         receive(m_axis_rep_tdata, m_axis_rep_tlast);
+      end
     end
   end
 
@@ -236,6 +322,8 @@ module prach_tb;
       $display("REPORT %08x", data);
     queue_history.push_back(data);
     words_received++;
+    if (fall_edges < CORE_RESET_EDGES)
+      words_after_fall++;
     if (last)
       summary_cycles.push_back(core_cycle);
     if (model.expected.size() == 0) begin
@@ -243,6 +331,8 @@ module prach_tb;
       return;
     end
     want = model.next_word();
+    if (want.last && want.slot >= 0)
+      job_summary_cycle[want.cell_id] = core_cycle;
     if (data !== want.data || last !== want.last)
       fail($sformatf("report word %0d is %08x (last %0b), the model gives %08x (last %0b)", words_received - 1, data, last,
                      want.data, want.last));
@@ -251,8 +341,8 @@ module prach_tb;
   // port monitors, sampled once every master has driven the cycle
   always @(negedge clk) begin
     #1;
-    if (started && m_axis_rep_tvalid && !rst_n)
-      fail("m_axis_rep_tvalid high in core reset");
+    if (started && m_axis_rep_tvalid && core_held())
+      fail($sformatf("m_axis_rep_tvalid high %0d core cycles after rst_n fell", fall_edges));
   end
 
   always @(negedge ing_clk) begin
@@ -260,8 +350,9 @@ module prach_tb;
     if (started && s_axis_ing_tready) begin
       if (!ing_rst_n || ing_release_edges < 2)
         fail("s_axis_ing_tready high before the ingress reset was released");
-      if (ing_core_reset_edges >= 3 || (rst_n && ing_core_release_edges < 2))
-        fail("s_axis_ing_tready high while the core is in reset");
+      if (ingress_closed())
+        fail($sformatf("s_axis_ing_tready high %0d ingress cycles after rst_n fell, before the core release",
+                       ing_fall_edges));
     end
   end
 
@@ -271,8 +362,11 @@ module prach_tb;
   bit read_accept;
   logic [1:0] held_bresp;
   logic [1:0] held_rresp;
+  logic [31:0] held_rdata;
+  bit write_waiting = 0;
+  bit read_waiting = 0;
 
-  // responses hold between transfers
+  // responses hold between transfers, and a response given holds until its handshake
   always @(negedge axil_clk_out) begin
     #1;
     if (started && s_axil_aresetn && axil_release_edges >= 2) begin
@@ -280,9 +374,20 @@ module prach_tb;
         fail($sformatf("bresp moves from %02b to %02b while bvalid is low", held_bresp, s_axil_bresp));
       if (!s_axil_rvalid && s_axil_rresp !== held_rresp)
         fail($sformatf("rresp moves from %02b to %02b while rvalid is low", held_rresp, s_axil_rresp));
+      if (write_waiting && (s_axil_bvalid !== 1 || s_axil_bresp !== held_bresp))
+        fail($sformatf("write response %0b/%02b changes before its handshake", s_axil_bvalid, s_axil_bresp));
+      if (read_waiting && (s_axil_rvalid !== 1 || s_axil_rresp !== held_rresp || s_axil_rdata !== held_rdata))
+        fail($sformatf("read response %0b/%02b/%08x changes before its handshake", s_axil_rvalid, s_axil_rresp,
+                       s_axil_rdata));
+      write_waiting = s_axil_bvalid && !s_axil_bready;
+      read_waiting = s_axil_rvalid && !s_axil_rready;
+    end else begin
+      write_waiting = 0;
+      read_waiting = 0;
     end
     held_bresp = s_axil_bresp;
     held_rresp = s_axil_rresp;
+    held_rdata = s_axil_rdata;
   end
 
   always @(negedge axil_clk_out) begin
@@ -298,9 +403,8 @@ module prach_tb;
       read_accept = s_axil_arvalid && s_axil_arready;
       if (s_axil_awready !== s_axil_wready)
         fail("awready and wready differ");
-      if ((axil_core_reset_edges >= 3 || (rst_n && axil_core_release_edges < 2))
-          && (s_axil_awready || s_axil_wready || s_axil_arready))
-        fail("AXI4-Lite ready high while the core is in reset");
+      if (axil_closed() && (s_axil_awready || s_axil_wready || s_axil_arready))
+        fail($sformatf("AXI4-Lite ready high %0d cycles after rst_n fell, before the core release", axil_fall_edges));
       if (s_axil_bvalid && !write_outstanding)
         fail("bvalid without an accepted write");
       if (s_axil_rvalid && !read_outstanding)
@@ -323,6 +427,7 @@ module prach_tb;
   // AXI4-Lite master
   realtime last_accept_time = 0;
   bit axil_skew = 1;
+  bit hold_responses = 0;
 
   task automatic axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                             output logic [1:0] response, output bit abandoned);
@@ -372,7 +477,7 @@ module prach_tb;
         abandoned = !response_done;
         break;
       end
-      s_axil_bready = axil_rng.chance(70);
+      s_axil_bready = !hold_responses && axil_rng.chance(70);
       if (s_axil_bvalid && s_axil_bready) begin
         response = s_axil_bresp;
         response_done = 1;
@@ -418,7 +523,7 @@ module prach_tb;
         abandoned = !response_done;
         break;
       end
-      s_axil_rready = axil_rng.chance(70);
+      s_axil_rready = !hold_responses && axil_rng.chance(70);
       if (s_axil_rvalid && s_axil_rready) begin
         data = s_axil_rdata;
         response = s_axil_rresp;
@@ -520,7 +625,7 @@ module prach_tb;
         logic [3:0] strobe = 4'(traffic_rng.range(1, 15));
         data = traffic_rng.next();
         axil_write(address, data, strobe, response, abandoned);
-        if (abandoned || response === SLVERR)
+        if (abandoned)
           config_unknown(address, data, strobe);
         else if (response === OKAY)
           model.write_config(address, data, strobe);
@@ -530,7 +635,7 @@ module prach_tb;
         axil_read(address, data, response, abandoned);
         if (!abandoned && response === OKAY)
           check_config_read(address, data);
-        else if (!abandoned && response !== SLVERR)
+        else if (!abandoned)
           fail($sformatf("read of %03x answers %02b", address, response));
       end
       if (abandoned) begin
@@ -564,6 +669,12 @@ module prach_tb;
     write_register(CONFIG + 12'(8 * cell_id + 4), word[63:32]);
   endtask
 
+  // a root apart from 0, whose sequence is flat and gives no peak
+  task automatic set_root(int cell_id, int root);
+    logic [31:0] roots = model.read_config(CONFIG + 12'(8 * cell_id));
+    write_register(CONFIG + 12'(8 * cell_id), {roots[31:8], 8'(root)});
+  endtask
+
   function automatic int random_ncs();
     int sizes [] = '{0, 2, 4, 7, 10, 13, 15, 18, 22, 26, 32, 38, 46, 59, 69, 76, 93, 119, 139, 200};
     return sizes[stimulus_rng.range(0, sizes.size() - 1)];
@@ -579,6 +690,16 @@ module prach_tb;
       o.add_preamble(stimulus_rng, int'(word[8 * slot +: 8]), size * stimulus_rng.range(0, zones - 1),
                      stimulus_rng.range(0, size - 1), stimulus_rng.range(250, 600));
     end
+    o.build(stimulus_rng);
+    return o;
+  endfunction
+
+  // one repetition of the given length, and from zone 1 on a preamble in that zone of 13 samples
+  function automatic occasion single_repetition(int cell_id, int length, int zone);
+    occasion o = new(cell_id, 0, 100);
+    o.lengths.push_back(length);
+    if (zone > 0)
+      o.add_preamble(stimulus_rng, int'(model.context_words[cell_id][7:0]), 13 * zone, 2 + 3 * zone, 400);
     o.build(stimulus_rng);
     return o;
   endfunction
@@ -660,23 +781,10 @@ module prach_tb;
       fail($sformatf("%0d report words never arrived", model.expected.size()));
   endtask
 
-  // resets, each applied just after an edge of its own domain
-  task automatic assert_core_reset();
-    @(posedge clk);
-    #1;
-    rst_n = 0;
-    model.core_reset();
-    queue_history.delete();
-  endtask
-
-  task automatic release_core_reset();
-    @(posedge clk);
-    #1;
-    rst_n = 1;
-  endtask
-
-  // the resets fall after time zero so that every asynchronous reset sees an edge, and are released
-  // off the clock edges and apart, as the ports would see them
+  // The resets fall after time zero so that every asynchronous reset sees an edge, and are released
+  // off the clock edges and apart, as the ports would see them. rst_n is held for more than 40 core
+  // cycles because the delay line that applies the core reset has no reset of its own, and the ports
+  // are judged only once the core reset has acted.
   task automatic start();
     foreach (config_open[word])
       config_open[word] = '{0, 0};
@@ -684,9 +792,9 @@ module prach_tb;
     rst_n = 0;
     ing_rst_n = 0;
     s_axil_aresetn = 0;
-    wait_cycles(3);
+    wait_cycles(CORE_RESET_EDGES + 2);
     started = 1;
-    wait_cycles(7);
+    wait_cycles(4);
     #1.3;
     ing_rst_n = 1;
     wait_cycles(3);
@@ -695,6 +803,7 @@ module prach_tb;
     wait_cycles(2);
     #0.7;
     rst_n = 1;
+    wait_ports_open();
     repeat (6)
       @(posedge axil_clk_out);
   endtask
@@ -752,6 +861,13 @@ module prach_tb;
     beat_list lists [$];
     beat_list tails [NUM_CELLS];
     int order [$];
+    occasion o;
+    occasion partner;
+    beat_list head;
+    beat_list tail;
+    longint handover;
+    longint head_span [2];
+    longint tail_span [2];
 
     // early cells on two repetitions, their bank partners on seven
     foreach (early[k]) begin
@@ -786,14 +902,90 @@ module prach_tb;
       fail($sformatf("%0d summaries, expected 6", summary_cycles.size()));
     check_counters();
     check_idle();
+
+    // Cell 1's job hands over to cell 0 on bank 0 without a gap, while cell 4 sends its repetitions
+    // back to back across the handover and again across the end of cell 0's job.
+    configure_cell(1, 1, random_ncs(), 64);
+    configure_cell(0, 1, random_ncs(), 64);
+    configure_cell(4, 1, random_ncs(), 64);
+    set_root(0, 29);
+    set_root(4, 113);
+    ready_percent = 100;
+    o = make_occasion(1, 1, 2);
+    send(o.stream);
+    wait_ingress_empty();
+    handover = last_tlast_cycle + 30 + JOB_CYCLES;
+    o = make_occasion(0, 1, 2);
+    send(o.stream);
+    partner = make_occasion(4, 12, 2);
+    head = new();
+    tail = new();
+    foreach (partner.stream.beats[b])
+      if (b < 5 * 2 * N)
+        head.beats.push_back(partner.stream.beats[b]);
+      else
+        tail.beats.push_back(partner.stream.beats[b]);
+
+    while (core_cycle < handover - 600)
+      @(posedge clk);
+    send(head);
+    head_span[0] = core_cycle;
+    while (ingress_queue.size() > 0)
+      @(negedge ing_clk);
+    head_span[1] = core_cycle;
+    while (core_cycle < handover + JOB_CYCLES - 600)
+      @(posedge clk);
+    send(tail);
+    tail_span[0] = core_cycle;
+    while (ingress_queue.size() > 0)
+      @(negedge ing_clk);
+    tail_span[1] = core_cycle;
+    wait_ingress_empty();
+    wait_reports(40000);
+
+    // cell 0's first and last reads come 206 cycles before the summaries of cell 1 and cell 0
+    $display("cell 4 sent back to back in cycles %0d to %0d and %0d to %0d, bank 0 read from %0d to %0d",
+             head_span[0], head_span[1], tail_span[0], tail_span[1], job_summary_cycle[1] - 206,
+             job_summary_cycle[0] - 206);
+    if (job_summary_cycle[1] - 206 < head_span[0] + 100 || job_summary_cycle[1] - 206 > head_span[1] - 100
+        || job_summary_cycle[0] - 206 < tail_span[0] + 100 || job_summary_cycle[0] - 206 > tail_span[1] - 100)
+      fail("the updates of cell 4 do not surround the start and the end of cell 0's job");
+    if (summary_cycles.size() != 9)
+      fail($sformatf("%0d summaries, expected 9", summary_cycles.size()));
+    check_counters();
+    check_idle();
   endtask
 
   task automatic run_truncated();
+    occasion cut_short;
+    occasion whole [2];
     occasion short_occasion = new(1, 0, 120);
     occasion first = new(1, 0, 120);
     occasion second = new(5, 0, 120);
     int first_lengths [] = '{N, 1, 2, N, 1, 1, 3, N};
     int second_lengths [] = '{N, 1, 1, 2, 1, N, 5, 1, 1, 2, 1, N};
+    int detections;
+
+    // Cell 2 has one repetition per occasion, so only tlast can restart its sample count: 100 samples
+    // ending with tlast, then two whole occasions, each with a preamble that a shifted count would move.
+    configure_cell(2, 1, 13, 64);
+    set_root(2, 71);
+    cut_short = single_repetition(2, 100, 0);
+    whole[0] = single_repetition(2, N, 1);
+    whole[1] = single_repetition(2, N, 2);
+    send(cut_short.stream);
+    send(whole[0].stream);
+    wait_ingress_empty();
+    detections = model.detection_count;
+    wait_cell_free(2, 20000);
+    send(whole[1].stream);
+    wait_ingress_empty();
+    if (model.invalid_count != 1 || model.job_count != 3 || detections == 0 || model.detection_count == detections)
+      fail("the occasions of one repetition do not give one invalid summary and two jobs with detections in the model");
+    wait_reports(20000);
+    check_counters();
+    check_idle();
+
     configure_cell(1, 1, 13, 64);
     configure_cell(5, 1, 22, 64);
     foreach (first_lengths[k])
@@ -813,92 +1005,210 @@ module prach_tb;
     send(first.stream);
     send(second.stream);
     wait_ingress_empty();
-    if (model.invalid_count != 1 || model.job_count != 3)
-      fail("the truncated run does not give one invalid occasion and two jobs in the model");
+    if (model.invalid_count != 2 || model.job_count != 6)
+      fail("the truncated run does not give one more invalid occasion and two more jobs in the model");
     wait_reports(60000);
     check_counters();
     check_idle();
   endtask
 
+  // the first transfer of a port after a core reset, counted in core cycles from the rise of rst_n
+  function automatic void check_reopen(string name, realtime handshake_time);
+    real cycles = (handshake_time - rise_time) / clk_period;
+    $display("%s taken %0.1f core cycles after rst_n rose", name, cycles);
+    if (cycles < CORE_RELEASE_EDGES - 1 || cycles > PORTS_OPEN_EDGES + 3)
+      fail($sformatf("%s taken %0.1f core cycles after rst_n rose, expected %0d to %0d", name, cycles,
+                     CORE_RELEASE_EDGES, PORTS_OPEN_EDGES + 2));
+  endfunction
+
+  // AXI4-Lite transactions that meet the closing of the ports
+  int offset_count [int];
+  int taken_before_close = 0;
+  int taken_after_open = 0;
+
+  task automatic reset_sweep_step(int kind, int offset);
+    beat_list lone = pair(5, 0, 1);
+    logic [11:0] address;
+    logic [31:0] data = stimulus_rng.next();
+    logic [31:0] read_data;
+    logic [31:0] want = '0;
+    logic [31:0] drops;
+    logic [3:0] strobe = 4'hf;
+    logic [1:0] response;
+    bit abandoned;
+    longint start_cycle;
+    realtime handshake_time;
+    int handshake_offset;
+    bit before_close;
+    string name;
+
+    // six invalid summaries on the stream, one of them after a dropped beat
+    for (int c = 0; c < 5; c++)
+      send(pair(c, 0, 1));
+    lone.beats.delete(0);
+    send(lone);
+    wait_ingress_empty();
+    start_cycle = core_cycle;
+    while (queue_history.size() < 4 && core_cycle - start_cycle < 2000)
+      @(posedge clk);
+    if (queue_history.size() < 4) begin
+      fail($sformatf("%0d report words 2000 cycles after six invalid occasions", queue_history.size()));
+      return;
+    end
+    drops = model.drop_count;
+
+    case (kind)
+      0: begin
+        name = "CONFIG write";
+        address = CONFIG + 12'(8 * stimulus_rng.range(8, 63) + 4 * stimulus_rng.range(0, 1));
+        strobe = 4'(stimulus_rng.range(1, 15));
+      end
+      1: begin
+        name = "CONFIG read";
+        address = CONFIG + 12'(8 * stimulus_rng.range(0, 63) + 4 * stimulus_rng.range(0, 1));
+        want = model.read_config(address);
+      end
+      2: begin
+        name = "DROP_COUNT read";
+        address = DROP_COUNT;
+      end
+      default: begin
+        int k = queue_history.size() - 1 - stimulus_rng.range(0, 2);
+        name = "QUEUE read";
+        address = QUEUE + 12'(4 * (k % 256));
+        want = queue_history[k];
+      end
+    endcase
+
+    // rst_n falls just after the fourth AXI4-Lite edge, the transaction is presented offset + 2 cycles
+    // after the first, and its response is left waiting until the core is out of reset
+    axil_skew = 0;
+    hold_responses = 1;
+    @(negedge axil_clk_out);
+    fork
+      begin
+        repeat (4)
+          @(posedge axil_clk_out);
+        #1;
+        rst_n = 0;
+        repeat (1 + (offset + 2) % 3)
+          @(posedge axil_clk_out);
+        #3.1;
+        rst_n = 1;
+        do
+          @(posedge clk);
+        while (!core_may_run());
+        wait_cycles(1 + (offset + 2) % 5);
+        hold_responses = 0;
+      end
+      begin
+        repeat (offset + 2)
+          @(negedge axil_clk_out);
+        if (kind == 0)
+          axil_write(address, data, strobe, response, abandoned);
+        else
+          axil_read(address, read_data, response, abandoned);
+      end
+    join
+    axil_skew = 1;
+
+    handshake_time = last_accept_time + clk_period;
+    handshake_offset = int'($ceil((handshake_time - fall_time) / (2.0 * clk_period)));
+    offset_count[handshake_offset]++;
+    before_close = handshake_time < fall_time + (AXIL_CLOSE_EDGES + 1) * 2.0 * clk_period;
+    if (before_close) begin
+      taken_before_close++;
+    end else begin
+      taken_after_open++;
+      check_reopen(name, handshake_time);
+    end
+
+    if (abandoned) begin
+      fail($sformatf("%s of %03x got no response across the core reset", name, address));
+    end else if (response !== OKAY) begin
+      fail($sformatf("%s of %03x taken %0d cycles after rst_n fell answers %02b", name, address, handshake_offset,
+                     response));
+    end else if (kind == 0) begin
+      model.write_config(address, data, strobe);
+      check_register(address, model.read_config(address), "CONFIG after a write met by a core reset");
+    end else begin
+      if (kind == 2)
+        want = before_close ? drops : 0;
+      if (read_data !== want)
+        fail($sformatf("%s of %03x taken %0d cycles after rst_n fell returns %08x, expected %08x", name, address,
+                       handshake_offset, read_data, want));
+    end
+    wait_ports_open();
+  endtask
+
   task automatic run_core_reset();
     beat_list lists [$];
+    beat_list lone;
     occasion o;
     int edges;
-    realtime release_time;
-    int accept_edges;
-    int cells [] = '{2, 3, 6, 7};
+    int accepted;
+    int resets;
+    int cells [] = '{3, 6, 7};
+
+    // cell 2 leaves 140 words in the held queue while cell 3 is correlated
+    configure_cell(2, 1, 2, 0);
     foreach (cells[k])
       configure_cell(cells[k], 1, random_ncs(), 64);
-    ready_percent = 70;
+    hold_ready = 1;
     traffic_run = 1;
     fork
       config_traffic();
     join_none
-
-    // cells 2 and 3 valid and correlating, cells 6 and 7 partly sent
-    lists.push_back(make_occasion(2, 2, 1).stream);
-    lists.push_back(make_occasion(3, 2, 1).stream);
-    send(interleave(lists));
+    send(make_occasion(2, 2, 1).stream);
+    send(make_occasion(3, 2, 1).stream);
     wait_ingress_empty();
-    wait_cycles(400);
-    lists.delete();
+    wait_cycles(JOB_CYCLES + 1000);
+
+    // rst_n falls while cells 6 and 7 are in mid-occasion, and the stream is released with it
     lists.push_back(make_occasion(6, 3, 1).stream);
     lists.push_back(make_occasion(7, 3, 1).stream);
     send(cut(interleave(lists), 9 * N));
-    while (ingress_queue.size() > 0)
+    while (ingress_queue.size() > 4 * N)
       @(negedge ing_clk);
-    pause_ingress();
     stop_traffic();
-
-    // the reset falls in the cycle after a CONFIG write is accepted, so the core cannot have served it
-    fork
-      begin
-        logic [1:0] response;
-        bit abandoned;
-        axil_write(CONFIG + 12'h0A0, ~model.read_config(CONFIG + 12'h0A0), 4'hf, response, abandoned);
-        if (response !== SLVERR)
-          fail($sformatf("write accepted before the core reset answers %02b, expected SLVERR", response));
-      end
-    join_none
-    do begin
-      @(negedge axil_clk_out);
-      #2;
-    end while (!write_accept);
-    @(posedge axil_clk_out);
+    @(posedge clk);
     #1;
     rst_n = 0;
-    model.core_reset();
-    queue_history.delete();
-    ingress_queue.delete();
+    hold_ready = 0;
+    ready_percent = 100;
     edges = axil_edges;
 
-    // a read and two beats wait at the ports through the reset, presented once each side has seen it
-    wait_cycles(10);
+    // a read and two pairs wait at the closed ports
+    do
+      @(posedge clk);
+    while (!ingress_closed() || !axil_closed());
     send(pair(6, 0, 1));
     send(pair(7, 0, 1));
-    ingress_enable = 1;
     fork
-      check_register(CONFIG + 12'h010, model.read_config(CONFIG + 12'h010), "CONFIG after the core reset");
+      check_register(CONFIG + 12'h010, model.read_config(CONFIG + 12'h010), "CONFIG read across the core reset");
     join_none
-    wait_cycles(30);
-    if (axil_edges - edges < 18)
-      fail($sformatf("axil_clk_out gave %0d edges in 40 core cycles of reset", axil_edges - edges));
-    release_core_reset();
-    release_time = $realtime;
 
-    // first accesses after the release
-    while (ingress_queue.size() >= 4)
+    // reports leave until the core reset
+    while (fall_edges < CORE_RESET_EDGES + 1)
+      @(posedge clk);
+    $display("%0d report words left after rst_n fell", words_after_fall);
+    if (words_after_fall < 20)
+      fail($sformatf("only %0d report words left between the fall of rst_n and the core reset", words_after_fall));
+    wait_cycles(4);
+    if (axil_edges - edges < 18)
+      fail($sformatf("axil_clk_out gave %0d edges in %0d core cycles of reset", axil_edges - edges, fall_edges));
+    @(posedge clk);
+    #1;
+    rst_n = 1;
+
+    // first transfers after the release
+    accepted = beats_accepted;
+    while (beats_accepted == accepted)
       @(negedge ing_clk);
-    accept_edges = int'((last_beat_time - release_time) / ing_period);
-    $display("first ingress beat accepted %0d ingress cycles after the core reset", accept_edges);
-    if (accept_edges > 10)
-      fail("ingress too slow to accept after the core reset");
-    while (last_accept_time < release_time)
+    check_reopen("first ingress beat", last_beat_time + ing_period / 2.0);
+    while (last_accept_time < rise_time)
       @(negedge axil_clk_out);
-    accept_edges = int'((last_accept_time - release_time) / (2 * clk_period));
-    $display("first AXI4-Lite access accepted %0d cycles after the core reset", accept_edges);
-    if (accept_edges > 10)
-      fail("AXI4-Lite too slow to accept after the core reset");
+    check_reopen("first AXI4-Lite read", last_accept_time + clk_period);
     wait_cycles(40);
     traffic_run = 1;
     fork
@@ -915,6 +1225,38 @@ module prach_tb;
     wait_reports(40000);
     stop_traffic();
     $display("%0d configuration accesses beside the streams", traffic_count);
+
+    // every kind of access, presented from two cycles before the fall of rst_n to eight after
+    ready_percent = 30;
+    for (int offset = -2; offset <= 8; offset++)
+      for (int kind = 0; kind < 4; kind++)
+        reset_sweep_step(kind, offset);
+    ready_percent = 100;
+    foreach (offset_count[k])
+      $display("%0d transactions taken %0d AXI4-Lite cycles after rst_n fell", offset_count[k], k);
+    $display("%0d taken before the ports closed, %0d after they opened, %0d responses waiting at the core reset",
+             taken_before_close, taken_after_open, responses_across_reset);
+    if (taken_before_close < 8 || taken_after_open < 8 || responses_across_reset < 8)
+      fail("the sweep does not meet the closing of the ports from both sides");
+
+    // a pulse shorter than a core cycle still resets the core
+    lone = pair(1, 0, 1);
+    lone.beats.delete(0);
+    send(pair(2, 0, 1));
+    send(lone);
+    wait_reports(2000);
+    check_counters();
+    resets = core_resets;
+    @(posedge clk);
+    #2;
+    rst_n = 0;
+    #3;
+    rst_n = 1;
+    wait_ports_open();
+    if (core_resets != resets + 1)
+      fail("the bench did not follow the short pulse");
+    check_register(JOB_COUNT, 0, "JOB_COUNT after a short rst_n pulse");
+
     read_back_config();
     check_counters();
     check_idle();
@@ -1039,14 +1381,41 @@ module prach_tb;
     logic [31:0] waits;
     logic [31:0] final_waits;
 
-    // with 69 zones and no threshold every job writes 140 words, so the third job waits for room
-    configure_cell(3, 3, 2, 0);
+    // With 69 zones and no threshold every job writes 140 words. Cell 0 runs one job and cell 3 four,
+    // 700 words in all against a queue of 256.
+    configure_cell(0, 1, 2, 0);
+    configure_cell(3, 4, 2, 0);
     hold_ready = 1;
+    o = make_occasion(0, 1, 1);
+    send(o.stream);
     o = make_occasion(3, 2, 2);
     send(o.stream);
     wait_ingress_empty();
     start = core_cycle;
-    wait_cycles(2 * JOB_CYCLES + 4000);
+    do begin
+      wait_cycles(200);
+      read_register(STATUS, status);
+    end while (status[24:16] < 140 && core_cycle - start < JOB_CYCLES + 2000);
+    if (status[24:16] != 140)
+      fail($sformatf("STATUS %08x after the first job, expected 140 words queued", status));
+
+    // 30 words leave, so that 146 are free when cell 3's first job hands over to its second
+    pass_words = 30;
+    while (pass_words > 0)
+      @(posedge clk);
+    start = core_cycle;
+    do begin
+      wait_cycles(200);
+      read_register(STATUS, status);
+    end while (status[24:16] < 250 && core_cycle - start < JOB_CYCLES + 2000);
+    read_register(WAIT_COUNT, waits);
+    $display("after the second job: STATUS %08x, WAIT_COUNT %0d", status, waits);
+    if (status[24:16] != 250 || waits != 0)
+      fail($sformatf("STATUS %08x and WAIT_COUNT %0d after the second job, expected 250 words and no wait", status,
+                     waits));
+
+    // the third job's search finds 6 free words and waits, and the fourth job waits for room
+    wait_cycles(JOB_CYCLES + 1000);
     read_register(STATUS, status);
     read_register(WAIT_COUNT, waits);
     $display("while held: STATUS %08x, WAIT_COUNT %0d", status, waits);
@@ -1088,8 +1457,8 @@ module prach_tb;
     o = make_occasion(7, 1, 1);
     send(o.stream);
     wait_reports(5000);
-    if (summary_cycles.size() != 20)
-      fail($sformatf("%0d summaries, expected 20", summary_cycles.size()));
+    if (summary_cycles.size() != 22)
+      fail($sformatf("%0d summaries, expected 22", summary_cycles.size()));
     check_counters(0);
     check_idle();
   endtask
@@ -1101,11 +1470,29 @@ module prach_tb;
     occasion high;
     occasion extra;
     occasion long_repetition;
+    occasion gap;
     beat_list overrun = new();
     int cells [] = '{1, 2, 3, 5};
+    longint tlast_cycle;
+    longint summary_delay;
+    longint summary_due;
+    longint burst_cycles [$];
     foreach (cells[k])
       configure_cell(cells[k], 1, random_ncs(), 64);
     ready_percent = 80;
+
+    // an idle block and one occasion of cell 6 without its repetition-0 sample 40
+    check_register(STATUS, 0, "STATUS before an invalid occasion on an idle block");
+    gap = new(6, 1, 100);
+    gap.build(stimulus_rng);
+    gap.stream.beats.delete(80);
+    gap.stream.beats.delete(80);
+    send(gap.stream);
+    wait_ingress_empty();
+    if (model.invalid_count != 1 || model.drop_count != 0)
+      fail("a missing sample does not give one invalid occasion without drops in the model");
+    wait_reports(2000);
+    check_register(STATUS, 0, "STATUS after an invalid occasion on an idle block");
 
     // cell 1 correlating, with two pairs straight after its tlast
     o = make_occasion(1, 2, 1);
@@ -1113,6 +1500,7 @@ module prach_tb;
     send(pair(1, 1, 0));
     send(pair(1, 1, 0));
     wait_ingress_empty();
+    tlast_cycle = last_tlast_cycle;
     wait_cycles(300);
 
     // Overrun on cell 1, and three broken occasions. The repetition-12 beats of cell 3 sit between
@@ -1143,19 +1531,121 @@ module prach_tb;
     lists.push_back(long_repetition.stream);
     send(interleave(lists));
     wait_ingress_empty();
-    if (model.overrun_count != 12 || model.drop_count != 15 || model.invalid_count != 3)
-      fail("error stimulus did not give 12 overruns, 15 drops and 3 invalid occasions in the model");
+    if (model.overrun_count != 12 || model.drop_count != 15 || model.invalid_count != 4)
+      fail("error stimulus did not give 12 overruns, 15 drops and 4 invalid occasions in the model");
 
     // after the overrun cell 1 gives one invalid occasion, then cell 2 recovers
     wait_cell_free(1, 20000);
+    summary_delay = job_summary_cycle[1] - tlast_cycle;
     o = make_occasion(1, 2, 1);
     send(o.stream);
     o = make_occasion(2, 1, 2);
     send(o.stream);
     wait_ingress_empty();
-    if (model.invalid_count != 4 || model.job_count != 6)
-      fail("the error run does not give four invalid summaries and six in all in the model");
-    wait_reports(40000);
+    if (model.invalid_count != 5 || model.job_count != 7)
+      fail("the error run does not give five invalid summaries and seven in all in the model");
+
+    // Invalid occasions of cell 5 reach the core from 60 cycles before the summary of cell 2 to 60 after,
+    // so that one of them arrives as the busy flag falls. The summary is due as long after cell 2's tlast
+    // as cell 1's came after its own, both jobs having started on an idle block.
+    summary_due = last_tlast_cycle + summary_delay;
+    while (core_cycle < summary_due - 64)
+      @(posedge clk);
+    for (int k = 0; k < 12; k++) begin
+      send(pair(5, 0, 1));
+      wait_cycles(10);
+      burst_cycles.push_back(last_tlast_cycle);
+    end
+    wait_ingress_empty();
+    wait_reports(2000);
+    $display("cell 2's summary due in cycle %0d, received in cycle %0d, invalid occasions ended from %0d to %0d",
+             summary_due, job_summary_cycle[2], burst_cycles[0], burst_cycles[$]);
+    if (job_summary_cycle[2] < burst_cycles[0] || job_summary_cycle[2] > burst_cycles[$])
+      fail("the invalid occasions do not surround the last summary");
+    if (model.invalid_count != 17)
+      fail("the invalid occasions after the last summary are not twelve in the model");
+    check_counters();
+    check_idle();
+  endtask
+
+  task automatic run_overrun();
+    occasion o;
+    logic [31:0] count;
+    int overruns;
+    int fewest = 0;
+    int most = 0;
+    longint free_cycle;
+    configure_cell(0, 4, random_ncs(), 64);
+    set_root(0, 47);
+
+    // occasion 1 sent whole while occasion 0's four jobs are queued or running, its tlast among the overruns
+    o = make_occasion(0, 2, 2);
+    send(o.stream);
+    o = make_occasion(0, 2, 1);
+    send(o.stream);
+    wait_ingress_empty();
+    if (model.overrun_count != 4 * N || model.job_count != 5 || model.expected[$ - 1].data[24] !== 1
+        || model.expected[$ - 1].data[15:8] !== 1)
+      fail("an occasion sent whole during the jobs does not end invalid with occasion number 1 in the model");
+    wait_cell_free(0, 4 * JOB_CYCLES + 2000);
+    wait_reports(2000);
+    check_counters();
+
+    // occasion 2 once the cell is free
+    o = make_occasion(0, 2, 2);
+    send(o.stream);
+    wait_ingress_empty();
+    while (summary_cycles.size() < 8)
+      @(posedge clk);
+
+    // Occasion 3 starts 280 cycles before occasion 2's last job frees the cell. Its beats go to the model
+    // once OVERRUN_COUNT has told where the cell freed, and that point must lie where the summary puts it.
+    free_cycle = summary_cycles[7] + JOB_CYCLES - 207;
+    o = make_occasion(0, 2, 1);
+    defer_cell = 0;
+    while (core_cycle < free_cycle - 280)
+      @(posedge clk);
+    send(o.stream);
+    wait_cell_free(0, 2 * JOB_CYCLES);
+    hold_ready = 1;
+    free_cycle = job_summary_cycle[0] - 207;
+    wait_ingress_empty();
+    wait_cycles(50);
+    defer_cell = -1;
+    read_register(OVERRUN_COUNT, count);
+    overruns = int'(count) - int'(model.overrun_count);
+    foreach (deferred_cycles[k]) begin
+      if (deferred_cycles[k] < free_cycle - 30)
+        fewest++;
+      if (deferred_cycles[k] < free_cycle + 10)
+        most++;
+    end
+    $display("occasion 3: %0d of %0d beats overrun, %0d to %0d expected from the summary", overruns, deferred.size(),
+             fewest, most);
+    if (overruns < fewest || overruns > most || overruns == 0 || overruns == deferred.size())
+      fail($sformatf("%0d beats of occasion 3 overrun, expected %0d to %0d", overruns, fewest, most));
+    model.cell_busy[0] = 1;
+    foreach (deferred[k]) begin
+      if (k == overruns)
+        model.cell_busy[0] = 0;
+      model.beat(deferred[k].data, deferred[k].user, deferred[k].last);
+    end
+    model.cell_busy[0] = 0;
+    deferred.delete();
+    deferred_cycles.delete();
+    hold_ready = 0;
+    if (model.invalid_count != 2 || model.expected.size() != 2 || model.expected[0].data[24] !== 1)
+      fail("occasion 3 does not end invalid at its own tlast in the model");
+    wait_reports(2000);
+
+    // occasion 4 is judged on its own
+    configure_cell(0, 1, random_ncs(), 64);
+    set_root(0, 47);
+    o = make_occasion(0, 1, 2);
+    send(o.stream);
+    wait_reports(20000);
+    if (summary_cycles.size() != 11)
+      fail($sformatf("%0d summaries, expected 11", summary_cycles.size()));
     check_counters();
     check_idle();
   endtask
@@ -1243,21 +1733,22 @@ module prach_tb;
     check_counters();
     check_idle();
 
-    // a write accepted just before the readies fall in a core reset answers SLVERR and changes nothing
+    // a write presented just after rst_n falls is still taken, answered OKAY and done
     write_register(CONFIG + 12'h1F0, 32'h5A5A_0FF0);
-    repeat (4)
-      @(posedge axil_clk_out);
+    @(posedge axil_clk_out);
     #1;
     rst_n = 0;
-    model.core_reset();
-    queue_history.delete();
-    @(posedge axil_clk_out);
     axil_skew = 0;
-    write_register(CONFIG + 12'h1F0, 32'hA5A5_F00F, 4'hf, SLVERR);
+    write_register(CONFIG + 12'h1F0, 32'hA5A5_F00F);
     axil_skew = 1;
-    wait_cycles(20);
-    release_core_reset();
-    check_register(CONFIG + 12'h1F0, 32'h5A5A_0FF0, "CONFIG after a write that the core reset refused");
+    if (last_accept_time > fall_time + AXIL_CLOSE_EDGES * 2.0 * clk_period)
+      fail("a write presented as rst_n fell was not taken before the ports closed");
+    wait_cycles(CORE_RESET_EDGES);
+    @(posedge clk);
+    #1;
+    rst_n = 1;
+    wait_ports_open();
+    check_register(CONFIG + 12'h1F0, 32'hA5A5_F00F, "CONFIG after a write taken as rst_n fell");
     check_counters();
     check_idle();
   endtask
@@ -1266,7 +1757,11 @@ module prach_tb;
   initial begin
     longint limit;
     wait (started);
-    limit = (test_name == "workload") ? 800000 : 160000;
+    case (test_name)
+      "workload": limit = 800000;
+      "bank_share", "overrun": limit = 200000;
+      default: limit = 160000;
+    endcase
     #(limit * clk_period);
     fail($sformatf("watchdog after %0d core cycles", limit));
     $finish;
@@ -1297,6 +1792,7 @@ module prach_tb;
       "axil_reset": run_axil_reset();
       "backpressure": run_backpressure();
       "errors": run_errors();
+      "overrun": run_overrun();
       "registers": run_registers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

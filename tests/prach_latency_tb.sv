@@ -135,12 +135,13 @@ module prach_latency_tb;
   endtask
 
   initial begin
-    repeat (10)
+    // rst_n is held for more than 40 core cycles, because the delay line of the core reset has no reset
+    repeat (44)
       @(posedge clk);
     #1.3 ing_rst_n = 1;
     #17.1 s_axil_aresetn = 1;
     #9.4 rst_n = 1;
-    repeat (40)
+    repeat (60)
       @(posedge clk);
 
     // repetition 0 writes without a read, repetition 1 adds to the word it reads

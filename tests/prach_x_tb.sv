@@ -210,7 +210,8 @@ module prach_x_tb;
   initial begin
     int failed;
     $timeformat(-9, 1, " ns", 0);
-    repeat (10)
+    // rst_n is held for more than 40 core cycles, because the delay line of the core reset has no reset
+    repeat (44)
       @(posedge clk);
     #1.3 ing_rst_n = 1;
     #17.1 s_axil_aresetn = 1;

@@ -9,6 +9,7 @@ module prach_control_tb;
     logic ing_rst_n = 1'b0;
     logic s_axil_aresetn = 1'b0;
     logic rst_core_n;
+    logic core_open;
     logic rst_ing_n;
     logic rst_axil_n;
 
@@ -22,11 +23,12 @@ module prach_control_tb;
         .clk_out(axil_clk)
     );
 
-    prach_reset_sync u_core_reset_sync (
+    prach_core_reset u_core_reset (
         .clk(clk),
-        .rst_n_in(rst_n),
+        .rst_n(rst_n),
         .test_mode(1'b0),
-        .rst_n_out(rst_core_n)
+        .core_open(core_open),
+        .core_rst_n(rst_core_n)
     );
 
     prach_reset_sync u_ing_reset_sync (
@@ -73,6 +75,7 @@ module prach_control_tb;
         .s_axis_ing_tready(ing_tready),
         .clk(clk),
         .rst_n(rst_core_n),
+        .core_open(core_open),
         .cell_locked(cell_locked),
         .upd_valid(upd_valid),
         .upd_ready(upd_ready),
@@ -146,6 +149,7 @@ module prach_control_tb;
         .s_axil_rready(rready),
         .clk(clk),
         .rst_n(rst_core_n),
+        .core_open(core_open),
         .mem_ce(config_ce),
         .mem_we(config_we),
         .mem_addr(config_addr),
@@ -199,6 +203,7 @@ module prach_control_tb;
     prach_report_queue u_report_queue (
         .clk(clk),
         .rst_n(rst_core_n),
+        .core_open(core_open),
         .rep_wr_valid(rep_wr_valid),
         .rep_wr_ready(rep_wr_ready),
         .rep_wr_data(rep_wr_data),
@@ -493,9 +498,40 @@ module prach_control_tb;
 
     // readies and valids that must stay low
 
-    bit core_reset_window = 1'b0;
+    bit core_reset_window = 1'b1;
+    bit core_ingress_window = 1'b1;
+    bit core_reset_pending = 1'b1;
     bit axil_reset_window = 1'b0;
     bit ingress_reset_window = 1'b0;
+
+    // A core reset closes the AXI4-Lite port 7 and the ingress port 10 cycles of their clocks after rst_n
+    // falls, and both stay closed until the core reset is released.
+    always @(negedge rst_n) begin
+        core_reset_pending = 1'b1;
+        fork
+            begin
+                repeat (7) @(posedge axil_clk);
+                #1;
+                core_reset_window = core_reset_pending;
+            end
+            begin
+                repeat (10) @(posedge ing_clk);
+                #1;
+                core_ingress_window = core_reset_pending;
+            end
+        join_none
+    end
+
+    always @(posedge rst_core_n) begin
+        core_reset_pending = 1'b0;
+        core_reset_window = 1'b0;
+        core_ingress_window = 1'b0;
+    end
+
+    task automatic wait_core_released();
+        #1;
+        wait (!core_reset_pending);
+    endtask
 
     always @(posedge axil_clk) begin
         if ((core_reset_window || axil_reset_window) && (awready || wready || arready)) begin
@@ -509,6 +545,9 @@ module prach_control_tb;
     always @(posedge ing_clk) begin
         if (ingress_reset_window && ing_tready) begin
             fail("ingress tready is high in reset");
+        end
+        if (core_ingress_window && ing_tready) begin
+            fail("ingress tready is high while the core reset closes the port");
         end
     end
 
@@ -795,9 +834,11 @@ module prach_control_tb;
         run_against_model("clean occasions after random faults", merged);
     endtask
 
-    // beats of a locked cell are overruns, and the cell's next occasion is invalid
+    // Beats of a locked cell are overruns. An overrun tlast still ends its occasion as invalid, so the
+    // next occasion is judged on its own, and an occasion cut by the lock ends invalid at its own tlast.
     task automatic test_overrun();
         beat_t beats [$];
+        beat_t rest [$];
         item_t want [$];
         int overruns_before;
         overruns_before = overrun_events;
@@ -807,6 +848,7 @@ module prach_control_tb;
         build_occasion(3, '{139}, beats);
         send(beats);
         wait_ingress_idle();
+        want.push_back(end_event(3, 1'b1));
         check_items("locked cell_id", 3, want);
         if (overrun_events != overruns_before + 278) begin
             fail($sformatf("locked cell counted %0d overruns", overrun_events - overruns_before));
@@ -815,18 +857,43 @@ module prach_control_tb;
         #1;
         cell_locked[3] = 1'b0;
         beats.delete();
+        want.delete();
         build_occasion(3, '{139}, beats);
-        expect_pairs(beats, 1'b1, want);
+        expect_pairs(beats, 1'b0, want);
         send(beats);
         wait_ingress_idle();
-        check_items("occasion after an overrun", 3, want);
+        check_items("occasion after an overrun occasion", 3, want);
+
+        // the lock falls after 100 beats, and the rest of the occasion pairs from index 0
+        beats.delete();
+        overruns_before = overrun_events;
+        build_occasion(3, '{139, 139}, beats);
+        for (int position = 100; position < beats.size(); position++) begin
+            rest.push_back(beats[position]);
+        end
+        beats = beats[0:99];
+        @(posedge clk);
+        #1;
+        cell_locked[3] = 1'b1;
+        send(beats);
+        wait_ingress_idle();
+        @(posedge clk);
+        #1;
+        cell_locked[3] = 1'b0;
+        model_clear();
+        model_ok[3] = 1'b0;
+        run_against_model("occasion cut by the lock", rest);
+        if (overrun_events != overruns_before + 100) begin
+            fail($sformatf("a lock over 100 beats counted %0d overruns", overrun_events - overruns_before));
+        end
+
         beats.delete();
         want.delete();
         build_occasion(3, '{139}, beats);
         expect_pairs(beats, 1'b0, want);
         send(beats);
         wait_ingress_idle();
-        check_items("second occasion after an overrun", 3, want);
+        check_items("occasion after a cut occasion", 3, want);
 
         // a beat right behind its cell's valid end is an overrun too
         beats.delete();
@@ -1036,16 +1103,11 @@ module prach_control_tb;
 
         @(negedge clk);
         rst_n = 1'b0;
-        repeat (4) @(posedge ing_clk);
-        #1;
-        ingress_reset_window = 1'b1;
         repeat (6) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
-        @(posedge rst_core_n);
+        wait_core_released();
         @(posedge clk);
-        #1;
-        ingress_reset_window = 1'b0;
         #1;
         upd_ready = 1'b1;
         items.delete();
@@ -1262,13 +1324,14 @@ module prach_control_tb;
         end
     endtask
 
-    // the slave holds its readies low through a core reset and answers an accepted read with an error
+    // A read taken just before the ports close is answered as usual, a transaction offered while
+    // they are closed waits for the release, and the first access after it is taken.
     task automatic test_core_reset_axil();
         logic [31:0] data;
         logic [1:0] resp;
         bit answered;
 
-        // a read held back behind context loads is cut by the reset
+        // a read held back behind context loads, taken as rst_n falls
         answered = 1'b0;
         fork
             begin
@@ -1281,8 +1344,9 @@ module prach_control_tb;
                 @(posedge axil_clk);
                 axil_read(12'h408, data, resp);
                 answered = 1'b1;
-                if (resp != 2'b10 || data != 32'd0) begin
-                    fail($sformatf("a read cut by the core reset gave %h response %b", data, resp));
+                if (resp != 2'b00 || data != config_model[1][31:0]) begin
+                    fail($sformatf("a read taken as rst_n fell gave %h response %b, expected %h response 00", data, resp,
+                                   config_model[1][31:0]));
                 end
             end
             begin
@@ -1291,20 +1355,16 @@ module prach_control_tb;
                 rst_n = 1'b0;
                 #1;
                 ctx_req = 1'b0;
-                repeat (3) @(posedge axil_clk);
-                #1;
-                core_reset_window = 1'b1;
             end
         join
-        repeat (4) @(posedge axil_clk);
-        if (!answered) begin
-            fail("a read accepted old_word the core reset got no answer");
+        if (!rst_core_n) begin
+            fail("the read taken as rst_n fell was answered only after the core reset");
         end
 
-        // a transaction offered during the reset waits for the release
+        // a write offered while the ports are closed
         fork
             begin
-                @(posedge axil_clk);
+                repeat (8) @(posedge axil_clk);
                 axil_write(12'h440, 32'h1234_5678, 4'hF, resp);
                 if (resp != 2'b00) begin
                     fail("a write offered during the core reset was refused");
@@ -1315,23 +1375,20 @@ module prach_control_tb;
                 repeat (12) @(posedge clk);
                 @(negedge clk);
                 rst_n = 1'b1;
-                @(posedge rst_core_n);
-                core_reset_window = 1'b0;
             end
         join
+        if (core_reset_pending) begin
+            fail("the write offered during the core reset was answered before the release");
+        end
         config_check(8);
 
         // an access in the first cycle after the release
         @(negedge clk);
         rst_n = 1'b0;
-        repeat (2) @(posedge axil_clk);
-        #1;
-        core_reset_window = 1'b1;
         repeat (8) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
-        @(posedge rst_core_n);
-        core_reset_window = 1'b0;
+        wait_core_released();
         axil_read(12'h000, data, resp);
         if (data != 32'h5052_4113 || resp != 2'b00) begin
             fail("the first access after the core reset failed");
@@ -1406,7 +1463,8 @@ module prach_control_tb;
         end
         rst_n = 1'b1;
         s_axil_aresetn = 1'b1;
-        wait (rst_core_n && rst_axil_n);
+        wait_core_released();
+        wait (rst_axil_n);
         read_expect(12'h000, 32'h5052_4113, 2'b00);
         config_check(12);
     endtask
@@ -1648,10 +1706,11 @@ module prach_control_tb;
         for (int word = 0; word < 64; word++) begin
             config_model[word] = 'x;
         end
-        repeat (3) @(posedge clk);
+        repeat (45) @(posedge clk);
         rst_n = 1'b1;
         ing_rst_n = 1'b1;
         s_axil_aresetn = 1'b1;
+        wait_core_released();
         repeat (20) @(posedge clk);
 
         $display("%0t test_valid_occasions", $time);
