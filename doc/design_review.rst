@@ -3,6 +3,8 @@ Kelantan-PRACH design review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below has the failing case, its severity, the change made to the plan, and the test or run that covers it. Bench runs are the ``+test=`` runs of tb/prach_tb.sv. The Kelantan-PRACH specification already carries every change.
 
+A second review of the plan after the RTL freeze gave R11 to R16. Each case was run on the design as it stood. R11 to R14 were already handled by the design and only gained a directed test. R15 and R16 failed and changed the RTL, and the specification and the reference model follow them.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 7 35 30 24
@@ -62,3 +64,33 @@ The plan was reviewed against the requirements before design work began, by work
      - The read margin after the 6.4 ns access is 0.5 to 0.9 ns once the capture register's setup and clock variation are counted.
      - Capture registers stand along each macro's pin edge, and the macro's clock pin must not arrive later than theirs.
      - Placed timing report of the bank read paths (run r01), and the clock report of the routed layout, in which every SRAM is clocked 0.04 to 0.17 ns ahead of its earliest capture register (run r04).
+   * - R11
+     - high
+     - Cell 0 uses one repetition. An occasion is cut after 100 samples and ends with tlast. If the sample count only restarted on a change of repetition, the next occasion would start at index 100, wrap at 139 and still look complete, and every later occasion would be rotated.
+     - None needed. The counters of a cell are cleared at its tlast beat, so every occasion starts at index 0.
+     - Bench run truncated (a cut occasion of one repetition, then two full ones with preambles).
+   * - R12
+     - medium
+     - m_axis_rep_tready is held low. Job 2 starts while job 1, not yet searched, has written nothing, so the room check passes twice for one free block of 140 words.
+     - None needed. The room check only keeps the correlator from waiting in normal operation. The queue refuses a write when full, the detector waits, and no report is lost. The specification now says so under Start of a job.
+     - Bench run backpressure (five jobs of 140 words each, 700 words against a queue of 256, with tready low).
+   * - R13
+     - high
+     - An update to cell 4 reads bank 0 three cycles before the correlator's first read of cell 0 in that bank, which follows a job on bank 1 without a gap, and its write meets the correlator read.
+     - None needed. Shared mode is raised when the job is committed, at least 16 cycles before its first read, and an ordinary update after shared mode waits for a shared-mode write in flight.
+     - Bench run bank_share (dense updates to cell 4 across the start and the end of cell 0's jobs). Update path unit testbench (mode_switch, trace_shared_lead) and the Murphi model.
+   * - R14
+     - medium
+     - On an idle block the detector's clock is stopped. An invalid occasion queues no job, so nothing would start the clock for its summary.
+     - None needed. An invalid occasion queues an entry marked invalid, and the busy flag counts every queue entry.
+     - Bench run errors (an invalid occasion alone on an idle block, its summary within 2,000 cycles, and invalid occasions just after the last summary of a valid job).
+   * - R15
+     - high
+     - rst_n alone in mid-traffic. The core went into reset at once while the ingress and AXI4-Lite sides saw it only through their synchronizers, so tready and the AXI4-Lite readies stayed open for two or three cycles into logic in reset, and a transaction taken then was answered with SLVERR.
+     - Two-step core reset (prach_core_reset). rst_n first closes the ports, the core goes on to serve what it has taken, and the core reset follows 34 or 35 cycles later. bvalid and rvalid stay high until their handshake.
+     - Bench run core_reset (port closing times, 44 core resets against AXI4-Lite transactions of every kind at offsets of -2 to 8 cycles, a short pulse).
+   * - R16
+     - medium
+     - Cell 0's jobs stay queued while its next occasion arrives and is dropped as an overrun, tlast included. With the rule that such a tlast does not end the occasion, the flag stayed clear and the following good occasion was discarded.
+     - A tlast beat dropped as an overrun ends its occasion as invalid and sets the flag again, so the occasion gives one invalid summary and the next one is judged on its own.
+     - Bench run overrun (a whole occasion dropped as overrun, then a valid one, and an occasion dropped in part).
