@@ -28,7 +28,7 @@ Signal pins are on Metal2 (north and south edges) and Metal3 (west edge). The ex
 Power
 -----
 
-The chip joins the block's TopMetal1 straps (2.2 um wide, 75.6 um apart per net) from its TopMetal2 straps, which cross them. The block's own static drop and the chip grid's drop above it add, and together they must stay within the specification's 3% per rail. The block was signed off with its feed points where TopMetal2 straps, taken every 200 um per net from east to west (VDD at y = 50 um plus multiples of 200 um, VSS at y = 150 um plus multiples of 200 um), cross its TopMetal1 straps of the same net (signoff/power_sources.py). Its drop was then 0.08% (0.99 mV) on the worse rail at 62.4 mW of the sustained workload (run r04), which leaves about 2.9% for the chip's grid. A chip grid with fewer crossings must be checked again with its own feed points.
+The chip joins the block's TopMetal1 straps (2.2 um wide, 75.6 um apart per net) from its TopMetal2 straps, which cross them. The block's own static drop and the chip grid's drop above it add, and together they must stay within the specification's 3% per rail. The block was signed off with its feed points where TopMetal2 straps, taken every 200 um per net from east to west (VDD at y = 50 um plus multiples of 200 um, VSS at y = 150 um plus multiples of 200 um), cross its TopMetal1 straps of the same net (signoff/power_sources.py). Its drop was then 0.10% (1.14 mV) on the worse rail at 63.1 mW of the sustained workload (run r05), which leaves about 2.9% for the chip's grid. A chip grid with fewer crossings must be checked again with its own feed points.
 
 Clocks and timing
 -----------------
@@ -41,6 +41,8 @@ Resets
 ------
 
 rst_n, ing_rst_n and s_axil_aresetn are asserted asynchronously and released inside the block through a synchronizer in each domain. Any of them may be asserted alone at any time, with the effects given in the interface description, section Resets.
+
+The core reset takes effect 34 or 35 clk cycles after rst_n falls, once the ports are closed, and it needs clk running. At power-up rst_n must therefore be held low for at least 40 clk cycles after clk starts, and the block's outputs are not defined before that. The chip's reset controller must keep clk running through every core reset.
 
 Hand-off views
 --------------

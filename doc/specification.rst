@@ -340,4 +340,4 @@ The power grid has Metal1 rails, Metal5 straps from east to west in the band and
 Clocking
 --------
 
-clk enters at the west edge and drives one tree within the fanout limit of 8. The divider stands near the root, and axil_clk drives the AXI4-Lite slave and, through a buffer, the axil_clk_out pin. The lanes, the chirp generator and the detector hang behind the clock gate u_core_gate. Each SRAM clock pin has a buffer of its own, taken from the tree two levels above the leaf that clocks most of its read-capture registers, so the macro is clocked slightly ahead of the registers that capture its read word. ing_clk drives the ingress side of the FIFO only. In shift mode test_mode selects clk for the ingress domain and opens the divider's gate, and eight scan chains of 964 or 965 registers run from scan_in to scan_out along the core from west to east.
+clk enters at the west edge and drives one tree within the fanout limit of 8. The divider stands near the root, and axil_clk drives the AXI4-Lite slave and, through a buffer, the axil_clk_out pin. The lanes, the chirp generator and the detector hang behind the clock gate u_core_gate. Each SRAM clock pin has a buffer of its own, taken from the tree two levels above the leaf that clocks most of its read-capture registers, so the macro is clocked slightly ahead of the registers that capture its read word. ing_clk drives the ingress side of the FIFO only. In shift mode test_mode selects clk for the ingress domain and opens the divider's gate, and eight scan chains of 969 or 970 registers run from scan_in to scan_out along the core from west to east.

@@ -51,3 +51,12 @@ Each row is one run of the flow on the full design (eight cells, NUM_LANES = 3, 
      - 0
      - 0
      - 1,658,855
+   * - r05_core_reset_and_overrun.rst
+     - c2501da
+     - GDS, sign-off (all checks pass)
+     - +1.017
+     - 0.00
+     - +0.052
+     - 0
+     - 0
+     - 1,657,443

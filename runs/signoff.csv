@@ -1,16 +1,16 @@
 name,figure,value
 prach,bench_occasion_cycles,422774
 prach,bench_root_cycles,13066
-prach,cell_area_um2,831970
+prach,cell_area_um2,830558
 prach,core_area_um2,3.13811e+06
 prach,die_area_um2,3.23741e+06
-prach,excepted_endpoints,262
+prach,excepted_endpoints,172
 prach,exceptions,9
-prach,hold_slack_ns,0.023779
+prach,hold_slack_ns,0.052008
 prach,max_delays_ns,8.138
 prach,period_ns,8.333
-prach,power_mw,62.3807
-prach,setup_slack_ns,0.937018
-prach,synth_cells,36511
-prach,timed_endpoints,41611
-prach,wire_length_um,2.45188e+06
+prach,power_mw,63.0849
+prach,setup_slack_ns,1.01709
+prach,synth_cells,36568
+prach,timed_endpoints,41806
+prach,wire_length_um,2.44307e+06

@@ -6,37 +6,37 @@ Kelantan-PRACH is a short-format PRACH preamble detector for eight cells (four s
 
 The north row holds banks 0 and 1 and the configuration memory, the south row banks 2 and 3, the profile buffer and the report queue, with their pins facing the central band of logic.
 
-The IHP block signs off: the whole sign-off run of the layout of commit 2ea4115 ends in SIGNOFF PASS (runs/r04_signoff.rst), and the project's own checks pass on the same build. The limits it was held to are the specification's, in `signoff/prach.limits.toml`. No sign-off item is pending. One row of the project's own in `signoff/pending` notes that the limit's planned size (60,000 cells) is twice the requirements' 30,000.
+The IHP block signs off: the whole sign-off run of the layout of commit c2501da ends in SIGNOFF PASS (runs/r05_core_reset_and_overrun.rst), and the project's own checks pass on the same build. The limits it was held to are the specification's, in `signoff/prach.limits.toml`. No sign-off item is pending. One row of the project's own in `signoff/pending` notes that the limit's planned size (60,000 cells) is twice the requirements' 30,000.
 
 ## Targets and results
 
-Figures are from the layout of commit 2ea4115 and its sign-off run (runs/r04_signoff.rst), unless a row names another source. Timing is by the sign-off command with extracted parasitics and 5% OCV, at the slow corner (1.08 V, 125 C) for setup and at every corner for hold.
+Figures are from the layout of commit c2501da and its sign-off run (runs/r05_core_reset_and_overrun.rst), unless a row names another source. Timing is by the sign-off command with extracted parasitics and 5% OCV, at the slow corner (1.08 V, 125 C) for setup and at every corner for hold.
 
 | Target | Limit | Result |
 |---|---|---|
-| Core clock, setup | 120 MHz (8.333 ns) | +0.937 ns worst slack, slow corner |
+| Core clock, setup | 120 MHz (8.333 ns) | +1.017 ns worst slack, slow corner |
 | Ingress clock 122.88 MHz, AXI4-Lite clock 60 MHz (divided) | met | included in the worst slack above |
-| Hold, every mode and corner | 0.05 ns uncertainty | +0.024 ns worst slack (fast corner) |
-| Scan shift mode | 25 MHz | +4.309 ns setup, +0.024 ns hold |
-| Port budgets, drivers, loads, derates | specification's limits | sdc and clocks checks pass, port skew 0.065 ns |
+| Hold, every mode and corner | 0.05 ns uncertainty | +0.052 ns worst slack (fast corner) |
+| Scan shift mode | 25 MHz | +4.604 ns setup, +0.052 ns hold |
+| Port budgets, drivers, loads, derates | specification's limits | sdc and clocks checks pass, port skew 0.028 ns |
 | Outline | 4:1 | 3,598.56 by 899.64 um (4.000:1) |
-| Utilization at first placement | 52% | 51.9% (flow/check_floorplan.tcl reads 51.6%), 52.9% after routing |
+| Utilization at first placement | 52% | 52.0% (flow/check_floorplan.tcl reads 51.7%), 52.8% after routing |
 | Layers | Metal1 to TopMetal1 | nothing on TopMetal2 (routing check) |
-| Static IR drop per rail | 3% | 0.08% (0.99 mV), fed at the crossings of TopMetal2 straps taken every 200 um per net |
+| Static IR drop per rail | 3% | 0.10% (1.14 mV, VSS), fed at the crossings of TopMetal2 straps taken every 200 um per net |
 | Update latency, FIFO output to bank write | 7 cycles | written in cycle 6 (`make target-check`) |
 | Forwarding loop | one 8.333 ns cycle | +2.63 ns worst slack of the loop (`make target-check`) |
 | One root on both antennas | 13,066 cycles | 13,066 (bench workload run) |
 | Eight cells, four roots, in 5 ms | 600,000 cycles | 422,774 (bench workload run) |
-| Size | about 30,000 cells (lock: 60,000) | 36,511 cells after synthesis, 34,781 without buffers and ties, NUM_LANES = 3 |
+| Size | about 30,000 cells (lock: 60,000) | 36,568 cells after synthesis, 34,743 without buffers and ties, NUM_LANES = 3 |
 | Port: bit-identical reports on the two-cell workload | IHP and sky130 netlists | same 12 report words from both RTLs and both netlists (`make port-check`) |
 | Port: no kit cell outside the wrappers | | passes on the RTL and on both netlists |
 | DRC, LVS | no violation | 0 DRC markers (main rules), LVS clean |
-| Clock skew, clk | | 0.122 ns, insertion delay 1.78 ns (slow) |
-| Power, sustained workload | | 62.4 mW (typical corner) |
+| Clock skew, clk | | 0.092 ns, insertion delay 1.55 to 1.64 ns (slow, flow clock report) |
+| Power, sustained workload | | 63.1 mW (typical corner) |
 
-The sky130 reference (`make ref`, commit 2ea4115) synthesizes to 23,768 cells and 318,774 um2 of cells with 3,132,984 um2 of macros. Static timing without wires gives +1.540 ns of setup slack on clk at 85 MHz and +1.388 ns on ing_clk. The sky130 SRAMs have typical views only, so these figures are estimates.
+The sky130 reference (`make ref`, commit c2501da) synthesizes to 24,370 cells and 320,071 um2 of cells with 3,132,984 um2 of macros. Static timing without wires gives +1.555 ns of setup slack on clk at 85 MHz and +1.301 ns on ing_clk. The sky130 SRAMs have typical views only, so these figures are estimates.
 
-RTL freeze: the RTL is frozen at commit 2ea4115, with the die of 3,598.56 by 899.64 um (3,237,409 um2) that 52% utilization gives at that netlist. From then on an RTL change needs a reason from a report, a review row or a failing test.
+RTL freeze: the RTL is frozen at commit 2ea4115, with the die of 3,598.56 by 899.64 um (3,237,409 um2) that 52% utilization gives at that netlist. From then on an RTL change needs a reason from a report, a review row or a failing test. Two such changes followed, for rows R15 and R16 of the design review: the two-step core reset and an overrun tlast that ends its occasion. The outline stays.
 
 ## Repository
 
