@@ -116,7 +116,7 @@ Step                                Timing
 ports close                         ``s_axis_ing_tready`` is low from 10 ing_clk cycles after rst_n falls, and no AXI4-Lite ready rises from 7 axil_clk cycles after it
 core runs on                        beats already taken are read and reports are sent, and a transaction already taken is answered with its normal response
 core reset                          34 or 35 clk cycles after rst_n falls, however short the pulse
-core released                       38 or 39 clk cycles after rst_n rises, or after the core reset if rst_n rose before it
+core released                       38 or 39 clk cycles after rst_n rises, so even the shortest pulse holds the core in reset for four cycles
 ports open                          through the start-up handshake of each port, within 16 clk cycles after the core is released
 ==================================  ==================================================================================
 
