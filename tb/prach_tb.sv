@@ -428,6 +428,7 @@ module prach_tb;
   realtime last_accept_time = 0;
   bit axil_skew = 1;
   bit hold_responses = 0;
+  int response_percent = 70;
 
   task automatic axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                             output logic [1:0] response, output bit abandoned);
@@ -477,7 +478,7 @@ module prach_tb;
         abandoned = !response_done;
         break;
       end
-      s_axil_bready = !hold_responses && axil_rng.chance(70);
+      s_axil_bready = !hold_responses && axil_rng.chance(response_percent);
       if (s_axil_bvalid && s_axil_bready) begin
         response = s_axil_bresp;
         response_done = 1;
@@ -523,7 +524,7 @@ module prach_tb;
         abandoned = !response_done;
         break;
       end
-      s_axil_rready = !hold_responses && axil_rng.chance(70);
+      s_axil_rready = !hold_responses && axil_rng.chance(response_percent);
       if (s_axil_rvalid && s_axil_rready) begin
         data = s_axil_rdata;
         response = s_axil_rresp;
@@ -652,6 +653,51 @@ module prach_tb;
     while (traffic_active)
       @(negedge axil_clk_out);
   endtask
+
+  // Back-to-back writes to the first 16 words, each read back at once, until the given cycle, writing
+  // no word of one cell. They alternate with fixed timing, so that where the train starts sets where
+  // each access reaches the configuration memory.
+  int burst_count = 0;
+  int burst_edges [2][$];
+
+  task automatic config_burst(int cell_id, longint until_cycle);
+    logic [11:0] address = CONFIG + 12'(8 * traffic_rng.range(0, 15));
+    bit write = 0;
+    axil_skew = 0;
+    response_percent = 100;
+    while (core_cycle < until_cycle) begin
+      int edges = axil_edges;
+      logic [31:0] data;
+      if (write) begin
+        int word = traffic_rng.range(0, 14);
+        if (word >= cell_id)
+          word++;
+        address = CONFIG + 12'(8 * word + 4 * traffic_rng.range(0, 1));
+        write_register(address, traffic_rng.next(), 4'(traffic_rng.range(1, 15)));
+      end else begin
+        read_register(address, data);
+        check_config_read(address, data);
+      end
+      burst_edges[write].push_back(axil_edges - edges);
+      write = !write;
+      burst_count++;
+    end
+    axil_skew = 1;
+    response_percent = 70;
+  endtask
+
+  // accesses of one kind that took longer than the quickest of them
+  function automatic int late_accesses(int edges [$]);
+    int quickest = edges[0];
+    int late = 0;
+    foreach (edges[k])
+      if (edges[k] < quickest)
+        quickest = edges[k];
+    foreach (edges[k])
+      if (edges[k] > quickest)
+        late++;
+    return late;
+  endfunction
 
   // stimulus
   task automatic configure_cell(int cell_id, int roots, int ncs, int threshold);
@@ -1650,6 +1696,48 @@ module prach_tb;
     check_idle();
   endtask
 
+  // One occasion of cell 5 with four jobs, whose context loads are met by CONFIG bursts. The bursts
+  // never write the word of cell 5, so the word of every job is known. A read and a write take 16
+  // AXI4-Lite cycles together, and each burst before a following job starts one cycle later than the
+  // one before, so that over four occasions the bursts meet those loads in twelve of the sixteen phases.
+  task automatic meet_context_loads(int round);
+    occasion o;
+    beat_list tail = new();
+    logic [31:0] roots;
+    longint tlast_cycle;
+    longint handover;
+
+    configure_cell(5, 4, random_ncs(), 64);
+    o = make_occasion(5, 1, 3);
+    tail.beats.push_back(o.stream.beats.pop_back());
+    send(o.stream);
+    wait_ingress_empty();
+
+    // zones and threshold, answered before tlast, reach every job
+    write_register(CONFIG + 12'h02C, {16'h0, 8'(stimulus_rng.range(40, 120)), 8'(random_ncs())}, 4'b0011);
+
+    // first load from idle
+    send(tail);
+    wait_cycles(8 * round);
+    config_burst(5, core_cycle + 200);
+    tlast_cycle = last_tlast_cycle;
+
+    // the roots rotate by one slot in mid-job, and the next load takes them
+    for (int job = 0; job < 3; job++) begin
+      while (core_cycle < tlast_cycle + job * JOB_CYCLES + JOB_CYCLES / 2)
+        @(posedge clk);
+      roots = model.read_config(CONFIG + 12'h028);
+      write_register(CONFIG + 12'h028, {roots[23:0], roots[31:24]});
+      model.reload(5, job + 1);
+
+      handover = tlast_cycle + (job + 1) * JOB_CYCLES;
+      while (core_cycle < handover - 370 + 2 * (3 * round + job))
+        @(posedge clk);
+      config_burst(5, handover + 80);
+    end
+    wait_reports(JOB_CYCLES + 2000);
+  endtask
+
   task automatic run_registers();
     beat_list lists [$];
     occasion o;
@@ -1658,6 +1746,8 @@ module prach_tb;
     logic [11:0] read_only [] = '{ID, STATUS, OVERRUN_COUNT, DROP_COUNT, INVALID_COUNT, WAIT_COUNT, JOB_COUNT, LOST_COUNT,
                                   QUEUE, QUEUE + 12'h3FC};
     int queue_reads = 0;
+    int late_reads;
+    int late_writes;
 
     // identification, status and counters after reset
     check_register(ID, ID_VALUE, "ID");
@@ -1733,6 +1823,22 @@ module prach_tb;
     check_counters();
     check_idle();
 
+    // CONFIG traffic across the context loads of four occasions
+    ready_percent = 100;
+    for (int round = 0; round < 4; round++)
+      meet_context_loads(round);
+    late_reads = late_accesses(burst_edges[0]);
+    late_writes = late_accesses(burst_edges[1]);
+    $display("%0d CONFIG accesses across 16 context loads, %0d reads and %0d writes answered late", burst_count,
+             late_reads, late_writes);
+    // A write that waits for a load is answered one AXI4-Lite cycle late, while a read that waits can
+    // still be answered on time, so one late access of either kind is asked for.
+    if (late_reads + late_writes == 0)
+      fail("no CONFIG access of the bursts waited for a context load");
+    read_back_config();
+    check_counters();
+    check_idle();
+
     // a write presented just after rst_n falls is still taken, answered OKAY and done
     write_register(CONFIG + 12'h1F0, 32'h5A5A_0FF0);
     @(posedge axil_clk_out);
@@ -1760,6 +1866,7 @@ module prach_tb;
     case (test_name)
       "workload": limit = 800000;
       "bank_share", "overrun": limit = 200000;
+      "registers": limit = 360000;
       default: limit = 160000;
     endcase
     #(limit * clk_period);
