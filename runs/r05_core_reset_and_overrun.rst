@@ -35,11 +35,13 @@ Wire length                        2.45 m               2.44 m
 Router violations, DRC markers     0, 0                 0, 0
 IR drop, worst rail                0.08%                0.10% (1.14 mV, VSS)
 Power, workload, typical           62.4 mW              63.1 mW
-Line and branch coverage           99.9%, 99.5%         99.9%, 99.4%
+Line and branch coverage           99.9%, 99.5%         99.9%, 99.5%
 Mutants caught, all / control      29 of 30 / 20 of 20  29 of 30 / 20 of 20
 Bench runs                         10                   11
 =================================  ===================  ===================
 
 The bench's new cases each failed on a copy of the RTL broken to match them, outside the repository: the sample count kept across tlast (truncated), the busy flag blind to invalid entries (errors), a queue write that ignores a full queue (backpressure), an overrun tlast that ends nothing (overrun), shared mode raised late at a job change (bank_share), and a core reset applied at once, ports that close late, a missed short pulse and a response dropped at the core reset (core_reset).
 
-What this run does not show: the branch of the core reset's scan bypass and a CONFIG access that waits behind a context load are not reached by the bench (coverage), and the surviving mutant is the test clock input of the ingress clock mux, which only test_mode reaches. The static drop is fed at TopMetal2 straps assumed every 200 um per net. The kit's extra DRC rules are left out, as at a release of over 10,000 cells.
+The registers run then gained CONFIG accesses that meet context loads (commit 54e8ba3), which covers the waiting branch of the configuration arbiter. A whole ``make signoff`` at that commit, on the same layout, ended in ``SIGNOFF PASS prach: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with lock passing and record 17 of 17, in 32 minutes on 6 threads with the own checks, which all passed. Branch coverage rose from 99.4% to 99.5%.
+
+What this run does not show: the branch of the core reset's scan bypass is not reached by the functional bench (coverage), and the surviving mutant is the test clock input of the ingress clock mux, which only test_mode reaches. The static drop is fed at TopMetal2 straps assumed every 200 um per net. The kit's extra DRC rules are left out, as at a release of over 10,000 cells.

@@ -6,7 +6,7 @@ Kelantan-PRACH is a short-format PRACH preamble detector for eight cells (four s
 
 The north row holds banks 0 and 1 and the configuration memory, the south row banks 2 and 3, the profile buffer and the report queue, with their pins facing the central band of logic.
 
-The IHP block signs off: the whole sign-off run of the layout of commit c2501da ends in SIGNOFF PASS (runs/r05_core_reset_and_overrun.rst), and the project's own checks pass on the same build. The limits it was held to are the specification's, in `signoff/prach.limits.toml`. No sign-off item is pending. One row of the project's own in `signoff/pending` notes that the limit's planned size (60,000 cells) is twice the requirements' 30,000.
+The IHP block signs off: the whole sign-off run of commit 54e8ba3 on the layout of commit c2501da ends in SIGNOFF PASS (runs/r05_core_reset_and_overrun.rst), and the project's own checks pass on the same build. The limits it was held to are the specification's, in `signoff/prach.limits.toml`. No sign-off item is pending. One row of the project's own in `signoff/pending` notes that the limit's planned size (60,000 cells) is twice the requirements' 30,000.
 
 ## Targets and results
 
