@@ -44,4 +44,4 @@ The bench's new cases each failed on a copy of the RTL broken to match them, out
 
 The registers run then gained CONFIG accesses that meet context loads (commit 54e8ba3), which covers the waiting branch of the configuration arbiter. A whole ``make signoff`` at that commit, on the same layout, ended in ``SIGNOFF PASS prach: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with lock passing and record 17 of 17, in 32 minutes on 6 threads with the own checks, which all passed. Branch coverage rose from 99.4% to 99.5%.
 
-What this run does not show: the branch of the core reset's scan bypass is not reached by the functional bench (coverage), and the surviving mutant is the test clock input of the ingress clock mux, which only test_mode reaches. The static drop is fed at TopMetal2 straps assumed every 200 um per net. The kit's extra DRC rules are left out, as at a release of over 10,000 cells.
+What this run does not show: the branch of the core reset's scan bypass is not reached by the functional bench (coverage), and the surviving mutant is the test clock input of the ingress clock mux, which only test_mode reaches. The CONFIG and context-load sweep of the registers run is timed for today's job schedule and fails on purpose when no access meets a load, and none of its meets is a load from idle. In the overrun run the beat at which the cell frees is bounded from OVERRUN_COUNT rather than predicted on its own. The two-step core reset changes the plan's reset scheme and has had no separate review, only the core_reset run and the control unit testbench. The static drop is fed at TopMetal2 straps assumed every 200 um per net. The kit's extra DRC rules are left out, as at a release of over 10,000 cells.
