@@ -60,7 +60,7 @@ Register map
 ===============  ===============  ====  ===================================================================
 Address          Name             Type  Content
 ===============  ===============  ====  ===================================================================
-0x000            ID               RO    bits 31:8 0x505241, bits 7:4 version (1), bits 3:0 NUM_LANES
+0x000            ID               RO    bits 31:8 0x505241, bits 7:4 version (2), bits 3:0 NUM_LANES
 0x004            STATUS           RO    bit 0 busy, bits 12:8 job queue entries, bits 24:16 report queue words
 0x008            OVERRUN_COUNT    RO    beats dropped because their cell was queued or running
 0x00C            DROP_COUNT       RO    beats dropped by the pairing rules, a repetition of 12 or more, or a sample index of 139
@@ -72,7 +72,7 @@ Address          Name             Type  Content
 0x800 to 0xBFC   QUEUE            RO    report queue memory, word (address - 0x800) / 4
 ===============  ===============  ====  ===================================================================
 
-With NUM_LANES = 3 the ID register reads 0x5052_4113. The counters are 32 bits wide, wrap around, and are cleared by the core reset only. A write to an RO address or outside the map returns SLVERR.
+With NUM_LANES = 3 the ID register reads 0x5052_4123. The six counters, OVERRUN_COUNT to LOST_COUNT, are 32 bits wide and stop at 0xFFFF_FFFF: an event that comes while a counter holds 0xFFFF_FFFF leaves it there, so a read after a long interval never returns less than an earlier read. They are cleared by the core reset only. Release 1.0 had version 1, and its counters wrapped from 0xFFFF_FFFF to 0. A write to an RO address or outside the map returns SLVERR.
 
 CONFIG writes honour ``s_axil_wstrb``: only the bytes whose strobe is set are written. The configuration memory is not cleared by any reset. Its layout is given in the specification, section Context.
 

@@ -274,6 +274,15 @@ Word, bits  Field       Meaning
 
 The report queue holds 256 words. Its largest report for one job is 69 detections and a summary, 140 words.
 
+Control registers
+-----------------
+
+The register map and the access rules are given in the Kelantan-PRACH interface description, section Register map. Two of its rules follow from this document's function and are stated here too.
+
+The six event counters count the events named beside them in this document: ``OVERRUN_COUNT`` (section Occasion state), ``DROP_COUNT`` (section Pairing), ``INVALID_COUNT`` and ``JOB_COUNT`` (section Reports, one count for each invalid summary and for each summary written), ``WAIT_COUNT`` (section Start of a job) and ``LOST_COUNT`` (section Occasion state). Each counter is 32 bits wide and counts at most one event a core cycle. It saturates: an event while the counter holds 0xFFFF_FFFF leaves it at 0xFFFF_FFFF, so that a read never returns less than an earlier read since the last core reset. Only the core reset clears a counter. At one event a cycle a counter reaches the top after 2\ :sup:`32` cycles, 35.8 s at 120 MHz.
+
+The ID register holds 0x505241, the version in bits 7:4 and NUM_LANES in bits 3:0. The version is 2 from release 1.1, which brought the saturating counters, so the ID reads 0x5052_4123 with NUM_LANES = 3. Release 1.0 reads 0x5052_4113, and its counters wrap from 0xFFFF_FFFF to 0.
+
 Clocks and resets
 -----------------
 
