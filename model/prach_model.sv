@@ -46,13 +46,17 @@ package prach_model_pkg;
     int lost_lock_beats;
     int lock_left [NUM_CELLS];
 
-    // counters
+    // event counters, which stop at 0xFFFF_FFFF
     int unsigned overrun_count;
     int unsigned drop_count;
     int unsigned invalid_count;
     int unsigned job_count;
     int unsigned lost_count;
     int unsigned detection_count;
+
+    // A reload takes back the summaries of jobs that have not run, so JOB_COUNT follows an
+    // unsaturated total rather than stepping down from a saturated value.
+    longint summary_total;
 
     report_word_t expected [$];
 
@@ -62,6 +66,21 @@ package prach_model_pkg;
       foreach (context_words[w])
         context_words[w] = '0;
       core_reset();
+    endfunction
+
+    static function int unsigned count_up(int unsigned count);
+      return count == 32'hFFFF_FFFF ? count : count + 1;
+    endfunction
+
+    function void count_summaries(longint change);
+      summary_total += change;
+      job_count = summary_total > 64'hFFFF_FFFF ? 32'hFFFF_FFFF : 32'(summary_total);
+    endfunction
+
+    // a value placed in the JOB_COUNT register from outside
+    function void set_job_count(int unsigned count);
+      summary_total = count;
+      job_count = count;
     endfunction
 
     function void core_reset();
@@ -81,7 +100,7 @@ package prach_model_pkg;
       overrun_count = 0;
       drop_count = 0;
       invalid_count = 0;
-      job_count = 0;
+      set_job_count(0);
       lost_count = 0;
       expected.delete();
     endfunction
@@ -122,7 +141,7 @@ package prach_model_pkg;
       if (cell_busy[cell_id] || lock_left[cell_id] > 0) begin
         if (!cell_busy[cell_id])
           lock_left[cell_id]--;
-        overrun_count++;
+        overrun_count = count_up(overrun_count);
         occasion_valid[cell_id] = 0;
         if (last) begin
           sample_count[cell_id][0] = 0;
@@ -172,7 +191,7 @@ package prach_model_pkg;
     endfunction
 
     function void drop(int cell_id);
-      drop_count++;
+      drop_count = count_up(drop_count);
       occasion_valid[cell_id] = 0;
     endfunction
 
@@ -191,17 +210,19 @@ package prach_model_pkg;
 
     function void end_occasion(int cell_id);
       bit valid = occasion_valid[cell_id] && !half_stored[cell_id] && last_word_seen[cell_id];
-      if (valid && job_queue_full) begin
-        lost_count++;
-        lock_left[cell_id] = lost_lock_beats;
+      // an invalid end is lost at a full job queue as well, but only a valid one locks the cell
+      if (job_queue_full) begin
+        lost_count = count_up(lost_count);
+        if (valid)
+          lock_left[cell_id] = lost_lock_beats;
       end else if (valid) begin
         cell_busy[cell_id] = 1;
         run_entry(cell_id, occasion_number[cell_id]);
       end else begin
         push_word({2'b10, 3'(cell_id), 2'd0, 1'b1, 8'd0, occasion_number[cell_id], 8'd0}, 0, cell_id, -1, 0);
         push_word(32'd0, 1, cell_id, -1, 0);
-        invalid_count++;
-        job_count++;
+        invalid_count = count_up(invalid_count);
+        count_summaries(1);
       end
       occasion_number[cell_id]++;
       occasion_valid[cell_id] = 1;
@@ -315,7 +336,7 @@ package prach_model_pkg;
       while (k < expected.size() && expected[k].cell_id == cell_id && expected[k].slot >= 0) begin
         if (expected[k].data[31:30] == 2'b10) begin
           detection_count -= expected[k].data[23:16];
-          job_count--;
+          count_summaries(-1);
         end
         k++;
       end
@@ -364,7 +385,7 @@ package prach_model_pkg;
       push_word({2'b10, 3'(cell_id), 2'(slot), 1'b0, 8'(detections), occasion, 8'(zones)}, 0, cell_id, slot, 0);
       push_word({1'b0, floor_value[30:0]}, 1, cell_id, slot, last_job);
       detection_count += detections;
-      job_count++;
+      count_summaries(1);
     endfunction
 
   endclass
