@@ -57,7 +57,7 @@ module prach_axil #(
     input  logic        ev_lost
 );
 
-    localparam logic [31:0] ID_VALUE = {24'h505241, 4'd1, 4'(NUM_LANES)};
+    localparam logic [31:0] ID_VALUE = {24'h505241, 4'd2, 4'(NUM_LANES)};
 
     typedef enum logic [2:0] {
         BUS_IDLE,
@@ -237,6 +237,11 @@ module prach_axil #(
     logic [31:0] lost_count;
     logic [31:0] register_word;
 
+    // counters stop at the top, so a later read never returns less
+    function automatic logic [31:0] count_up(input logic [31:0] count, input logic counted);
+        return (counted && count != '1) ? count + 32'd1 : count;
+    endfunction
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             overrun_count <= '0;
@@ -246,12 +251,12 @@ module prach_axil #(
             job_count <= '0;
             lost_count <= '0;
         end else begin
-            overrun_count <= overrun_count + {31'd0, ev_overrun};
-            drop_count <= drop_count + {31'd0, ev_drop};
-            invalid_count <= invalid_count + {31'd0, ev_invalid};
-            wait_count <= wait_count + {31'd0, ev_wait};
-            job_count <= job_count + {31'd0, ev_job};
-            lost_count <= lost_count + {31'd0, ev_lost};
+            overrun_count <= count_up(overrun_count, ev_overrun);
+            drop_count <= count_up(drop_count, ev_drop);
+            invalid_count <= count_up(invalid_count, ev_invalid);
+            wait_count <= count_up(wait_count, ev_wait);
+            job_count <= count_up(job_count, ev_job);
+            lost_count <= count_up(lost_count, ev_lost);
         end
     end
 
