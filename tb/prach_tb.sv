@@ -18,7 +18,7 @@ module prach_tb;
   localparam logic [11:0] LOST_COUNT = 12'h01C;
   localparam logic [11:0] CONFIG = 12'h400;
   localparam logic [11:0] QUEUE = 12'h800;
-  localparam logic [31:0] ID_VALUE = 32'h5052_4113;
+  localparam logic [31:0] ID_VALUE = 32'h5052_4123;
   localparam int JOB_CYCLES = 13066;
 
   // clocks and resets
@@ -2030,6 +2030,170 @@ module prach_tb;
     check_idle();
   endtask
 
+  // Saturating counters. Each counter is placed a few counts below 0xFFFF_FFFF by a force on its
+  // register output across one clk edge without an event, so that the register takes the value through
+  // its own hold path. Every later count comes from beats at the ports. The force reaches inside the
+  // design, so the case is compiled only with COUNTER_DEPOSIT and the deposit tasks of tests/cases.
+`ifdef COUNTER_DEPOSIT
+  localparam logic [31:0] COUNT_TOP = 32'hFFFF_FFFF;
+  localparam logic [11:0] COUNTER_ADDRESS [6] = '{OVERRUN_COUNT, DROP_COUNT, INVALID_COUNT, WAIT_COUNT, JOB_COUNT,
+                                                  LOST_COUNT};
+  localparam string COUNTER_NAME [6] = '{"OVERRUN_COUNT", "DROP_COUNT", "INVALID_COUNT", "WAIT_COUNT", "JOB_COUNT",
+                                         "LOST_COUNT"};
+
+  logic [31:0] deposit_value;
+
+`ifdef GATE_NETLIST
+  `include "counter_deposit_netlist.svh"
+`else
+  `include "counter_deposit_rtl.svh"
+`endif
+
+  task automatic deposit_counter(int counter, logic [31:0] value);
+    @(negedge clk);
+    deposit_value = value;
+    force_counter(counter);
+    @(negedge clk);
+    release_counter(counter);
+    check_register(COUNTER_ADDRESS[counter], value, $sformatf("%s after the deposit", COUNTER_NAME[counter]));
+  endtask
+
+  task automatic check_top(int counter, int unsigned model_count, string when);
+    check_register(COUNTER_ADDRESS[counter], COUNT_TOP, $sformatf("%s %s", COUNTER_NAME[counter], when));
+    if (counter != 3 && model_count != COUNT_TOP)
+      fail($sformatf("the model gives %s %08x %s", COUNTER_NAME[counter], model_count, when));
+  endtask
+
+  // beats of cell 4 with repetition 12, each dropped
+  task automatic send_drops(int beats);
+    beat_list stream = new();
+    beat_t b;
+    for (int k = 0; k < beats; k++) begin
+      b.data = stimulus_rng.next() & 32'h07ff_07ff;
+      b.user = {4'd12, 1'(k % 2), 3'd4};
+      b.last = 0;
+      stream.beats.push_back(b);
+    end
+    send(stream);
+    wait_ingress_empty();
+    wait_cycles(20);
+  endtask
+
+  // One antenna pair with tlast on cell 1 is an invalid occasion. They are sent apart, because the
+  // detector takes a few cycles for each summary and a full job queue would lose them.
+  task automatic send_invalid(int occasions);
+    for (int k = 0; k < occasions; k++) begin
+      send(pair(1, 0, 1));
+      wait_ingress_empty();
+      wait_cycles(4);
+    end
+  endtask
+
+  task automatic run_saturation();
+    // counts below the top, set apart so that a deposit into the wrong register shows
+    int below [6] = '{5, 4, 3, 6, 7, 2};
+    int summaries = 0;
+    int lost_cells [] = '{2, 3, 5, 6};
+    logic [31:0] status;
+    occasion o;
+
+    check_register(ID, ID_VALUE, "ID");
+    configure_cell(0, 1, 2, 0);
+    hold_ready = 1;
+
+    // deposits while the block is idle
+    for (int k = 0; k < 6; k++)
+      deposit_counter(k, COUNT_TOP - below[k]);
+    model.overrun_count = COUNT_TOP - below[0];
+    model.drop_count = COUNT_TOP - below[1];
+    model.invalid_count = COUNT_TOP - below[2];
+    model.set_job_count(COUNT_TOP - below[4]);
+    model.lost_count = COUNT_TOP - below[5];
+
+    // drops past the top, then more
+    send_drops(below[1] + 2);
+    check_top(1, model.drop_count, "after the drops");
+    send_drops(2);
+    check_top(1, model.drop_count, "after more drops");
+
+    // invalid summaries count in INVALID_COUNT and JOB_COUNT
+    send_invalid(below[4] + 2);
+    summaries += below[4] + 2;
+    wait_words_queued(2 * summaries, "after the invalid summaries");
+    check_top(2, model.invalid_count, "after the invalid summaries");
+    check_top(4, model.job_count, "after the invalid summaries");
+    send_invalid(2);
+    summaries += 2;
+    wait_words_queued(2 * summaries, "after more invalid summaries");
+    check_top(2, model.invalid_count, "after more invalid summaries");
+    check_top(4, model.job_count, "after more invalid summaries");
+
+    // With 120 words queued the report queue lacks room for a job of 140 words, so the job of a valid
+    // occasion of cell 0 waits in every cycle.
+    send_invalid(60 - summaries);
+    wait_words_queued(120, "before the waiting job");
+    o = make_occasion(0, 1, 1);
+    send(o.stream);
+    wait_ingress_empty();
+    wait_cycles(100);
+    read_register(STATUS, status);
+    if (status[0] !== 1 || status[12:8] !== 0 || status[24:16] !== 120)
+      fail($sformatf("STATUS %08x while a job waits, expected busy, no entry and 120 words", status));
+    check_top(3, 0, "while a job waits");
+    wait_cycles(200);
+    check_top(3, 0, "while the job goes on waiting");
+
+    // beats of the queued cell 0 are overruns
+    for (int k = 0; k < (below[0] + 3) / 2; k++)
+      send(pair(0, 0, 0));
+    wait_ingress_empty();
+    wait_cycles(20);
+    check_top(0, model.overrun_count, "after the overruns");
+    send(pair(0, 0, 0));
+    wait_ingress_empty();
+    wait_cycles(20);
+    check_top(0, model.overrun_count, "after more overruns");
+
+    // sixteen invalid entries fill the job queue behind the waiting job, and valid ends are then lost
+    send_invalid(16);
+    wait_cycles(50);
+    read_register(STATUS, status);
+    if (status[12:8] !== 16)
+      fail($sformatf("STATUS %08x after sixteen invalid occasions, expected a full job queue", status));
+    model.job_queue_full = 1;
+    foreach (lost_cells[k]) begin
+      o = make_occasion(lost_cells[k], 1, 1);
+      send(o.stream);
+      wait_ingress_empty();
+      wait_cycles(20);
+    end
+    check_top(5, model.lost_count, "after the lost occasions");
+
+    // an invalid end is lost as well
+    send_invalid(2);
+    wait_cycles(20);
+    check_top(5, model.lost_count, "after more lost occasions");
+    model.job_queue_full = 0;
+    for (int k = 0; k < 6; k++)
+      check_top(k, COUNT_TOP, "at the end");
+
+    // a core reset alone clears them
+    @(posedge clk);
+    #1;
+    rst_n = 0;
+    wait_cycles(CORE_RESET_EDGES);
+    @(posedge clk);
+    #1;
+    rst_n = 1;
+    wait_ports_open();
+    hold_ready = 0;
+    for (int k = 0; k < 6; k++)
+      check_register(COUNTER_ADDRESS[k], 0, $sformatf("%s after the core reset", COUNTER_NAME[k]));
+    check_counters();
+    check_idle();
+  endtask
+`endif
+
   `include "prach_tb_test_mode.svh"
 
   // watchdog
@@ -2076,6 +2240,11 @@ module prach_tb;
       "overrun": run_overrun();
       "registers": run_registers();
       "test_mode": run_test_mode();
+`ifdef COUNTER_DEPOSIT
+      "saturation": run_saturation();
+`else
+      "saturation": fail("the saturation case is compiled only with COUNTER_DEPOSIT");
+`endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -14,7 +14,7 @@ SKY130_PERIOD := 11.765
 
 .PHONY: port-check port-reports port-names x-check scan-check target-check update-latency forward-loop ir-share \
     sdc-check view-check checks-bad port-reports-bad port-names-bad x-check-bad scan-check-bad target-check-bad \
-    sdc-check-bad view-check-bad
+    sdc-check-bad view-check-bad saturate-check saturate-rtl saturate-netlist saturate-check-bad
 
 # port checks
 
@@ -55,6 +55,29 @@ x-check: $(X_NETLIST)
 	$(call sim_ihp,prach_x_tb,$(X_NETLIST) tests/prach_x_tb.sv,$(X_OUT)/netlist.log)
 	grep -q '^X PASS' $(X_OUT)/netlist.log
 	tail -n 2 $(X_OUT)/rtl.log $(X_OUT)/netlist.log
+
+# saturating event counters, with the testbench's counter deposit
+
+SATURATE_OUT ?= $(CHECKS_OUT)/saturate
+SATURATE_RTL ?= $(RTL_IHP)
+SATURATE_NETLIST ?= $(ECO_OUT)/eco.v
+SATURATE_BENCH = +define+COUNTER_DEPOSIT +incdir+tests/cases $(BENCH_FILES) +test=saturation
+
+saturate-check: saturate-rtl saturate-netlist
+
+saturate-rtl:
+	mkdir -p $(SATURATE_OUT)
+	$(call sim_ihp,prach_tb,$(SATURATE_RTL) $(SATURATE_BENCH),$(SATURATE_OUT)/rtl.log)
+	grep -q '^BENCH PASS' $(SATURATE_OUT)/rtl.log || (grep -m 10 'BENCH FAIL' $(SATURATE_OUT)/rtl.log; exit 1)
+	tail -n 1 $(SATURATE_OUT)/rtl.log
+
+saturate-netlist: $(SATURATE_NETLIST)
+	mkdir -p $(SATURATE_OUT)
+	$(PYTHON) tests/cases/counter_deposit.py --check $(SATURATE_NETLIST) --liberty $(IHP_CELL_LIB) \
+	    > $(SATURATE_OUT)/nets.log 2>&1 || (cat $(SATURATE_OUT)/nets.log; exit 1)
+	$(call sim_ihp,prach_tb,$(SATURATE_NETLIST) +define+GATE_NETLIST $(SATURATE_BENCH),$(SATURATE_OUT)/netlist.log)
+	grep -q '^BENCH PASS' $(SATURATE_OUT)/netlist.log || (grep -m 10 'BENCH FAIL' $(SATURATE_OUT)/netlist.log; exit 1)
+	tail -n 1 $(SATURATE_OUT)/nets.log $(SATURATE_OUT)/netlist.log
 
 # scan chains
 
@@ -155,7 +178,8 @@ expect_failure = echo "$(firstword $(1)) on a bad input, log in $(2)"; \
 # $(1) original, $(2) bad copy
 changed = ! cmp -s $(1) $(2) || (echo "$(2) is unchanged, the edit no longer matches $(1)"; exit 1)
 
-checks-bad: port-reports-bad port-names-bad x-check-bad scan-check-bad target-check-bad sdc-check-bad view-check-bad
+checks-bad: port-reports-bad port-names-bad x-check-bad scan-check-bad target-check-bad sdc-check-bad view-check-bad \
+    saturate-check-bad
 
 # two report bits swapped at the outputs of the IHP netlist
 port-reports-bad: $(PORT_NETLIST_IHP)
@@ -234,3 +258,16 @@ view-check-bad: $(HANDOFF)/prach_top_slow_1p08V_125C.lib
 	    $(HANDOFF)/prach_top_slow_1p08V_125C.lib > $(BAD_OUT)/views/prach_top_slow_1p08V_125C.lib
 	$(call changed,$(HANDOFF)/prach_top_slow_1p08V_125C.lib,$(BAD_OUT)/views/prach_top_slow_1p08V_125C.lib)
 	@$(call expect_failure,view-check VIEW_CHECK_VIEWS=$(BAD_OUT)/views VIEW_CHECK_OUT=$(BAD_OUT)/view_check VIEW_CHECK_CORNERS=slow_1p08V_125C,$(BAD_OUT)/view_check.log,VIEW CHECK FAIL)
+
+# counters that wrap as in release 1.0, and a netlist whose WAIT_COUNT bit 7 register drives another net
+SATURATE_BAD_NETLIST ?= $(ECO_OUT)/synth.v
+saturate-check-bad: $(SATURATE_BAD_NETLIST)
+	rm -rf $(BAD_OUT)/saturate_rtl && mkdir -p $(BAD_OUT)/saturate_rtl
+	cp $(RTL_IHP) $(BAD_OUT)/saturate_rtl/
+	sed -i "s/return (counted \&\& count != '1) ? count + 32'd1 : count;/return counted ? count + 32'd1 : count;/" \
+	    $(BAD_OUT)/saturate_rtl/prach_axil.sv
+	$(call changed,rtl/prach_axil.sv,$(BAD_OUT)/saturate_rtl/prach_axil.sv)
+	@$(call expect_failure,saturate-rtl SATURATE_OUT=$(BAD_OUT)/saturate SATURATE_RTL="$(addprefix $(BAD_OUT)/saturate_rtl/,$(notdir $(RTL_IHP)))",$(BAD_OUT)/saturate_rtl.log,DROP_COUNT after the drops reads 00000001)
+	sed 's|\.Q(\\u_axil/wait_count\[7\] )|.Q(wait_spare )|' $(SATURATE_BAD_NETLIST) > $(BAD_OUT)/saturate_nets.v
+	$(call changed,$(SATURATE_BAD_NETLIST),$(BAD_OUT)/saturate_nets.v)
+	@$(call expect_failure,saturate-netlist SATURATE_OUT=$(BAD_OUT)/saturate SATURATE_NETLIST=$(BAD_OUT)/saturate_nets.v,$(BAD_OUT)/saturate_nets.log,COUNTER NETS FAIL)

@@ -126,6 +126,9 @@ module prach_control_tb;
     logic [4:0]  job_queue_level = '0;
     logic [8:0]  rep_level;
     logic        ev_job = 1'b0;
+    logic        ev_invalid = 1'b0;
+    logic        ev_wait = 1'b0;
+    logic        ev_lost = 1'b0;
 
     prach_axil #(.NUM_LANES(3)) u_axil (
         .axil_clk(axil_clk),
@@ -169,10 +172,10 @@ module prach_control_tb;
         .rep_level(rep_level),
         .ev_overrun(ev_overrun),
         .ev_drop(ev_drop),
-        .ev_invalid(1'b0),
-        .ev_wait(1'b0),
+        .ev_invalid(ev_invalid),
+        .ev_wait(ev_wait),
         .ev_job(ev_job),
-        .ev_lost(1'b0)
+        .ev_lost(ev_lost)
     );
 
     prach_sram_64x64 u_config (
@@ -1219,7 +1222,7 @@ module prach_control_tb;
 
     task automatic test_registers();
         logic [31:0] value;
-        read_expect(12'h000, 32'h5052_4113, 2'b00);
+        read_expect(12'h000, 32'h5052_4123, 2'b00);
         busy = 1'b1;
         job_queue_level = 5'd16;
         read_expect(12'h004, 32'h0000_1001, 2'b00);
@@ -1253,7 +1256,7 @@ module prach_control_tb;
         read_expect(12'h3FC, 32'd0, 2'b10);
         read_expect(12'h600, 32'd0, 2'b10);
         read_expect(12'hC00, 32'd0, 2'b10);
-        read_expect(12'h000, 32'h5052_4113, 2'b00);
+        read_expect(12'h000, 32'h5052_4123, 2'b00);
     endtask
 
     task automatic test_config_window();
@@ -1390,7 +1393,7 @@ module prach_control_tb;
         rst_n = 1'b1;
         wait_core_released();
         axil_read(12'h000, data, resp);
-        if (data != 32'h5052_4113 || resp != 2'b00) begin
+        if (data != 32'h5052_4123 || resp != 2'b00) begin
             fail("the first access after the core reset failed");
         end
         read_expect(12'h008, 32'd0, 2'b00);
@@ -1465,7 +1468,7 @@ module prach_control_tb;
         s_axil_aresetn = 1'b1;
         wait_core_released();
         wait (rst_axil_n);
-        read_expect(12'h000, 32'h5052_4113, 2'b00);
+        read_expect(12'h000, 32'h5052_4123, 2'b00);
         config_check(12);
     endtask
 
@@ -1700,6 +1703,96 @@ module prach_control_tb;
         end
     endtask
 
+    // saturating counters
+
+    logic [31:0] deposit_value;
+
+    // The counter takes the forced value through its own hold path on one clk edge without an event.
+    task automatic deposit_counter(input int counter, input logic [31:0] value);
+        @(negedge clk);
+        deposit_value = value;
+        case (counter)
+            0: force u_axil.overrun_count = deposit_value;
+            1: force u_axil.drop_count = deposit_value;
+            2: force u_axil.invalid_count = deposit_value;
+            3: force u_axil.wait_count = deposit_value;
+            4: force u_axil.job_count = deposit_value;
+            default: force u_axil.lost_count = deposit_value;
+        endcase
+        @(negedge clk);
+        case (counter)
+            0: release u_axil.overrun_count;
+            1: release u_axil.drop_count;
+            2: release u_axil.invalid_count;
+            3: release u_axil.wait_count;
+            4: release u_axil.job_count;
+            default: release u_axil.lost_count;
+        endcase
+        read_expect(12'(32'h008 + 4 * counter), value, 2'b00);
+    endtask
+
+    // one event in each of the given number of consecutive cycles
+    task automatic pulse_event(input int counter, input int cycles);
+        @(negedge clk);
+        case (counter)
+            2: ev_invalid = 1'b1;
+            3: ev_wait = 1'b1;
+            4: ev_job = 1'b1;
+            default: ev_lost = 1'b1;
+        endcase
+        repeat (cycles) @(negedge clk);
+        ev_invalid = 1'b0;
+        ev_wait = 1'b0;
+        ev_job = 1'b0;
+        ev_lost = 1'b0;
+    endtask
+
+    // beats of the locked cell 5 overrun, and beats of cell 6 with repetition 12 are dropped
+    task automatic beat_events(input int counter, input int beats);
+        beat_t queue [$];
+        for (int k = 0; k < beats; k++) begin
+            queue.push_back(counter == 0 ? make_beat(5, k % 2, 0, 1'b0) : make_beat(6, k % 2, 12, 1'b0));
+        end
+        send(queue);
+        wait_ingress_idle();
+        repeat (10) @(posedge clk);
+    endtask
+
+    task automatic test_counter_saturation();
+        @(posedge clk);
+        #1;
+        cell_locked[5] = 1'b1;
+        for (int counter = 0; counter < 6; counter++) begin
+            deposit_counter(counter, 32'hFFFF_FFFD);
+            if (counter < 2) begin
+                beat_events(counter, 4);
+            end else begin
+                pulse_event(counter, 4);
+            end
+            read_expect(12'(32'h008 + 4 * counter), 32'hFFFF_FFFF, 2'b00);
+            if (counter < 2) begin
+                beat_events(counter, 2);
+            end else begin
+                pulse_event(counter, 2);
+            end
+            read_expect(12'(32'h008 + 4 * counter), 32'hFFFF_FFFF, 2'b00);
+        end
+        @(posedge clk);
+        #1;
+        cell_locked[5] = 1'b0;
+
+        // only the core reset clears them
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (8) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        wait_core_released();
+        for (int counter = 0; counter < 6; counter++) begin
+            read_expect(12'(32'h008 + 4 * counter), 32'd0, 2'b00);
+        end
+    endtask
+
     // sequence
 
     initial begin
@@ -1745,6 +1838,8 @@ module prach_control_tb;
         test_core_reset_ingress();
         $display("%0t test_short_resets", $time);
         repeat (5) test_short_resets();
+        $display("%0t test_counter_saturation", $time);
+        test_counter_saturation();
 
         repeat (20) @(posedge clk);
         if (errors == 0) begin
