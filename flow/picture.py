@@ -15,6 +15,26 @@ while not layer.at_end():
     view.set_layer_properties(layer, properties)
     layer.next()
 
+# Marked cells, such as those of an ECO, are drawn as squares of 12 um on layers of their own.
+marks = os.environ.get("PICTURE_MARKS")
+if marks:
+    colours = {"new": 0xff2020, "spare": 0x20e0ff}
+    layout = view.active_cellview().layout()
+    top = view.active_cellview().cell
+    for number, kind in enumerate(colours):
+        index = layout.layer(1000 + number, 0)
+        for line in open(marks):
+            words = line.split()
+            if words and words[0] == kind:
+                x, y = float(words[1]), float(words[2])
+                top.shapes(index).insert(pya.DBox(x - 6.0, y - 6.0, x + 6.0, y + 6.0))
+        properties = pya.LayerPropertiesNode()
+        properties.source = f"{1000 + number}/0"
+        properties.fill_color = colours[kind]
+        properties.frame_color = colours[kind]
+        properties.dither_pattern = 0
+        view.insert_layer(view.end_layers(), properties)
+
 view.set_config("grid-visible", "false")
 view.max_hier()
 box = view.active_cellview().cell.dbbox()

@@ -1,4 +1,4 @@
-include = ["signoff/prach.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/prach.limits.toml", "signoff/power_sources.toml", "signoff/frozen_except.toml"]
 design = "design.json"
 
 [[macro]]
@@ -14,9 +14,15 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [files]
-synth = "build/prach/synth.v"
-def = "build/prach/eco.def"
-gds = "build/prach/eco.gds"
+synth = "build/prach/r1_1/synth.v"
+def = "build/prach/r1_1/eco.def"
+gds = "build/prach/r1_1/eco.gds"
+
+# release 1.1 is release 1.0's routed layout with a functional ECO and spare cells
+[frozen]
+start = "build/prach/eco.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 changes only the cones of the event counters and the read data register, and adds spare cells"
 
 [[mode]]
 name = "func"
