@@ -19,9 +19,9 @@ SKY130_PERIOD := 11.765
 # port checks
 
 PORT_OUT ?= $(CHECKS_OUT)/port
-PORT_NETLIST_IHP ?= $(OUT)/synth.v
+PORT_NETLIST_IHP ?= $(ECO_OUT)/synth.v
 PORT_NETLIST_SKY130 ?= $(REF_OUT)/synth.v
-PORT_NETLIST_FINAL ?= $(wildcard $(OUT)/eco.v)
+PORT_NETLIST_FINAL ?= $(wildcard $(ECO_OUT)/eco.v)
 PORT_RTL ?= $(RTL_COMMON)
 
 port-check: port-reports port-names
@@ -46,7 +46,7 @@ port-names: $(PORT_NETLIST_IHP) $(PORT_NETLIST_SKY130)
 
 X_OUT ?= $(CHECKS_OUT)/x
 X_RTL ?= $(RTL_IHP)
-X_NETLIST ?= $(OUT)/synth.v
+X_NETLIST ?= $(ECO_OUT)/synth.v
 
 x-check: $(X_NETLIST)
 	rm -rf $(X_OUT) && mkdir -p $(X_OUT)
@@ -83,7 +83,7 @@ saturate-netlist: $(SATURATE_NETLIST)
 
 SCAN_OUT ?= $(CHECKS_OUT)/scan
 SCAN_DB ?= $(OUT)/stitch.odb
-SCAN_NETLIST ?= $(firstword $(wildcard $(OUT)/eco.v) $(SCAN_OUT)/layout.v)
+SCAN_NETLIST ?= $(firstword $(wildcard $(ECO_OUT)/eco.v) $(SCAN_OUT)/layout.v)
 SCAN_CHAINS ?= 8
 
 $(SCAN_OUT)/layout.v: $(SCAN_DB) tests/write_netlist.tcl
@@ -93,7 +93,7 @@ $(SCAN_OUT)/layout.v: $(SCAN_DB) tests/write_netlist.tcl
 scan-check: $(SCAN_NETLIST)
 	mkdir -p $(SCAN_OUT)
 	rm -f $(SCAN_OUT)/chains.f $(SCAN_OUT)/shift.log
-	$(PYTHON) tests/scan_chains.py --liberty $(IHP_LIBS) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	$(PYTHON) tests/scan_chains.py --liberty $(IHP_LIBS) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --spare "spare_*_flop_*" \
 	    --plusargs $(SCAN_OUT)/chains.f > $(SCAN_OUT)/chains.log 2>&1 || (cat $(SCAN_OUT)/chains.log; exit 1)
 	tail -n 1 $(SCAN_OUT)/chains.log
 	$(call sim_ihp,prach_scan_tb,$(SCAN_NETLIST) tests/prach_scan_tb.sv -f $(SCAN_OUT)/chains.f,$(SCAN_OUT)/shift.log)
@@ -104,7 +104,7 @@ scan-check: $(SCAN_NETLIST)
 
 TARGET_OUT ?= $(CHECKS_OUT)/target
 LATENCY_RTL ?= $(RTL_IHP)
-LOOP_DB ?= $(lastword $(wildcard $(OUT)/place.odb $(OUT)/cts.odb $(OUT)/final.odb $(OUT)/eco.odb))
+LOOP_DB ?= $(lastword $(wildcard $(OUT)/place.odb $(OUT)/cts.odb $(OUT)/final.odb $(OUT)/eco.odb $(ECO_OUT)/eco.odb))
 LOOP_CLOCK_TREE ?= $(if $(filter %place.odb,$(LOOP_DB)),0,1)
 LOOP_SDC ?= $(SDC_FUNC)
 LOOP_SPEF ?=
@@ -179,7 +179,7 @@ expect_failure = echo "$(firstword $(1)) on a bad input, log in $(2)"; \
 changed = ! cmp -s $(1) $(2) || (echo "$(2) is unchanged, the edit no longer matches $(1)"; exit 1)
 
 checks-bad: port-reports-bad port-names-bad x-check-bad scan-check-bad target-check-bad sdc-check-bad view-check-bad \
-    saturate-check-bad
+    saturate-check-bad eco-check-bad
 
 # two report bits swapped at the outputs of the IHP netlist
 port-reports-bad: $(PORT_NETLIST_IHP)
@@ -218,6 +218,9 @@ scan-check-bad: $(SCAN_NETLIST)
 	sed "0,/\.SCE(/s/\.SCE([^)]*)/.SCE(1'b0)/" $(SCAN_NETLIST) > $(BAD_OUT)/stuck_register.v
 	$(call changed,$(SCAN_NETLIST),$(BAD_OUT)/stuck_register.v)
 	@$(call expect_failure,scan-check SCAN_OUT=$(BAD_OUT)/scan_stuck SCAN_NETLIST=$(BAD_OUT)/stuck_register.v,$(BAD_OUT)/scan_stuck.log,SCAN FAIL)
+	sed '/ spare_00_flop_0 /,/;/s/\.SCE([^)]*)/.SCE(scan_en)/' $(SCAN_NETLIST) > $(BAD_OUT)/spare_enabled.v
+	$(call changed,$(SCAN_NETLIST),$(BAD_OUT)/spare_enabled.v)
+	@$(call expect_failure,scan-check SCAN_OUT=$(BAD_OUT)/scan_spare SCAN_NETLIST=$(BAD_OUT)/spare_enabled.v,$(BAD_OUT)/scan_spare.log,not tied low)
 
 # a bank port that writes one cycle late, and the loop timed against a 4 ns clock
 target-check-bad:

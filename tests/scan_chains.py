@@ -1,4 +1,5 @@
 import argparse
+import re
 import sys
 
 from netlist import ParseError, follower, plain_name, read_liberty, read_verilog
@@ -10,6 +11,7 @@ parser.add_argument('--chains', type=int, required=True)
 parser.add_argument('--scan-in', default='scan_in')
 parser.add_argument('--scan-out', default='scan_out')
 parser.add_argument('--plusargs', required=True, help='file for the shift testbench: +length and +invert per chain')
+parser.add_argument('--spare', default='', help='name pattern of spare flip-flops, which stay off the chains')
 args = parser.parse_args()
 
 try:
@@ -151,7 +153,29 @@ for index in range(args.chains):
         print(f"chain {index}: {len(chain)} registers from {plain_name(chain[0].name)} to "
               f"{plain_name(chain[-1].name)}{', inverting' if inverted else ''}")
 
-off_chain = len(scan_registers) - len(on_chain)
+# Spare flip-flops may stay off the chains when their data, scan input and scan enable are tied low.
+tie_low = set()
+for instance in netlist.instances.values():
+    cell = cells.get(instance.master)
+    if cell is not None and any(function.strip() == '0' for function in cell.outputs.values()):
+        for pin in cell.outputs:
+            for net in instance.pins.get(pin, []):
+                tie_low.add(root(net))
+spares = 0
+if args.spare:
+    pattern = re.compile('.*'.join(re.escape(part) for part in args.spare.split('*')))
+    for name, instance in scan_registers.items():
+        if name in on_chain or not pattern.fullmatch(plain_name(name)):
+            continue
+        cell = cells[instance.master]
+        tied = [single(instance, pin) in tie_low for pin in ('D', cell.scan_in, cell.scan_enable)]
+        if all(tied):
+            spares += 1
+        else:
+            failures.append(f"spare {plain_name(name)} has a data, scan or enable input that is not tied low")
+
+off_chain = len(scan_registers) - len(on_chain) - spares
+print(f"{spares} spare scan registers off the chains, inputs tied low")
 print(f"{len(scan_registers)} scan registers, {len(on_chain)} on the chains, {off_chain} off them, "
       f"{plain_registers} registers without scan")
 if unknown:
