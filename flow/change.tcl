@@ -228,7 +228,8 @@ puts "fanout buffers: $fanout_buffers"
 
 # Spare clusters. Gate inputs and the flop's data and scan pins are tied low and its reset high.
 # The flop is clocked from the nearest leaf of clk's tree that has room under the fanout limit
-# of 8, so a fix that uses it leaves the tree alone.
+# of 8, so a fix that uses it leaves the tree alone. A leaf takes one spare at most, which adds
+# one sink's delay to the registers that it clocks.
 set leaves {}
 foreach net [$block getNets] {
     if {[string match clknet_leaf_*_clk [$net getName]]} {
@@ -241,7 +242,7 @@ foreach net [$block getNets] {
                 incr sinks
             }
         }
-        lappend leaves [list $net {*}[$driver getLocation] $sinks]
+        lappend leaves [list $net {*}[$driver getLocation] $sinks 0]
     }
 }
 
@@ -273,9 +274,9 @@ dict for {cluster insts} $spare_clusters {
                 set best_distance 0
                 set index 0
                 foreach leaf $leaves {
-                    lassign $leaf net leaf_x leaf_y sinks
+                    lassign $leaf net leaf_x leaf_y sinks taken
                     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-                    if {$sinks < 8 && ($best < 0 || $distance < $best_distance)} {
+                    if {$sinks < 8 && !$taken && ($best < 0 || $distance < $best_distance)} {
                         set best $index
                         set best_distance $distance
                     }
@@ -286,7 +287,7 @@ dict for {cluster insts} $spare_clusters {
                 }
                 lassign [lindex $leaves $best] net leaf_x leaf_y sinks
                 $iterm connect $net
-                lset leaves $best 3 [expr {$sinks + 1}]
+                lset leaves $best 4 1
             } elseif {[$iterm isInputSignal]} {
                 $iterm connect $low
             }
