@@ -61,7 +61,7 @@ eco-check: $(ECO_CHECK_NETLIST) $(ECO_CHECK_DEF)
 	python3 tests/eco_cones.py --base $(ECO_CHECK_BASE) --patched $(ECO_CHECK_NETLIST) \
 	    --registers flow/eco_registers.txt --liberty $(IHP_LIBS)
 	python3 tests/spare_cells.py --def $(ECO_CHECK_DEF) --spares flow/spares.txt --liberty $(firstword $(IHP_LIBS)) \
-	    --lef $(IHP_LEFS) --limit $(SPARE_REACH_UM)
+	    --lef $(IHP_LEFS) --limit $(SPARE_REACH_UM) --optional flop
 
 # the base's own netlist as the patched one, and the layout with the spare cells west of 1,000 um taken out
 ECO_BAD_OUT ?= $(CHECKS_OUT)/bad/eco

@@ -227,9 +227,6 @@ dict for {name loads} $outside {
 puts "fanout buffers: $fanout_buffers"
 
 # Spare clusters. Gate inputs and the flop's data and scan pins are tied low and its reset high.
-# The flop is clocked from the nearest leaf of clk's tree that has room under the fanout limit
-# of 8, so a fix that uses it leaves the tree alone. A leaf takes one spare at most, which adds
-# one sink's delay to the registers that it clocks.
 set leaves {}
 foreach net [$block getNets] {
     if {[string match clknet_leaf_*_clk [$net getName]]} {
@@ -255,6 +252,43 @@ foreach spare $spare_cells {
     regexp {^spare_(\d+)_} $name -> cluster
     dict lappend spare_clusters $cluster $inst
 }
+# Each spare flip-flop takes the nearest leaf of clk's tree that has room under the fanout limit
+# and no other spare. A flip-flop with no such leaf within 150 um is left out, so that no long
+# clock wire joins the tree.
+set spare_clock_reach 150.0
+set clock_of {}
+dict for {cluster insts} $spare_clusters {
+    set kept {}
+    foreach inst $insts {
+        if {![string match spare_*_flop_* [$inst getName]]} {
+            lappend kept $inst
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set best -1
+        set best_distance 0
+        set index 0
+        foreach leaf $leaves {
+            lassign $leaf net leaf_x leaf_y sinks taken
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$sinks < 8 && !$taken && ($best < 0 || $distance < $best_distance)} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        if {$best < 0 || $best_distance > $spare_clock_reach * $dbu} {
+            puts "[$inst getName] left out: no free leaf of clk within $spare_clock_reach um"
+            odb::dbInst_destroy $inst
+            continue
+        }
+        dict set clock_of [$inst getName] [lindex $leaves $best 0]
+        lset leaves $best 4 1
+        lappend kept $inst
+    }
+    dict set spare_clusters $cluster $kept
+}
+
 dict for {cluster insts} $spare_clusters {
     set low [odb::dbNet_create $block spare_${cluster}_low]
     set high [odb::dbNet_create $block spare_${cluster}_high]
@@ -269,25 +303,7 @@ dict for {cluster insts} $spare_clusters {
             } elseif {$pin eq "RESET_B"} {
                 $iterm connect $high
             } elseif {$pin eq "CLK"} {
-                lassign [$inst getLocation] x y
-                set best -1
-                set best_distance 0
-                set index 0
-                foreach leaf $leaves {
-                    lassign $leaf net leaf_x leaf_y sinks taken
-                    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-                    if {$sinks < 8 && !$taken && ($best < 0 || $distance < $best_distance)} {
-                        set best $index
-                        set best_distance $distance
-                    }
-                    incr index
-                }
-                if {$best < 0} {
-                    error "no leaf of clk has room for $name"
-                }
-                lassign [lindex $leaves $best] net leaf_x leaf_y sinks
-                $iterm connect $net
-                lset leaves $best 4 1
+                $iterm connect [dict get $clock_of [$inst getName]]
             } elseif {[$iterm isInputSignal]} {
                 $iterm connect $low
             }

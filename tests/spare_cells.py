@@ -54,6 +54,7 @@ def main():
     parser.add_argument('--liberty', required=True)
     parser.add_argument('--lef', nargs='+', required=True)
     parser.add_argument('--limit', type=float, default=150.0)
+    parser.add_argument('--optional', nargs='*', default=[], help='kinds that a cluster may lack')
     args = parser.parse_args()
 
     library = read_liberty([args.liberty])
@@ -84,7 +85,8 @@ def main():
         raise SystemExit('SPARE FAIL: no spare cells in the layout')
     for cluster, kinds in sorted(clusters.items()):
         counts = {kind: len(names) for kind, names in kinds.items()}
-        if counts != mix:
+        expected = {kind: count for kind, count in mix.items() if kind in counts or kind[0] not in args.optional}
+        if counts != expected:
             failures.append(f'cluster {cluster} holds {counts}, not the mix')
 
     # connections
