@@ -125,10 +125,10 @@ clean:
 # continuous integration, every step run and recorded even after a failure
 SIGNOFF_CONFIG := signoff/prach.toml
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS ?= function place equiv early floorplan
+CI_STEPS ?= function saturate place equiv early floorplan
 CI_LOGS ?= build/ci
 
-.PHONY: ci ci-function ci-place ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-function ci-saturate ci-place ci-equiv ci-early ci-floorplan
 
 ci:
 	@mkdir -p $(CI_LOGS)
@@ -151,6 +151,9 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/prach.ci -j $(THREADS)
+
+# the saturation case, which the sign-off bench cannot reach, on the RTL
+ci-saturate: saturate-rtl
 
 ci-place: place
 

@@ -323,12 +323,12 @@ The reference model (model/prach_model.sv) implements this document. The top-lev
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2ea4115. The outline that 52% utilization gives at that netlist is the die of 3,598.56 um by 899.64 um (3,237,409 um2) given below. From then on an RTL change needs a reason from a report, a review finding or a failing test. Two changes followed, both from review findings (Kelantan-PRACH design review, R15 and R16): the two-step core reset of prach_core_reset, and an overrun ``tlast`` that ends its occasion. They add 38 registers and leave the outline as it is. The review of the two-step core reset (Kelantan-PRACH design review, R17 to R21) then closed the report stream at rst_n, made the AXI4-Lite server wait out a request abandoned by an AXI4-Lite reset, and cleared the ingress unit's core-up flag without a clock, with two more registers.
+The RTL is frozen at commit 2ea4115. The outline that 52% utilization gives at that netlist is the die of 3,598.56 um by 899.64 um (3,237,409 um2) given below. From then on an RTL change needs a reason from a report, a review finding or a failing test. Two changes followed, both from review findings (Kelantan-PRACH design review, R15 and R16): the two-step core reset of prach_core_reset, and an overrun ``tlast`` that ends its occasion. They add 38 registers and leave the outline as it is. The review of the two-step core reset (Kelantan-PRACH design review, R17 to R21) then closed the report stream at rst_n, made the AXI4-Lite server wait out a request abandoned by an AXI4-Lite reset, and cleared the ingress unit's core-up flag without a clock, with two more registers. Release 1.1 makes the event counters saturate and raises the ID's version to 2 (section Control registers), and reaches the layout by a functional ECO on release 1.0's layout (section Functional ECO).
 
 Size
 ----
 
-The requirements estimate about 30,000 standard cells, and the specification's limit allows 60,000. At NUM_LANES = 3, the smallest lane count that the requirements accept, the flat synthesis of the design as built has 36,485 standard cells, of them 7,760 registers and 1,790 buffers and ties, with 645,458 um2 of cell area. That is the planned size. The design is neither padded nor cut to reach the estimate. The table gives each unit's share from ``make size``, a synthesis that optimizes across the units' borders and then keeps each unit's cells apart, which adds 204 buffers at the borders.
+The requirements estimate about 30,000 standard cells, and the specification's limit allows 60,000. At NUM_LANES = 3, the smallest lane count that the requirements accept, the flat synthesis of the design as built has 36,485 standard cells, of them 7,760 registers and 1,790 buffers and ties, with 645,458 um2 of cell area. That is the planned size. The design is neither padded nor cut to reach the estimate. The table gives each unit's share from ``make size``, a synthesis that optimizes across the units' borders and then keeps each unit's cells apart, which adds 204 buffers at the borders. The figures are those of release 1.0. Release 1.1's synthesis has 36,627 standard cells and the same 7,760 registers, the 142 more cells being the saturation logic of the six counters, and its layout takes the change by the ECO of section Functional ECO (run r09).
 
 =======================================  =========  =======  =========  ================
 Unit                                     Instances  Cells    Registers  Cell area (um2)
@@ -381,6 +381,26 @@ Configuration memory at the east end (as built)     3.282      500 tracks     86
 
 The lanes did not move into the 400 um channel, because they stay beside the chirp generator and the detector, and the bank ports alone spread into it. With the configuration memory at the east end the lanes took the rows east of bank 1, and the routed wire fell from 2.444 m to 2.389 m. Fullest is the most crowded routing area, against what detailed routing can fill. The worst path of every arrangement lies inside a lane's multiplier or a bank port's sum, not on a long wire, so the slack follows how closely placement packs that logic.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 places spare cells, so that a later fix of a few gates can be made in metal only. They stand in 81 clusters of 10 gates and tie cells, 62 of which also hold a flip-flop, 872 cells in all (2.4% of the 36,627 cells of synthesis). One cluster stands beside the pin edge of each macro, 12 um into the band, and the others on a hexagonal grid of 242 um pitch over the standard cells, clear of the macros, which puts every standard cell within 140 um of a cluster's nominal place. Legalization moves a cluster's cells by a few microns, and a few by up to 70 um where the rows are full. The project's spare check measures every standard cell of the routed layout against the centre of the nearest cluster and holds it to 150 um.
+
+=====================  ================  ======  ==========================================================
+Kind                   Cell              Count   Use
+=====================  ================  ======  ==========================================================
+nand2                  sg13g2_nand2_1    2       any small function, with the inverters
+nor2                   sg13g2_nor2_1     1
+inv                    sg13g2_inv_1      2       inversion, delay
+aoi21                  sg13g2_a21oi_1    1       a gated select or enable in one cell
+mux2                   sg13g2_mux2_1     1       a new select of a register's data or of a read word
+buf                    sg13g2_buf_2      1       a repeater for a rerouted long net
+tielo, tiehi           sg13g2_tielo/hi   1, 1    constants, which also tie the cluster's own inputs
+flop                   sg13g2_sdfrbpq_1  0 or 1  a new state bit
+=====================  ================  ======  ==========================================================
+
+The mix follows what the logic of this design is made of: counters, flags and read multiplexers of two-input gates, and-or-invert gates and multiplexers. Every cell is named ``spare_<cluster>_<kind>_<index>`` (for example ``spare_07_mux2_0``), and scripts find the spares by the pattern ``spare_*``. Every gate input is tied low by the cluster's tie-low cell, and the gates are marked dont_touch, so that no later repair removes or resizes them. The flip-flop's data, scan input and scan enable are tied low and its reset input high, and its clock comes from the nearest leaf of the tree of clk that has fewer than eight sinks and no other spare, so a fix that uses it leaves the clock tree alone. Each such leaf gains one sink. A cluster gets no flip-flop where no such leaf lies within 150 um, because a longer clock wire would slow the leaf's own registers and the flip-flop would be clocked late. That happens in 19 clusters: nine along the die's west and north edges, and ten between 1,900 and 2,600 um from the west edge, where the lanes' registers are clocked through a clock gate and 186 of the 199 clock leaves in the band belong to the gated clock (run r09). The spare flip-flops are not in a scan chain. Stitching them in would change release 1.0's chains, which the test program follows, and a flip-flop with its data tied low observes nothing. A fix that puts one to use joins it to a chain in the same metal change, or lists it as unscanned.
+
 Power grid
 ~~~~~~~~~~
 
@@ -427,3 +447,11 @@ Timing closure
 --------------
 
 Timing repair keeps 0.1 ns of hold slack in hand at every stage, because the SRAM data inputs lost up to 0.18 ns of hold between the placement estimate and the routed wires, while the specification's hold uncertainty is 0.05 ns. The routing stage cannot see its own wires, so a post-route ECO stage reads the routed database, extracts it and repairs hold to the same 0.1 ns in every mode at both corners, and setup where a scene has less than 0 ns. It locks the cells that it leaves alone, so that only new and resized cells move, and reroutes only the nets whose pins changed. The hand-off views and the sign-off read its result. On the closed layout it added 382 buffers and resized 119 cells, and raised the worst hold slack from +0.072 ns to +0.112 ns at sign-off, with setup unchanged at +0.848 ns (run r07).
+
+Functional ECO
+--------------
+
+Release 1.1 changes the function of release 1.0 (section Control registers) as an ECO on release 1.0's routed database, not by a new layout. The base is rebuilt from the committed files by the main flow with its stages and settings of release 1.0. Its synthesis reads the RTL of release 1.0, which differs from the current RTL only in the AXI4-Lite slave, whose release 1.0 copy is kept in ``base/rtl/``. Synthesis gives the same netlist from it, byte for byte, as at release 1.0, and the flow the same layout (run r09).
+
+The current RTL is synthesized with the same script. The registers whose next state changes are named in ``flow/eco_registers.txt``: the 192 bits of the six event counters and the 32 bits of the read data register that carries the ID. A script reads both syntheses, copies the fan-in cones of those registers from the new one, back to registers, macro outputs and ports, and joins their inputs to the same drivers in the base, which it finds by register name. It also compares both syntheses over 512 random patterns at every register, macro input and output port, and stops if a register outside the list changes, although so few patterns cannot show the saturation, which needs a counter at 0xFFFF_FFFF. The layout stage then cuts the data inputs of the changed registers from their old cones, removes every gate that no longer drives anything, back to the registers, macros and ports, adds the copied cells, places them in free sites with every base cell locked, and gives a buffer to each base driver that the new loads would take over the fanout limit of 8. The spare cells go in with them. Only the nets whose pins changed are rerouted, antennas are repaired on them, and fill goes in again. The post-route timing stage of the main flow then runs on the result and repairs setup or hold only where a scene misses its margin. Sign-off compares the final netlist with the new synthesis (equiv), and holds the pins, their order, the outline, the placement of every base cell and the clock tree to the base, with the removed cells and the spare flip-flops as the listed exceptions (frozen).
+
