@@ -87,3 +87,12 @@ Each row is one run of the flow on the full design (eight cells, NUM_LANES = 3, 
      - 0
      - 0
      - 1,661,194
+   * - r09_release_1_1.rst
+     - df25eea
+     - release 1.1: release 1.0's layout with the functional ECO and spare cells, sign-off with the release bars (all checks pass)
+     - +0.848
+     - 0.00
+     - +0.111
+     - 0 (the base's)
+     - 0
+     - 1,673,125
