@@ -60,8 +60,8 @@ Register map
 ===============  ===============  ====  ===================================================================
 Address          Name             Type  Content
 ===============  ===============  ====  ===================================================================
-0x000            ID               RO    bits 31:8 0x505241, bits 7:4 version (2), bits 3:0 NUM_LANES
-0x004            STATUS           RO    bit 0 busy, bits 12:8 job queue entries, bits 24:16 report queue words
+0x000            ID               RO    bits 31:8 0x505241, bits 7:4 version (3), bits 3:0 NUM_LANES
+0x004            STATUS           RO    bit 0 busy, bit 1 SATURATED, bits 12:8 job queue entries, bits 24:16 report queue words
 0x008            OVERRUN_COUNT    RO    beats dropped because their cell was queued or running
 0x00C            DROP_COUNT       RO    beats dropped by the pairing rules, a repetition of 12 or more, or a sample index of 139
 0x010            INVALID_COUNT    RO    invalid summaries written
@@ -72,7 +72,7 @@ Address          Name             Type  Content
 0x800 to 0xBFC   QUEUE            RO    report queue memory, word (address - 0x800) / 4
 ===============  ===============  ====  ===================================================================
 
-With NUM_LANES = 3 the ID register reads 0x5052_4123. The six counters, OVERRUN_COUNT to LOST_COUNT, are 32 bits wide and stop at 0xFFFF_FFFF: an event that comes while a counter holds 0xFFFF_FFFF leaves it there, so a read after a long interval never returns less than an earlier read. They are cleared by the core reset only. Release 1.0 had version 1, and its counters wrapped from 0xFFFF_FFFF to 0. A write to an RO address or outside the map returns SLVERR.
+With NUM_LANES = 3 the ID register reads 0x5052_4133. The six counters, OVERRUN_COUNT to LOST_COUNT, are 32 bits wide and stop at 0xFFFF_FFFF: an event that comes while a counter holds 0xFFFF_FFFF leaves it there, so a read after a long interval never returns less than an earlier read. They are cleared by the core reset only. SATURATED reads 1 while any of the six counters holds 0xFFFF_FFFF and 0 otherwise. It therefore stays 1 from the first counter that reaches the top until the next core reset. Release 1.1 read 0x5052_4123 and had no SATURATED bit (bit 1 read 0). Release 1.0 had version 1, and its counters wrapped from 0xFFFF_FFFF to 0. A write to an RO address or outside the map returns SLVERR.
 
 CONFIG writes honour ``s_axil_wstrb``: only the bytes whose strobe is set are written. The configuration memory is not cleared by any reset. Its layout is given in the specification, section Context.
 
@@ -91,6 +91,7 @@ two updates to one word in flight               The later update takes the earli
 AXI4-Lite reset and a transaction in service    The core side finishes the transaction it is serving and gives no response (a CONFIG write is done, read data are dropped). The slave takes no new transaction until that service has ended, so a transaction taken after the reset is served in full and answered.
 write and read on one bank port in one cycle    The write wins. The read waits for the next cycle in which its read and write slots are both free, at most three cycles, or five while the correlator shares the bank.
 beat for a cell that is queued or running       The beat is dropped and counted in OVERRUN_COUNT. A ``tlast`` beat among them still ends its occasion, which gives one invalid summary after the summaries of the cell's earlier occasion. An occasion cut by the overrun ends invalid at its ``tlast``.
+STATUS read as a counter reaches the top        A register read takes its word from the state before the first rising edge of axil_clk_out that follows its address handshake (the edge at which arvalid and arready are both high). An event that takes a counter from 0xFFFF_FFFE to 0xFFFF_FFFF at that edge is not in the word, so STATUS returns SATURATED 0, as the counter itself would return 0xFFFF_FFFE. An event one clk cycle earlier, halfway between the two edges, is in the word. The next read returns SATURATED 1.
 ==============================================  ===================================================================
 
 Resets

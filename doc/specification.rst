@@ -277,11 +277,21 @@ The report queue holds 256 words. Its largest report for one job is 69 detection
 Control registers
 -----------------
 
-The register map and the access rules are given in the Kelantan-PRACH interface description, section Register map. Two of its rules follow from this document's function and are stated here too.
+The register map and the access rules are given in the Kelantan-PRACH interface description, section Register map. Three of its rules follow from this document's function and are stated here too.
 
 The six event counters count the events named beside them in this document: ``OVERRUN_COUNT`` (section Occasion state), ``DROP_COUNT`` (section Pairing), ``INVALID_COUNT`` and ``JOB_COUNT`` (section Reports, one count for each invalid summary and for each summary written), ``WAIT_COUNT`` (section Start of a job) and ``LOST_COUNT`` (section Occasion state). Each counter is 32 bits wide and counts at most one event a core cycle. It saturates: an event while the counter holds 0xFFFF_FFFF leaves it at 0xFFFF_FFFF, so that a read never returns less than an earlier read since the last core reset. Only the core reset clears a counter. At one event a cycle a counter reaches the top after 2\ :sup:`32` cycles, 35.8 s at 120 MHz.
 
-The ID register holds 0x505241, the version in bits 7:4 and NUM_LANES in bits 3:0. The version is 2 from release 1.1, which brought the saturating counters, so the ID reads 0x5052_4123 with NUM_LANES = 3. Release 1.0 reads 0x5052_4113, and its counters wrap from 0xFFFF_FFFF to 0.
+STATUS bit 1 (``SATURATED``) reads 1 while any of the six counters holds 0xFFFF_FFFF, and 0 otherwise. A counter at the top no longer follows its events, and software must know that before it takes a difference of two reads. The bit tells a stopped counter from a live one in one read, where the six counters would otherwise each have to be read. Because a counter only stops at the top and only the core reset clears it, the bit stays 1 from the first counter that reaches the top until the next core reset. It is the OR of the six counters' all-ones conditions, with no register of its own, so a read takes it from the same cycle as the counters.
+
+The ID register holds 0x505241, the version in bits 7:4 and NUM_LANES in bits 3:0. With NUM_LANES = 3 the releases read:
+
+=======  =======  ===========  ==========================================
+Release  Version  ID           Change
+=======  =======  ===========  ==========================================
+1.0      1        0x5052_4113  first release, counters wrap to 0
+1.1      2        0x5052_4123  counters saturate at 0xFFFF_FFFF
+1.2      3        0x5052_4133  STATUS bit 1, ``SATURATED``
+=======  =======  ===========  ==========================================
 
 Clocks and resets
 -----------------
@@ -323,7 +333,7 @@ The reference model (model/prach_model.sv) implements this document. The top-lev
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2ea4115. The outline that 52% utilization gives at that netlist is the die of 3,598.56 um by 899.64 um (3,237,409 um2) given below. From then on an RTL change needs a reason from a report, a review finding or a failing test. Two changes followed, both from review findings (Kelantan-PRACH design review, R15 and R16): the two-step core reset of prach_core_reset, and an overrun ``tlast`` that ends its occasion. They add 38 registers and leave the outline as it is. The review of the two-step core reset (Kelantan-PRACH design review, R17 to R21) then closed the report stream at rst_n, made the AXI4-Lite server wait out a request abandoned by an AXI4-Lite reset, and cleared the ingress unit's core-up flag without a clock, with two more registers. Release 1.1 makes the event counters saturate and raises the ID's version to 2 (section Control registers), and reaches the layout by a functional ECO on release 1.0's layout (section Functional ECO).
+The RTL is frozen at commit 2ea4115. The outline that 52% utilization gives at that netlist is the die of 3,598.56 um by 899.64 um (3,237,409 um2) given below. From then on an RTL change needs a reason from a report, a review finding or a failing test. Two changes followed, both from review findings (Kelantan-PRACH design review, R15 and R16): the two-step core reset of prach_core_reset, and an overrun ``tlast`` that ends its occasion. They add 38 registers and leave the outline as it is. The review of the two-step core reset (Kelantan-PRACH design review, R17 to R21) then closed the report stream at rst_n, made the AXI4-Lite server wait out a request abandoned by an AXI4-Lite reset, and cleared the ingress unit's core-up flag without a clock, with two more registers. Release 1.1 makes the event counters saturate and raises the ID's version to 2 (section Control registers), and reaches the layout by a functional ECO on release 1.0's layout (section Functional ECO). Release 1.2 adds the ``SATURATED`` bit to STATUS and raises the ID's version to 3 (section Control registers).
 
 Size
 ----
