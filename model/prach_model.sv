@@ -7,6 +7,11 @@ package prach_model_pkg;
   localparam int CONFIG_WORDS = 64;
   localparam real PI = 3.14159265358979323846;
 
+  // ID register, version 3 from release 1.2
+  localparam int NUM_LANES = 3;
+  localparam int VERSION = 3;
+  localparam logic [31:0] ID_VALUE = {24'h505241, 4'(VERSION), 4'(NUM_LANES)};
+
   typedef struct {
     logic [31:0] data;
     bit          last;
@@ -54,6 +59,10 @@ package prach_model_pkg;
     int unsigned lost_count;
     int unsigned detection_count;
 
+    // Waits depend on the detector's timing, which the model does not follow, so the bench sets
+    // WAIT_COUNT here from what it has read.
+    int unsigned wait_count;
+
     // A reload takes back the summaries of jobs that have not run, so JOB_COUNT follows an
     // unsaturated total rather than stepping down from a saturated value.
     longint summary_total;
@@ -83,6 +92,16 @@ package prach_model_pkg;
       job_count = count;
     endfunction
 
+    // STATUS bit 1
+    function bit saturated();
+      return overrun_count == 32'hFFFF_FFFF || drop_count == 32'hFFFF_FFFF || invalid_count == 32'hFFFF_FFFF
+          || wait_count == 32'hFFFF_FFFF || job_count == 32'hFFFF_FFFF || lost_count == 32'hFFFF_FFFF;
+    endfunction
+
+    function logic [31:0] status(bit busy, int job_entries, int report_words);
+      return {7'd0, 9'(report_words), 3'd0, 5'(job_entries), 6'd0, saturated(), busy};
+    endfunction
+
     function void core_reset();
       for (int c = 0; c < NUM_CELLS; c++) begin
         previous_repetition[c] = '0;
@@ -100,6 +119,7 @@ package prach_model_pkg;
       overrun_count = 0;
       drop_count = 0;
       invalid_count = 0;
+      wait_count = 0;
       set_job_count(0);
       lost_count = 0;
       expected.delete();

@@ -18,7 +18,6 @@ module prach_tb;
   localparam logic [11:0] LOST_COUNT = 12'h01C;
   localparam logic [11:0] CONFIG = 12'h400;
   localparam logic [11:0] QUEUE = 12'h800;
-  localparam logic [31:0] ID_VALUE = 32'h5052_4123;
   localparam int JOB_CYCLES = 13066;
 
   // clocks and resets
@@ -837,8 +836,15 @@ module prach_tb;
       check_register(WAIT_COUNT, 0, "WAIT_COUNT");
   endtask
 
+  // SATURATED and the unused bits of a STATUS word, with busy and the levels as read
+  function automatic void check_status_bits(logic [31:0] status, string when);
+    logic [31:0] want = model.status(status[0], int'(status[12:8]), int'(status[24:16]));
+    if (status !== want)
+      fail($sformatf("STATUS %08x %s, expected %08x (SATURATED %0b)", status, when, want, want[1]));
+  endfunction
+
   task automatic check_idle();
-    check_register(STATUS, 0, "STATUS when idle");
+    check_register(STATUS, model.status(0, 0, 0), "STATUS when idle");
     if (model.expected.size() != 0)
       fail($sformatf("%0d report words never arrived", model.expected.size()));
   endtask
@@ -1550,6 +1556,7 @@ module prach_tb;
       wait_cycles(200);
       read_register(STATUS, status);
     end while (status[24:16] < words && core_cycle - start < JOB_CYCLES + 2000);
+    check_status_bits(status, when);
     if (status[24:16] != words)
       fail($sformatf("STATUS %08x %s, expected %0d words queued", status, when, words));
   endtask
@@ -1627,6 +1634,7 @@ module prach_tb;
     end while (status[24:16] < 250 && core_cycle - start < JOB_CYCLES + 2000);
     read_register(WAIT_COUNT, waits);
     $display("after the second job: STATUS %08x, WAIT_COUNT %0d", status, waits);
+    check_status_bits(status, "after the second job");
     if (status[24:16] != 250 || waits != 0)
       fail($sformatf("STATUS %08x and WAIT_COUNT %0d after the second job, expected 250 words and no wait", status,
                      waits));
@@ -1636,6 +1644,7 @@ module prach_tb;
     read_register(STATUS, status);
     read_register(WAIT_COUNT, waits);
     $display("while held: STATUS %08x, WAIT_COUNT %0d", status, waits);
+    check_status_bits(status, "while held");
     if (status[0] !== 1 || status[24:16] < 250)
       fail($sformatf("STATUS %08x while held, expected busy and a full queue", status));
     if (waits == 0)
@@ -1647,6 +1656,7 @@ module prach_tb;
     wait_ingress_empty();
     wait_cycles(50);
     read_register(STATUS, status);
+    check_status_bits(status, "after sixteen invalid occasions");
     if (status[12:8] !== 16)
       fail($sformatf("STATUS %08x after sixteen invalid occasions, expected a full job queue", status));
 
@@ -1699,7 +1709,7 @@ module prach_tb;
     ready_percent = 80;
 
     // an idle block and one occasion of cell 6 without its repetition-0 sample 40
-    check_register(STATUS, 0, "STATUS before an invalid occasion on an idle block");
+    check_register(STATUS, model.status(0, 0, 0), "STATUS before an invalid occasion on an idle block");
     gap = new(6, 1, 100);
     gap.build(stimulus_rng);
     gap.stream.beats.delete(80);
@@ -1709,7 +1719,7 @@ module prach_tb;
     if (model.invalid_count != 1 || model.drop_count != 0)
       fail("a missing sample does not give one invalid occasion without drops in the model");
     wait_reports(2000);
-    check_register(STATUS, 0, "STATUS after an invalid occasion on an idle block");
+    check_register(STATUS, model.status(0, 0, 0), "STATUS after an invalid occasion on an idle block");
 
     // cell 1 correlating, with two pairs straight after its tlast
     o = make_occasion(1, 2, 1);
@@ -1923,7 +1933,7 @@ module prach_tb;
     // identification, status and counters after reset
     check_register(ID, ID_VALUE, "ID");
     check_register(12'h003, ID_VALUE, "ID at an unaligned address");
-    check_register(STATUS, 0, "STATUS");
+    check_register(STATUS, model.status(0, 0, 0), "STATUS");
     check_counters();
 
     // SLVERR cases
@@ -1967,6 +1977,7 @@ module prach_tb;
     wait_ingress_empty();
     wait_cycles(200);
     read_register(STATUS, data);
+    check_status_bits(data, "during a job");
     if (data[0] !== 1)
       fail($sformatf("STATUS %08x during a job, expected busy", data));
     while (model.expected.size() > 0) begin
@@ -2030,10 +2041,10 @@ module prach_tb;
     check_idle();
   endtask
 
-  // Saturating counters. Each counter is placed a few counts below 0xFFFF_FFFF by a force on its
-  // register output across one clk edge without an event, so that the register takes the value through
-  // its own hold path. Every later count comes from beats at the ports. The force reaches inside the
-  // design, so the case is compiled only with COUNTER_DEPOSIT and the deposit tasks of tests/cases.
+  // Saturating counters and SATURATED. Each counter is placed a few counts below 0xFFFF_FFFF by a force
+  // on its register output across one clk edge without an event, so that the register takes the value
+  // through its own hold path. Every later count comes from beats at the ports. The force reaches inside
+  // the design, so the case is compiled only with COUNTER_DEPOSIT and the deposit tasks of tests/cases.
 `ifdef COUNTER_DEPOSIT
   localparam logic [31:0] COUNT_TOP = 32'hFFFF_FFFF;
   localparam logic [11:0] COUNTER_ADDRESS [6] = '{OVERRUN_COUNT, DROP_COUNT, INVALID_COUNT, WAIT_COUNT, JOB_COUNT,
@@ -2049,19 +2060,74 @@ module prach_tb;
   `include "counter_deposit_rtl.svh"
 `endif
 
-  task automatic deposit_counter(int counter, logic [31:0] value);
+  // The register takes the forced value through its own hold path at the clk edge in between. Where an
+  // event comes at that edge, the RTL's register keeps the forced value and the netlist's takes one more.
+  task automatic place_counter(int counter, logic [31:0] value);
     @(negedge clk);
     deposit_value = value;
     force_counter(counter);
     @(negedge clk);
     release_counter(counter);
+  endtask
+
+  task automatic deposit_counter(int counter, logic [31:0] value);
+    place_counter(counter, value);
     check_register(COUNTER_ADDRESS[counter], value, $sformatf("%s after the deposit", COUNTER_NAME[counter]));
   endtask
+
+  // the model's copy of a deposit
+  function automatic void model_deposit(int counter, logic [31:0] value);
+    case (counter)
+      0: model.overrun_count = value;
+      1: model.drop_count = value;
+      2: model.invalid_count = value;
+      3: model.wait_count = value;
+      4: model.set_job_count(value);
+      default: model.lost_count = value;
+    endcase
+  endfunction
+
+  function automatic int unsigned model_count(int counter);
+    case (counter)
+      0: return model.overrun_count;
+      1: return model.drop_count;
+      2: return model.invalid_count;
+      3: return model.wait_count;
+      4: return model.job_count;
+      default: return model.lost_count;
+    endcase
+  endfunction
 
   task automatic check_top(int counter, int unsigned model_count, string when);
     check_register(COUNTER_ADDRESS[counter], COUNT_TOP, $sformatf("%s %s", COUNTER_NAME[counter], when));
     if (counter != 3 && model_count != COUNT_TOP)
       fail($sformatf("the model gives %s %08x %s", COUNTER_NAME[counter], model_count, when));
+  endtask
+
+  // The model counts a summary when its occasion ends, and the block when the summary is written, so
+  // the caller gives the summaries still unwritten. While a job waits, WAIT_COUNT grows in every cycle
+  // and is only held between 0 and the top.
+  task automatic check_all_counters(string when, bit waiting = 0, int unwritten_invalid = 0, int unwritten_jobs = 0);
+    logic [31:0] count;
+    logic [31:0] want;
+    for (int k = 0; k < 6; k++) begin
+      read_register(COUNTER_ADDRESS[k], count);
+      want = model_count(k) - (k == 2 ? unwritten_invalid : k == 4 ? unwritten_jobs : 0);
+      if (k == 3 && waiting) begin
+        if (count == 0 || count == COUNT_TOP)
+          fail($sformatf("WAIT_COUNT reads %08x %s, expected a count below the top", count, when));
+      end else if (count !== want) begin
+        fail($sformatf("%s reads %08x %s, expected %08x", COUNTER_NAME[k], count, when, want));
+      end
+    end
+  endtask
+
+  task automatic check_saturated(bit want, string when);
+    logic [31:0] status;
+    if (model.saturated() != want)
+      fail($sformatf("the model gives SATURATED %0b %s", model.saturated(), when));
+    read_register(STATUS, status);
+    check_status_bits(status, when);
   endtask
 
   // beats of cell 4 with repetition 12, each dropped
@@ -2089,12 +2155,191 @@ module prach_tb;
     end
   endtask
 
+  // With 120 words queued the report queue lacks room for a job of 140 words, so the job of a valid
+  // occasion of cell 0 waits in every cycle. Cell 0 is configured with one root and threshold 0.
+  task automatic fill_report_queue(int queued);
+    send_invalid(60 - queued / 2);
+    wait_words_queued(120, "before the waiting job");
+  endtask
+
+  task automatic start_waiting_job();
+    occasion o;
+    logic [31:0] status;
+    o = make_occasion(0, 1, 1);
+    send(o.stream);
+    wait_ingress_empty();
+    wait_cycles(100);
+    read_register(STATUS, status);
+    check_status_bits(status, "while a job waits");
+    if (status[0] !== 1 || status[12:8] !== 0 || status[24:16] !== 120)
+      fail($sformatf("STATUS %08x while a job waits, expected busy, no entry and 120 words", status));
+  endtask
+
+  // sixteen invalid entries behind the waiting job fill the job queue
+  task automatic fill_job_queue();
+    logic [31:0] status;
+    send_invalid(16);
+    wait_cycles(50);
+    read_register(STATUS, status);
+    if (status[12:8] !== 16)
+      fail($sformatf("STATUS %08x after sixteen invalid occasions, expected a full job queue", status));
+    model.job_queue_full = 1;
+  endtask
+
+  task automatic pulse_core_reset();
+    @(posedge clk);
+    #1;
+    rst_n = 0;
+    wait_cycles(CORE_RESET_EDGES);
+    @(posedge clk);
+    #1;
+    rst_n = 1;
+    wait_ports_open();
+    hold_ready = 0;
+  endtask
+
+  // One counter one count below the top while the other five are far from it. A single event must
+  // set SATURATED and leave the other counters as the model has them, and the core reset must clear it.
+  task automatic saturate_alone(int counter);
+    string name = COUNTER_NAME[counter];
+    occasion o;
+    beat_list overrun = new();
+    bit waiting = counter == 5;
+    int unwritten_invalid = counter == 5 ? 16 : 0;
+    int unwritten_jobs = counter == 0 ? 1 : counter == 5 ? 17 : 0;
+
+    // cell 0 running for an overrun, a waiting job for WAIT_COUNT, and a full job queue for LOST_COUNT
+    if (counter == 0) begin
+      o = make_occasion(0, 1, 1);
+      send(o.stream);
+      wait_ingress_empty();
+      wait_cycles(50);
+    end
+    hold_ready = counter == 3 || counter == 5;
+    if (counter == 3 || counter == 5)
+      fill_report_queue(0);
+    if (counter == 5) begin
+      start_waiting_job();
+      fill_job_queue();
+    end
+
+    deposit_counter(counter, COUNT_TOP - 1);
+    model_deposit(counter, COUNT_TOP - 1);
+    check_saturated(0, $sformatf("with %s alone one below the top", name));
+    check_all_counters($sformatf("with %s alone one below the top", name), waiting, unwritten_invalid, unwritten_jobs);
+
+    case (counter)
+      0: begin
+        overrun.beats.push_back(pair(0, 0, 0).beats[0]);
+        send(overrun);
+        wait_ingress_empty();
+        wait_cycles(20);
+      end
+      1: send_drops(1);
+      3: begin
+        model_deposit(3, COUNT_TOP);
+        start_waiting_job();
+        unwritten_jobs = 1;
+      end
+      5: begin
+        send_invalid(1);
+        wait_cycles(20);
+      end
+      default: begin
+        send_invalid(1);
+        wait_reports(2000);
+      end
+    endcase
+    check_top(counter, model_count(counter), "after its own event");
+    check_saturated(1, $sformatf("after one event of %s", name));
+    check_all_counters($sformatf("after one event of %s", name), waiting, unwritten_invalid, unwritten_jobs);
+
+    pulse_core_reset();
+    check_saturated(0, $sformatf("after the core reset that follows %s", name));
+    check_all_counters($sformatf("after the core reset that follows %s", name));
+    check_idle();
+  endtask
+
+  // clk edges, read by a thread one time step after an edge
+  longint clk_edges = 0;
+  longint sample_edge = 0;
+
+  always @(posedge clk)
+    clk_edges++;
+
+  // A register read takes its word at the fourth clk edge after arready rises, which is the axil_clk_out
+  // edge after the address handshake. A planned read starts two axil_clk_out cycles before its handshake.
+  task automatic timed_read(logic [11:0] address, longint planned, output logic [31:0] data);
+    fork
+      begin
+        while (planned > 0 && clk_edges < planned - 6) begin
+          @(posedge clk);
+          #1;
+        end
+        read_register(address, data);
+      end
+      begin
+        @(posedge s_axil_arready);
+        #1;
+        sample_edge = clk_edges + 4;
+      end
+    join
+    if (planned > 0 && sample_edge != planned)
+      fail($sformatf("read of %03x takes its word at clk edge %0d, planned for %0d", address, sample_edge, planned));
+  endtask
+
+  // While a job waits, WAIT_COUNT gains one at every clk edge, so a read of it tells the edge at which it
+  // reaches the top. The next read is planned to take its word at that edge, or at the edge after it.
+  // Reads take their words at every second clk edge, so the counter is placed again until the top
+  // falls on an edge of the wanted parity.
+  task automatic read_at_top_edge(logic [11:0] address, bit after, logic [31:0] want, logic [31:0] next);
+    string name = address == STATUS ? "STATUS" : "WAIT_COUNT";
+    string when = after ? "one clk edge after WAIT_COUNT reached the top"
+                        : "at the edge at which WAIT_COUNT reached the top";
+    logic [31:0] count;
+    logic [31:0] data;
+    longint top_edge;
+    longint planned = 0;
+    for (int attempt = 0; attempt < 4 && planned == 0; attempt++) begin
+      place_counter(3, 32'hFFFF_FF00 - attempt);
+      timed_read(WAIT_COUNT, 0, count);
+      if (count < 32'hFFFF_FE00 || count > 32'hFFFF_FF80)
+        fail($sformatf("WAIT_COUNT reads %08x after it was placed at %08x", count, 32'hFFFF_FF00 - attempt));
+      top_edge = sample_edge + longint'(COUNT_TOP - 1 - count);
+      if ((top_edge + after - sample_edge) % 2 == 0)
+        planned = top_edge + after;
+    end
+    if (planned == 0)
+      fail("WAIT_COUNT never reached the top on an edge of the wanted parity");
+    timed_read(address, planned, data);
+    $display("%s read %s: %08x", name, when, data);
+    if (data !== want)
+      fail($sformatf("%s reads %08x %s, expected %08x", name, data, when, want));
+    check_register(address, next, $sformatf("%s on the read after the one %s", name, when));
+  endtask
+
+  // While the job waits, STATUS shows busy, no job queue entry and 120 report words.
+  task automatic reads_at_top_edge();
+    logic [31:0] waiting = {7'd0, 9'd120, 16'd1};
+    hold_ready = 1;
+    fill_report_queue(0);
+    start_waiting_job();
+    read_at_top_edge(STATUS, 0, waiting, waiting | 32'd2);
+    read_at_top_edge(WAIT_COUNT, 0, COUNT_TOP - 1, COUNT_TOP);
+    read_at_top_edge(STATUS, 1, waiting | 32'd2, waiting | 32'd2);
+    read_at_top_edge(WAIT_COUNT, 1, COUNT_TOP, COUNT_TOP);
+    model.wait_count = COUNT_TOP;
+    pulse_core_reset();
+    check_saturated(0, "after the core reset that follows the timed reads");
+    check_counters();
+    check_idle();
+  endtask
+
   task automatic run_saturation();
     // counts below the top, set apart so that a deposit into the wrong register shows
     int below [6] = '{5, 4, 3, 6, 7, 2};
     int summaries = 0;
     int lost_cells [] = '{2, 3, 5, 6};
-    logic [31:0] status;
     occasion o;
 
     check_register(ID, ID_VALUE, "ID");
@@ -2102,17 +2347,16 @@ module prach_tb;
     hold_ready = 1;
 
     // deposits while the block is idle
-    for (int k = 0; k < 6; k++)
+    for (int k = 0; k < 6; k++) begin
       deposit_counter(k, COUNT_TOP - below[k]);
-    model.overrun_count = COUNT_TOP - below[0];
-    model.drop_count = COUNT_TOP - below[1];
-    model.invalid_count = COUNT_TOP - below[2];
-    model.set_job_count(COUNT_TOP - below[4]);
-    model.lost_count = COUNT_TOP - below[5];
+      model_deposit(k, COUNT_TOP - below[k]);
+    end
+    check_saturated(0, "with every counter a few counts below the top");
 
     // drops past the top, then more
     send_drops(below[1] + 2);
     check_top(1, model.drop_count, "after the drops");
+    check_saturated(1, "after the drops");
     send_drops(2);
     check_top(1, model.drop_count, "after more drops");
 
@@ -2128,17 +2372,10 @@ module prach_tb;
     check_top(2, model.invalid_count, "after more invalid summaries");
     check_top(4, model.job_count, "after more invalid summaries");
 
-    // With 120 words queued the report queue lacks room for a job of 140 words, so the job of a valid
-    // occasion of cell 0 waits in every cycle.
-    send_invalid(60 - summaries);
-    wait_words_queued(120, "before the waiting job");
-    o = make_occasion(0, 1, 1);
-    send(o.stream);
-    wait_ingress_empty();
-    wait_cycles(100);
-    read_register(STATUS, status);
-    if (status[0] !== 1 || status[12:8] !== 0 || status[24:16] !== 120)
-      fail($sformatf("STATUS %08x while a job waits, expected busy, no entry and 120 words", status));
+    // waits while a job lacks report queue room, the first few of which reach the top
+    fill_report_queue(2 * summaries);
+    model.wait_count = COUNT_TOP;
+    start_waiting_job();
     check_top(3, 0, "while a job waits");
     wait_cycles(200);
     check_top(3, 0, "while the job goes on waiting");
@@ -2154,13 +2391,8 @@ module prach_tb;
     wait_cycles(20);
     check_top(0, model.overrun_count, "after more overruns");
 
-    // sixteen invalid entries fill the job queue behind the waiting job, and valid ends are then lost
-    send_invalid(16);
-    wait_cycles(50);
-    read_register(STATUS, status);
-    if (status[12:8] !== 16)
-      fail($sformatf("STATUS %08x after sixteen invalid occasions, expected a full job queue", status));
-    model.job_queue_full = 1;
+    // valid ends at a full job queue are lost, and an invalid end as well
+    fill_job_queue();
     foreach (lost_cells[k]) begin
       o = make_occasion(lost_cells[k], 1, 1);
       send(o.stream);
@@ -2168,29 +2400,26 @@ module prach_tb;
       wait_cycles(20);
     end
     check_top(5, model.lost_count, "after the lost occasions");
-
-    // an invalid end is lost as well
     send_invalid(2);
     wait_cycles(20);
     check_top(5, model.lost_count, "after more lost occasions");
     model.job_queue_full = 0;
     for (int k = 0; k < 6; k++)
       check_top(k, COUNT_TOP, "at the end");
+    check_saturated(1, "with every counter at the top");
 
     // a core reset alone clears them
-    @(posedge clk);
-    #1;
-    rst_n = 0;
-    wait_cycles(CORE_RESET_EDGES);
-    @(posedge clk);
-    #1;
-    rst_n = 1;
-    wait_ports_open();
-    hold_ready = 0;
+    pulse_core_reset();
     for (int k = 0; k < 6; k++)
       check_register(COUNTER_ADDRESS[k], 0, $sformatf("%s after the core reset", COUNTER_NAME[k]));
+    check_saturated(0, "after the core reset");
     check_counters();
     check_idle();
+
+    for (int k = 0; k < 6; k++)
+      saturate_alone(k);
+    reads_at_top_edge();
+    check_register(ID, ID_VALUE, "ID at the end");
   endtask
 `endif
 

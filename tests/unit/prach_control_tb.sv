@@ -1222,7 +1222,7 @@ module prach_control_tb;
 
     task automatic test_registers();
         logic [31:0] value;
-        read_expect(12'h000, 32'h5052_4123, 2'b00);
+        read_expect(12'h000, 32'h5052_4133, 2'b00);
         busy = 1'b1;
         job_queue_level = 5'd16;
         read_expect(12'h004, 32'h0000_1001, 2'b00);
@@ -1256,7 +1256,7 @@ module prach_control_tb;
         read_expect(12'h3FC, 32'd0, 2'b10);
         read_expect(12'h600, 32'd0, 2'b10);
         read_expect(12'hC00, 32'd0, 2'b10);
-        read_expect(12'h000, 32'h5052_4123, 2'b00);
+        read_expect(12'h000, 32'h5052_4133, 2'b00);
     endtask
 
     task automatic test_config_window();
@@ -1393,7 +1393,7 @@ module prach_control_tb;
         rst_n = 1'b1;
         wait_core_released();
         axil_read(12'h000, data, resp);
-        if (data != 32'h5052_4123 || resp != 2'b00) begin
+        if (data != 32'h5052_4133 || resp != 2'b00) begin
             fail("the first access after the core reset failed");
         end
         read_expect(12'h008, 32'd0, 2'b00);
@@ -1468,7 +1468,7 @@ module prach_control_tb;
         s_axil_aresetn = 1'b1;
         wait_core_released();
         wait (rst_axil_n);
-        read_expect(12'h000, 32'h5052_4123, 2'b00);
+        read_expect(12'h000, 32'h5052_4133, 2'b00);
         config_check(12);
     endtask
 
@@ -1793,6 +1793,107 @@ module prach_control_tb;
         end
     endtask
 
+    // STATUS bit 1, SATURATED
+
+    task automatic reset_core();
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (8) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        wait_core_released();
+    endtask
+
+    task automatic one_event(input int counter);
+        if (counter < 2) begin
+            beat_events(counter, 1);
+        end else begin
+            pulse_event(counter, 1);
+        end
+    endtask
+
+    // A read takes its word at the fourth clk edge after arready rises. The event is taken at the given
+    // edge counted from that rise, so offsets 1 to 3 are seen and 4 to 6 are not.
+    task automatic read_with_event(input logic [11:0] addr, input int offset, output logic [31:0] data);
+        logic [1:0] resp;
+        @(posedge axil_clk);
+        fork
+            axil_read(addr, data, resp);
+            begin
+                @(posedge arready);
+                repeat (offset - 1) @(posedge clk);
+                #1;
+                ev_invalid = 1'b1;
+                @(posedge clk);
+                #1;
+                ev_invalid = 1'b0;
+            end
+        join
+        if (resp != 2'b00) begin
+            fail($sformatf("read %h gave response %b", addr, resp));
+        end
+    endtask
+
+    task automatic test_saturated_status();
+        logic [31:0] data;
+        bit seen;
+
+        // each counter alone one below the top, the others at counts of their own
+        @(posedge clk);
+        #1;
+        cell_locked[5] = 1'b1;
+        for (int counter = 0; counter < 6; counter++) begin
+            reset_core();
+            read_expect(12'h004, 32'd0, 2'b00);
+            for (int other = 0; other < 6; other++) begin
+                if (other != counter) begin
+                    deposit_counter(other, 32'h100 * (other + 1));
+                end
+            end
+            deposit_counter(counter, 32'hFFFF_FFFE);
+            read_expect(12'h004, 32'd0, 2'b00);
+            one_event(counter);
+            read_expect(12'h004, 32'h0000_0002, 2'b00);
+            for (int other = 0; other < 6; other++) begin
+                read_expect(12'(32'h008 + 4 * other), other == counter ? 32'hFFFF_FFFF : 32'h100 * (other + 1), 2'b00);
+            end
+            one_event(counter);
+            read_expect(12'h004, 32'h0000_0002, 2'b00);
+        end
+        @(posedge clk);
+        #1;
+        cell_locked[5] = 1'b0;
+        reset_core();
+        read_expect(12'h004, 32'd0, 2'b00);
+
+        // every counter one below the top is not saturated
+        for (int counter = 0; counter < 6; counter++) begin
+            deposit_counter(counter, 32'hFFFF_FFFE);
+        end
+        read_expect(12'h004, 32'd0, 2'b00);
+
+        // a read that meets the event that tops INVALID_COUNT, and the read after it
+        for (int offset = 1; offset <= 6; offset++) begin
+            seen = offset < 4;
+            deposit_counter(2, 32'hFFFF_FFFE);
+            read_with_event(12'h004, offset, data);
+            if (data != {30'd0, seen, 1'b0}) begin
+                fail($sformatf("STATUS %h with the event at edge %0d after arready, expected SATURATED %0d", data,
+                               offset, seen));
+            end
+            read_expect(12'h004, 32'h0000_0002, 2'b00);
+            deposit_counter(2, 32'hFFFF_FFFE);
+            read_with_event(12'h010, offset, data);
+            if (data != (seen ? 32'hFFFF_FFFF : 32'hFFFF_FFFE)) begin
+                fail($sformatf("INVALID_COUNT %h with the event at edge %0d after arready", data, offset));
+            end
+            read_expect(12'h010, 32'hFFFF_FFFF, 2'b00);
+        end
+        reset_core();
+        read_expect(12'h004, 32'd0, 2'b00);
+        read_expect(12'h000, 32'h5052_4133, 2'b00);
+    endtask
+
     // sequence
 
     initial begin
@@ -1840,6 +1941,8 @@ module prach_control_tb;
         repeat (5) test_short_resets();
         $display("%0t test_counter_saturation", $time);
         test_counter_saturation();
+        $display("%0t test_saturated_status", $time);
+        test_saturated_status();
 
         repeat (20) @(posedge clk);
         if (errors == 0) begin
