@@ -57,7 +57,7 @@ module prach_axil #(
     input  logic        ev_lost
 );
 
-    localparam logic [31:0] ID_VALUE = {24'h505241, 4'd2, 4'(NUM_LANES)};
+    localparam logic [31:0] ID_VALUE = {24'h505241, 4'd3, 4'(NUM_LANES)};
 
     typedef enum logic [2:0] {
         BUS_IDLE,
@@ -235,6 +235,7 @@ module prach_axil #(
     logic [31:0] wait_count;
     logic [31:0] job_count;
     logic [31:0] lost_count;
+    logic        saturated;
     logic [31:0] register_word;
 
     // counters stop at the top, so a later read never returns less
@@ -260,10 +261,14 @@ module prach_axil #(
         end
     end
 
+    // any counter at the top
+    assign saturated = overrun_count == '1 || drop_count == '1 || invalid_count == '1 || wait_count == '1
+        || job_count == '1 || lost_count == '1;
+
     always_comb begin
         case (request_addr[4:2])
             3'd0: register_word = ID_VALUE;
-            3'd1: register_word = {7'd0, rep_level, 3'd0, job_queue_level, 7'd0, busy};
+            3'd1: register_word = {7'd0, rep_level, 3'd0, job_queue_level, 6'd0, saturated, busy};
             3'd2: register_word = overrun_count;
             3'd3: register_word = drop_count;
             3'd4: register_word = invalid_count;
