@@ -5,6 +5,9 @@ include tools/tools.mk
 THREADS ?= 6
 NUM_LANES ?= 3
 OUT ?= build/prach
+# the layout of each release after the first
+ECO_OUT ?= $(OUT)/r1_1
+RELEASE_OUT ?= $(OUT)/r1_2
 REF_OUT ?= build/sky130
 
 PDK_ROOT ?= /opt/pdk
@@ -42,10 +45,11 @@ SKY130_SYNTH_DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130
 RTL_COMMON := $(sort $(wildcard rtl/*.sv))
 RTL_IHP := $(RTL_COMMON) $(sort $(wildcard rtl/ihp/*.sv))
 
-# Release 1.0's layout is the base of the functional ECO. Its RTL differs from rtl/ only in the
-# files kept in base/rtl/, which take the place of those of the same name.
-BASE_RTL_DIR := base/rtl
-RTL_IHP_BASE := $(foreach file,$(RTL_IHP),$(or $(wildcard $(BASE_RTL_DIR)/$(notdir $(file))),$(file)))
+# Each release is built from its own sources. A release's RTL differs from rtl/ only in the files
+# kept in base/rRELEASE/rtl/, which take the place of those of the same name.
+release_rtl = $(foreach file,$(RTL_IHP),$(or $(wildcard base/$(1)/rtl/$(notdir $(file))),$(file)))
+RTL_IHP_BASE := $(call release_rtl,r1_0)
+RTL_IHP_R1_1 := $(call release_rtl,r1_1)
 RTL_SKY130 := $(RTL_COMMON) $(sort $(wildcard rtl/sky130/*.sv))
 SDC_FUNC := constraints/prach_func.sdc
 SDC_REF := constraints/prach_ref_sky130.sdc
@@ -168,19 +172,20 @@ ci-floorplan: check-floorplan
 
 include flow/layout.mk
 include flow/change.mk
+include flow/metal.mk
 # the checks name the hand-off views in their prerequisites
 include flow/handoff.mk
 include tests/checks.mk
 
 # whole sign-off from the committed files: release 1.0's layout through its timing ECO, the functional
-# ECO of release 1.1 on it, the reference netlist, the hand-off views, the sign-off command and the
-# project's own checks
+# ECO of release 1.1 on it, the metal-only ECO of release 1.2 on that, the reference netlist, the
+# hand-off views, the sign-off command and the project's own checks
 SIGNOFF_OUT ?= build/signoff/prach
 .PHONY: signoff own-checks power-sources
 
 SIGNOFF_FLAGS ?=
 
-signoff: gds eco change frozen-list ref handoff
+signoff: gds eco change metal ref handoff
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 

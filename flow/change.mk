@@ -1,9 +1,8 @@
 # Release 1.1 is release 1.0's routed database with a functional ECO and spare cells.
-ECO_OUT ?= $(OUT)/r1_1
 
-$(ECO_OUT)/synth.v: $(RTL_IHP) $(SDC_FUNC) $(SYNTH_SCRIPT) $(IHP_LIBS) Makefile tools/tools.mk
+$(ECO_OUT)/synth.v: $(RTL_IHP_R1_1) $(SDC_FUNC) $(SYNTH_SCRIPT) $(IHP_LIBS) Makefile tools/tools.mk
 	mkdir -p $(ECO_OUT)
-	$(IHP_ENV) SYNTH_DIR=$(ECO_OUT) RTL_FILES="$(RTL_IHP)" DONT_USE="$(IHP_SYNTH_DONT_USE)" \
+	$(IHP_ENV) SYNTH_DIR=$(ECO_OUT) RTL_FILES="$(RTL_IHP_R1_1)" DONT_USE="$(IHP_SYNTH_DONT_USE)" \
 	    TIE_LOW="sg13g2_tielo L_LO" TIE_HIGH="sg13g2_tiehi L_HI" $(call synth_run,$(ECO_OUT))
 
 .PHONY: change
@@ -43,17 +42,10 @@ $(ECO_OUT)/eco.png: $(ECO_OUT)/eco.gds $(ECO_OUT)/final.odb flow/picture.py
 	    LAYER_PROPERTIES=$(IHP_PLATFORM)/sg13g2.lyp PICTURE_LAYERS="189/4 10/0 30/0 50/0 67/0 126/0" \
 	    klayout -zz -r flow/picture.py > $(ECO_OUT)/picture.log 2>&1 || (tail -20 $(ECO_OUT)/picture.log; exit 1)
 
-# The [frozen] exceptions are committed, generated from the change report, and must match it.
-.PHONY: frozen-list
-frozen-list: $(ECO_OUT)/final.odb flow/frozen_list.py
-	python3 flow/frozen_list.py $(ECO_OUT)/change.txt $(ECO_OUT)/frozen_except.toml
-	diff signoff/frozen_except.toml $(ECO_OUT)/frozen_except.toml > $(ECO_OUT)/frozen_except.diff || \
-	    (head -20 $(ECO_OUT)/frozen_except.diff; echo "signoff/frozen_except.toml is not the change's list"; exit 1)
-
 # own checks of the change: no cell of a removed cone left, and the spare cells' mix, ties and reach
 ECO_CHECK_BASE ?= $(OUT)/eco.v
 ECO_CHECK_NETLIST ?= $(ECO_OUT)/eco.v
-ECO_CHECK_DEF ?= $(ECO_OUT)/eco.def
+ECO_CHECK_DEF ?= $(RELEASE_OUT)/eco.def
 SPARE_REACH_UM := 150
 
 .PHONY: eco-check eco-check-bad
@@ -65,8 +57,8 @@ eco-check: $(ECO_CHECK_NETLIST) $(ECO_CHECK_DEF)
 
 # the base's own netlist as the patched one, and the layout with the spare cells west of 1,000 um taken out
 ECO_BAD_OUT ?= $(CHECKS_OUT)/bad/eco
-eco-check-bad: $(ECO_OUT)/eco.v $(ECO_OUT)/eco.def
+eco-check-bad: $(ECO_OUT)/eco.v $(RELEASE_OUT)/eco.def
 	mkdir -p $(ECO_BAD_OUT)
 	@$(call expect_failure,eco-check ECO_CHECK_NETLIST=$(OUT)/eco.v,$(ECO_BAD_OUT)/cones.log,ECO CONES FAIL)
-	python3 tests/cases/drop_spares.py $(ECO_OUT)/eco.def 1000 > $(ECO_BAD_OUT)/west.def
+	python3 tests/cases/drop_spares.py $(RELEASE_OUT)/eco.def 1000 > $(ECO_BAD_OUT)/west.def
 	@$(call expect_failure,eco-check ECO_CHECK_DEF=$(ECO_BAD_OUT)/west.def,$(ECO_BAD_OUT)/spares.log,SPARE FAIL)

@@ -38,6 +38,11 @@ if marks:
 view.set_config("grid-visible", "false")
 view.max_hier()
 box = view.active_cellview().cell.dbbox()
+
+# a close view of one region, given in um
+region = os.environ.get("PICTURE_BOX")
+if region:
+    box = pya.DBox(*[float(value) for value in region.split()])
 view.zoom_box(box)
 width = int(os.environ["PICTURE_WIDTH"])
 view.save_image(os.environ["PICTURE_PNG"], width, int(width * box.height() / box.width()))

@@ -1,4 +1,4 @@
-include = ["signoff/prach.limits.toml", "signoff/power_sources.toml", "signoff/frozen_except.toml"]
+include = ["signoff/prach.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [[macro]]
@@ -14,15 +14,16 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [files]
-synth = "build/prach/r1_1/synth.v"
-def = "build/prach/r1_1/eco.def"
-gds = "build/prach/r1_1/eco.gds"
+synth = "build/prach/r1_2/synth.v"
+def = "build/prach/r1_2/eco.def"
+gds = "build/prach/r1_2/eco.gds"
 
-# release 1.1 is release 1.0's routed layout with a functional ECO and spare cells
+# release 1.2 is release 1.1's routed layout with a metal-only change made from its spare cells
 [frozen]
-start = "build/prach/eco.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 changes only the cones of the event counters and the read data register, and adds spare cells"
+start = "build/prach/r1_1/eco.def"
+keep = ["pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Metal5", "TopMetal1", "Via4", "TopVia1"]
+reason = "release 1.2 rewires spare cells on Metal1 to Metal4 and Via1 to Via3 only, and keeps every cell and the masks above Metal4 of release 1.1"
 
 [[mode]]
 name = "func"

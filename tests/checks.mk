@@ -19,9 +19,9 @@ SKY130_PERIOD := 11.765
 # port checks
 
 PORT_OUT ?= $(CHECKS_OUT)/port
-PORT_NETLIST_IHP ?= $(ECO_OUT)/synth.v
+PORT_NETLIST_IHP ?= $(RELEASE_OUT)/synth.v
 PORT_NETLIST_SKY130 ?= $(REF_OUT)/synth.v
-PORT_NETLIST_FINAL ?= $(wildcard $(ECO_OUT)/eco.v)
+PORT_NETLIST_FINAL ?= $(wildcard $(RELEASE_OUT)/eco.v)
 PORT_RTL ?= $(RTL_COMMON)
 
 port-check: port-reports port-names
@@ -46,7 +46,7 @@ port-names: $(PORT_NETLIST_IHP) $(PORT_NETLIST_SKY130)
 
 X_OUT ?= $(CHECKS_OUT)/x
 X_RTL ?= $(RTL_IHP)
-X_NETLIST ?= $(ECO_OUT)/synth.v
+X_NETLIST ?= $(RELEASE_OUT)/synth.v
 
 x-check: $(X_NETLIST)
 	rm -rf $(X_OUT) && mkdir -p $(X_OUT)
@@ -60,7 +60,7 @@ x-check: $(X_NETLIST)
 
 SATURATE_OUT ?= $(CHECKS_OUT)/saturate
 SATURATE_RTL ?= $(RTL_IHP)
-SATURATE_NETLIST ?= $(ECO_OUT)/eco.v
+SATURATE_NETLIST ?= $(RELEASE_OUT)/eco.v
 SATURATE_BENCH = +define+COUNTER_DEPOSIT +incdir+tests/cases $(BENCH_FILES) +test=saturation
 
 saturate-check: saturate-rtl saturate-netlist
@@ -83,7 +83,7 @@ saturate-netlist: $(SATURATE_NETLIST)
 
 SCAN_OUT ?= $(CHECKS_OUT)/scan
 SCAN_DB ?= $(OUT)/stitch.odb
-SCAN_NETLIST ?= $(firstword $(wildcard $(ECO_OUT)/eco.v) $(SCAN_OUT)/layout.v)
+SCAN_NETLIST ?= $(firstword $(wildcard $(RELEASE_OUT)/eco.v) $(SCAN_OUT)/layout.v)
 SCAN_CHAINS ?= 8
 
 $(SCAN_OUT)/layout.v: $(SCAN_DB) tests/write_netlist.tcl
@@ -104,7 +104,7 @@ scan-check: $(SCAN_NETLIST)
 
 TARGET_OUT ?= $(CHECKS_OUT)/target
 LATENCY_RTL ?= $(RTL_IHP)
-LOOP_DB ?= $(lastword $(wildcard $(OUT)/place.odb $(OUT)/cts.odb $(OUT)/final.odb $(OUT)/eco.odb $(ECO_OUT)/eco.odb))
+LOOP_DB ?= $(lastword $(wildcard $(OUT)/place.odb $(OUT)/cts.odb $(OUT)/final.odb $(OUT)/eco.odb $(ECO_OUT)/eco.odb $(RELEASE_OUT)/eco.odb))
 LOOP_CLOCK_TREE ?= $(if $(filter %place.odb,$(LOOP_DB)),0,1)
 LOOP_SDC ?= $(SDC_FUNC)
 LOOP_SPEF ?=

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Spare cells of a routed DEF: each cluster holds the full mix, every gate input is tied, each
-flip-flop is clocked from a leaf of clk's tree, and no standard cell stands farther than the
-limit from the centre of a cluster."""
+"""Spare cells of a routed DEF: each cluster holds the full mix, every input of a free spare is
+tied, each flip-flop is clocked from a leaf of clk's tree, and no standard cell stands farther
+than the limit from the centre of a cluster. A spare whose output drives a load is counted as
+used: its inputs must all be connected, and it is counted out of its cluster's free spares."""
 
 import argparse
 import math
@@ -100,15 +101,25 @@ def main():
             master = components.get(instance, ('',))[0]
             if library.get(master, {}).get('pins', {}).get(pin) == 'output':
                 drivers[net] = (instance, master)
+    loads = {}
+    for net, pins in nets.items():
+        loads[net] = sum(1 for instance, pin in pins if library.get(components.get(instance, ('',))[0], {})
+                         .get('pins', {}).get(pin) == 'input')
+    used = {}
     for cluster, kinds in sorted(clusters.items()):
         for (kind, master), names in kinds.items():
             for name in names:
+                outputs = [pin for pin, direction in library[master]['pins'].items() if direction == 'output']
+                if kind not in ('tielo', 'tiehi') and any(loads.get(pin_net.get((name, pin)), 0) for pin in outputs):
+                    used.setdefault(cluster, []).append(name)
                 for pin, direction in library[master]['pins'].items():
                     net = pin_net.get((name, pin))
                     if direction != 'input':
                         continue
                     if net is None:
                         failures.append(f'{name}/{pin} is open')
+                    elif name in used.get(cluster, []):
+                        continue
                     elif pin == 'CLK':
                         if not re.fullmatch(r'clknet_leaf_\d+_clk', net):
                             failures.append(f'{name}/CLK is on {net}, not a leaf of clk')
@@ -134,6 +145,12 @@ def main():
     spares = sum(len(names) for kinds in clusters.values() for names in kinds.values())
     print(f'spare clusters: {len(clusters)}, spare cells: {spares}, farthest standard cell: '
           f'{farthest[1]} at {farthest[0]:.1f} um (limit {args.limit:.0f} um)')
+    print(f'spare cells used: {sum(len(names) for names in used.values())}, in clusters '
+          f'{" ".join(str(int(cluster)) for cluster in sorted(used, key=int)) or "none"}')
+    for cluster in sorted(used, key=int):
+        free = sum(len(names) for (kind, _), names in clusters[cluster].items() if kind not in ('tielo', 'tiehi'))
+        print(f'  cluster {int(cluster)}: {len(used[cluster])} used, {free - len(used[cluster])} free: '
+              f'{" ".join(sorted(used[cluster]))}')
     for failure in failures[:10]:
         print(failure)
     if failures:
