@@ -22,7 +22,116 @@ proc is_macro_pin {pin} {
     return [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]
 }
 
-proc describe_path {scene delay end} {
+proc path_text {scene delay end} {
+    set start_pin [get_property $end startpoint]
+    set end_pin [get_property $end endpoint]
+    if {[$start_pin is_top_level_port]} {
+        set from [get_ports [get_full_name $start_pin]]
+    } else {
+        set from [get_cells -of_objects $start_pin]
+    }
+    with_output_to_variable text {report_checks -from $from -to $end_pin -scenes $scene \
+        -path_delay $delay -format full_clock_expanded -digits 4}
+    if {![regexp {\n\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]
+        || abs($slack - [get_property $end slack]) > 0.0001} {
+        error "no path report from [get_full_name $start_pin] to [get_full_name $end_pin] at $scene\
+            with the slack of its path end"
+    }
+    return $text
+}
+
+# mean early and late arrival of a clock at its registers, the tree's sinks alone
+proc register_arrival {clock scene} {
+    global register_arrivals
+    if {[dict exists $register_arrivals $clock $scene]} {
+        return [dict get $register_arrivals $clock $scene]
+    }
+    set early 0.0
+    set late 0.0
+    set count 0
+    set head "($clock ^) r "
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        if {[is_macro_pin $pin] || 1 in [lmap output $outputs {sta::is_clock $output}]} {
+            continue
+        }
+
+        # registers of a clock generated from this one count for that clock alone
+        with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+        set at [string first $head $text]
+        if {$at < 0} {
+            continue
+        }
+        set arrival [string range $text [expr {$at + [string length $head]}] end]
+        if {[scan $arrival %f:%f pin_early pin_late] != 2} {
+            error "no arrival of $clock at [get_full_name $pin] at $scene"
+        }
+        set early [expr {$early + $pin_early}]
+        set late [expr {$late + $pin_late}]
+        incr count
+    }
+    if {$count == 0} {
+        error "no register of $clock at $scene"
+    }
+    set means [list [expr {$early / $count}] [expr {$late / $count}]]
+    dict set register_arrivals $clock $scene $means
+    return $means
+}
+
+# Sign-off reads the constraints after the wires, one corner at a time, so a port budget counts
+# from that corner's own mean clock arrival at the registers, late for setup and early for hold at
+# either end of the path. Here one reference register serves both corners, picked before any wires
+# were read, and an output budget takes the other side of it with credit for the common clock
+# path, so the slack of each port path is counted again.
+proc budget_shift {scene delay text} {
+    set split [string first "data arrival time" $text]
+    set sections [list [string range $text 0 $split] [string range $text $split end]]
+    set side [expr {$delay eq "max" ? 1 : 0}]
+    set shift 0.0
+    foreach section $sections sign {-1 1} external {input output} {
+        set lines [split $section \n]
+        set at [lsearch -regexp $lines "\\s$external external delay\$"]
+        if {$at < 0} {
+            continue
+        }
+
+        # The reference register stands above the delay. A forwarded clock counts from its own
+        # pin, and a port under a bare delay limit has no clock, the same in both timers.
+        set credit 0.0
+        set reference ""
+        for {set index [expr {$at - 1}]} {$index >= 0} {incr index -1} {
+            set line [lindex $lines $index]
+            if {[regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism$} $line -> credit]
+                || [regexp {\sclock uncertainty$} $line]} {
+                continue
+            }
+            if {[regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+[\^v]\s+\S+\s} $line -> reference]} {
+                break
+            }
+            if {[regexp {\sclock network delay \(propagated\)$|\s(max|min)_delay$|^-+$} $line]} {
+                set reference none
+                break
+            }
+            error "no reference of the $external delay at $scene: $line"
+        }
+        if {$reference eq ""} {
+            error "no reference of the $external delay at $scene"
+        }
+        if {$reference eq "none"} {
+            continue
+        }
+        if {![regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+clock (\S+) \(rise edge\)} \
+            [lsearch -inline -regexp [lrange $lines 0 $at] {clock \S+ \((rise|fall) edge\)}] -> edge clock]} {
+            error "no rising clock edge ahead of the $external delay at $scene"
+        }
+        set mean [lindex [register_arrival $clock $scene] $side]
+        set shift [expr {$shift + $sign * ($mean - ($reference - $edge) - $credit)}]
+    }
+    return [expr {$delay eq "max" ? $shift : -$shift}]
+}
+
+proc describe_path {scene delay end kind slack shift text} {
     set start_pin [get_property $end startpoint]
     set end_pin [get_property $end endpoint]
     set points [get_property $end points]
@@ -46,10 +155,10 @@ proc describe_path {scene delay end} {
             incr depth
         }
         if {$driver} {
-            with_output_to_variable text {report_net -scene $scene -digits 5 \
+            with_output_to_variable net_text {report_net -scene $scene -digits 5 \
                 [get_full_name [get_nets -of_objects $pin]]}
-            if {![regexp {Wire capacitance: ([0-9.]+)} $text -> wire_cap]
-                || ![regexp {Total capacitance: (?:[0-9.]+-)?([0-9.]+)} $text -> total_cap]} {
+            if {![regexp {Wire capacitance: ([0-9.]+)} $net_text -> wire_cap]
+                || ![regexp {Total capacitance: (?:[0-9.]+-)?([0-9.]+)} $net_text -> total_cap]} {
                 error "no capacitance for the net of [get_full_name $pin]"
             }
             set wire_load [expr {$wire_load + $wire_cap}]
@@ -62,17 +171,7 @@ proc describe_path {scene delay end} {
     # section, and the capture clock pin is named by the path end.
     set start_name [get_full_name $start_pin]
     set end_name [get_full_name $end_pin]
-    if {[$start_pin is_top_level_port]} {
-        set from [get_ports $start_name]
-    } else {
-        set from [get_cells -of_objects $start_pin]
-    }
-    with_output_to_variable text {report_checks -from $from -to $end_pin -scenes $scene \
-        -path_delay $delay -format full_clock_expanded -digits 4}
     set split [string first "data arrival time" $text]
-    if {$split < 0} {
-        error "no path report from $start_name to $end_name at $scene"
-    }
     set arrival_section [string range $text 0 $split]
     set required_section [string range $text $split end]
     set launch ""
@@ -106,30 +205,190 @@ proc describe_path {scene delay end} {
     } else {
         set skew "-"
     }
+    set budget "-"
+    if {$kind ne "reg-reg"} {
+        set budget [format "%+.3f" [expr {round($shift * 1000.0) / 1000.0}]]
+    }
     set check [expr {$delay eq "max" ? "setup" : "hold"}]
     set from_macro [expr {[is_macro_pin $start_pin] ? "yes" : "no"}]
     set to_macro [expr {[is_macro_pin $end_pin] ? "yes" : "no"}]
-    return [format "%-11s %-5s %7.3f %5d %6.3f %5.1f%% %5.0f%% %-4s %-4s %7s  %s -> %s" $scene $check \
-        [get_property $end slack] $depth $data $share $load_share $from_macro $to_macro $skew \
-        $start_name $end_name]
+    set columns [format "%-11s %-5s %-7s %7.3f %7s %5d %6.3f %5.1f%% %5.0f%% %-4s %-4s %7s" $scene $check \
+        $kind $slack $budget $depth $data $share $load_share $from_macro $to_macro $skew]
+    return "$columns  $start_name -> $end_name"
 }
 
+proc path_kind {end} {
+    set from_port [[get_property $end startpoint] is_top_level_port]
+    set to_port [[get_property $end endpoint] is_top_level_port]
+    return [lindex {reg-reg reg-out in-reg in-out} [expr {2 * $from_port + $to_port}]]
+}
+
+# {slack shift kind end text} of each path end, with its port budgets counted again
+proc recount {scene delay ends} {
+    set rows {}
+    foreach end $ends {
+        set kind [path_kind $end]
+        set text [path_text $scene $delay $end]
+        set shift [expr {$kind eq "reg-reg" ? 0.0 : [budget_shift $scene $delay $text]}]
+        lappend rows [list [expr {[get_property $end slack] + $shift}] $shift $kind $end $text]
+    }
+    return [lsort -real -index 0 $rows]
+}
+
+# The recount moves all port paths of one kind between one pair of clocks alike, but for the
+# common clock path at an output, so the ten worst of each such group hold the worst after it.
+proc port_candidates {ends} {
+    set groups {}
+    foreach end $ends {
+        set kind [path_kind $end]
+        if {$kind ne "reg-reg"} {
+            dict lappend groups [list $kind [get_property $end startpoint_clock] \
+                [get_property $end endpoint_clock]] $end
+        }
+    }
+    set kept {}
+    dict for {group group_ends} $groups {
+        lappend kept {*}[lrange $group_ends 0 9]
+    }
+    return $kept
+}
+
+# The platform's RC script leaves the database's via resistance at a tenth of the kit's (2 ohms
+# for 20 on Via1), and sign-off times the slow corner with 1.12 and the fast corner with 0.88
+# times the nominal capacitance. The wires are therefore extracted again with the kit's via
+# resistance, which is put back afterwards, and each corner reads its own scaled copy.
+set kit_vias {}
+foreach lef $lef_files {
+    set file [open $lef]
+    set layer ""
+    set cut 0
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set kit_vias $layer $ohms
+        } elseif {[regexp {^\s*END\s} $line]} {
+            set cut 0
+        }
+    }
+    close $file
+}
+
+# one extraction at the kit's via resistance
+set tech [ord::get_db_tech]
+set session_vias {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "CUT"} {
+        continue
+    }
+    set name [$layer getName]
+    if {![dict exists $kit_vias $name]} {
+        error "no resistance for the cut layer $name in $lef_files"
+    }
+    dict set session_vias $name [$layer getResistance]
+    $layer setResistance [dict get $kit_vias $name]
+}
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/endpoints.spef
+dict for {name ohms} $session_vias {
+    [$tech findLayer $name] setResistance $ohms
+}
+
+# a copy for each corner, its capacitance unit scaled
+foreach {corner factor} {slow 1.12 fast 0.88} {
+    set source [open $out/endpoints.spef]
+    set target [open $out/endpoints_$corner.spef w]
+    set scaled 0
+    while {!$scaled && [gets $source line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)$} $line -> value unit]} {
+            set line "*C_UNIT [expr {$value * $factor}] $unit"
+            set scaled 1
+        }
+        puts $target $line
+    }
+    fcopy $source $target
+    close $source
+    close $target
+    if {!$scaled} {
+        error "no capacitance unit in $out/endpoints.spef"
+    }
+    foreach scene [list func_$corner shift_$corner] {
+        read_spef -corner $scene $out/endpoints_$corner.spef
+    }
+    file delete $out/endpoints_$corner.spef
+}
+
+set register_arrivals {}
 set endpoints_file $out/endpoints.txt
 set report [open $endpoints_file w]
-puts $report "The three worst endpoints of each scene on extracted wires. Depth counts the cells after the\
-    startpoint, and data is the delay from the launch clock pin (or the input port) to the endpoint.\
-    Wire delay is the share of that delay spent in nets, and wire load the nets' share of the\
-    capacitance that the path's drivers see. Skew is the capture clock pin's latency less the\
-    launch clock pin's, and is left out at ports."
+puts $report "The three worst endpoints of each scene, then the worst port path of each kind for setup and\
+    hold, on wires extracted with the kit's via resistance and 1.12 (slow) or 0.88 (fast) times the\
+    nominal capacitance. Kind names where a path starts and ends (in for an input, out for an\
+    output, reg for a register or a macro). Port budgets count from the scene's mean clock arrival\
+    at the registers, late for setup and early for hold, and budget is what that moved the slack. On\
+    release 1.1's layout, hold agreed with sign-off within 0.006 ns and setup at the fast corner\
+    within 0.045 ns. Setup at the slow corner read 0.02 to 0.14 ns below sign-off, most on long\
+    chains of short nets, because this extraction gives nets under 5 fF about 10% more capacitance\
+    than sign-off's. Depth counts the cells after the startpoint, and data is the delay from the\
+    launch clock pin (or the input port) to the endpoint. Wire delay is the share of that delay\
+    spent in nets, and wire load the nets' share of the capacitance that the path's drivers see.\
+    Skew is the capture clock pin's latency less the launch clock pin's, and is left out at ports."
 puts $report ""
-puts $report "scene       check   slack depth   data  wire  wire sram sram    skew  startpoint -> endpoint"
-puts $report "                     (ns)        (ns) delay  load out  in      (ns)"
-foreach {scene delay} {func_slow max shift_slow max func_fast min shift_fast min} {
-    set ends [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 3 \
-        -endpoint_path_count 1 -sort_by_slack]
-    foreach end [lrange $ends 0 2] {
-        puts $report [describe_path $scene $delay $end]
+set header "scene       check kind      slack  budget depth   data  wire  wire sram sram    skew  startpoint -> endpoint"
+set units "                            (ns)    (ns)        (ns) delay  load out  in      (ns)"
+puts $report $header
+puts $report $units
+set port_lines {}
+foreach {scene worst_delay} {func_slow max shift_slow max func_fast min shift_fast min} {
+    set_mode [lindex [split $scene _] 0]
+    set inputs [all_inputs -no_clocks]
+    set outputs [all_outputs]
+    set registers [all_registers]
+    foreach delay {max min} {
+        set check [expr {$delay eq "max" ? "setup" : "hold"}]
+        set from_inputs [find_timing_paths -scenes $scene -path_delay $delay -from $inputs \
+            -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+        set to_outputs [find_timing_paths -scenes $scene -path_delay $delay -from $registers \
+            -to $outputs -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+        set candidates [concat [port_candidates $from_inputs] [port_candidates $to_outputs]]
+        set ports [recount $scene $delay $candidates]
+        foreach kind {in-reg reg-out in-out} {
+            set row [lsearch -inline -index 2 $ports $kind]
+            if {$row eq ""} {
+                lappend port_lines [format "%-11s %-5s %-7s    none" $scene $check $kind]
+                continue
+            }
+            lassign $row slack shift kind end text
+            lappend port_lines [describe_path $scene $delay $end $kind $slack $shift $text]
+        }
+
+        # the worst three of all, port paths at their recounted slack
+        if {$delay ne $worst_delay} {
+            continue
+        }
+        set ends [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 3 \
+            -endpoint_path_count 1 -sort_by_slack]
+        set listed {}
+        foreach row [lsort -real -index 0 [concat [recount $scene $delay [lrange $ends 0 2]] $ports]] {
+            lassign $row slack shift kind end text
+            set pair [list [get_property $end startpoint] [get_property $end endpoint]]
+            if {[llength $listed] < 3 && $pair ni $listed} {
+                lappend listed $pair
+                puts $report [describe_path $scene $delay $end $kind $slack $shift $text]
+            }
+        }
     }
+}
+set_mode func
+puts $report ""
+puts $report "The worst port path of each kind:"
+puts $report ""
+puts $report $header
+puts $report $units
+foreach line $port_lines {
+    puts $report $line
 }
 
 # usage and overflow by layer, from the congestion table in the global route log
