@@ -461,7 +461,27 @@ Timing repair keeps 0.1 ns of hold slack in hand at every stage, because the SRA
 Functional ECO
 --------------
 
-Release 1.1 changes the function of release 1.0 (section Control registers) as an ECO on release 1.0's routed database, not by a new layout. The base is rebuilt from the committed files by the main flow with its stages and settings of release 1.0. Its synthesis reads the RTL of release 1.0, which differs from the current RTL only in the AXI4-Lite slave, whose release 1.0 copy is kept in ``base/rtl/``. Synthesis gives the same netlist from it, byte for byte, as at release 1.0, and the flow the same layout (run r09).
+Release 1.1 changes the function of release 1.0 (section Control registers) as an ECO on release 1.0's routed database, not by a new layout. The base is rebuilt from the committed files by the main flow with its stages and settings of release 1.0. Each release is built from its own sources: its RTL differs from the current RTL only in the AXI4-Lite slave, and each release's copy of that file is kept in ``base/r1_0/rtl/`` and ``base/r1_1/rtl/``, written by ``base/copy_release_rtl.sh`` from the release's commit. Synthesis gives the same netlist from release 1.0's copy, byte for byte, as at release 1.0, and the flow the same layout (run r09).
 
-The current RTL is synthesized with the same script. The registers whose next state changes are named in ``flow/eco_registers.txt``: the 192 bits of the six event counters and the 32 bits of the read data register that carries the ID. A script reads both syntheses, copies the fan-in cones of those registers from the new one, back to registers, macro outputs and ports, and joins their inputs to the same drivers in the base, which it finds by register name. It also compares both syntheses over 512 random patterns at every register, macro input and output port, and stops if a register outside the list changes, although so few patterns cannot show the saturation, which needs a counter at 0xFFFF_FFFF. The layout stage then cuts the data inputs of the changed registers from their old cones, removes every gate that no longer drives anything, back to the registers, macros and ports, adds the copied cells, places them in free sites with every base cell locked, and gives a buffer to each base driver that the new loads would take over the fanout limit of 8. The spare cells go in with them. Only the nets whose pins changed are rerouted, antennas are repaired on them, and fill goes in again. The post-route timing stage of the main flow then runs on the result and repairs setup or hold only where a scene misses its margin. Sign-off compares the final netlist with the new synthesis (equiv), and holds the pins, their order, the outline, the placement of every base cell and the clock tree to the base, with the removed cells and the spare flip-flops as the listed exceptions (frozen).
+Release 1.1's RTL is synthesized with the same script. The registers whose next state changes are named in ``flow/eco_registers.txt``: the 192 bits of the six event counters and the 32 bits of the read data register that carries the ID. A script reads both syntheses, copies the fan-in cones of those registers from the new one, back to registers, macro outputs and ports, and joins their inputs to the same drivers in the base, which it finds by register name. It also compares both syntheses over 512 random patterns at every register, macro input and output port, and stops if a register outside the list changes, although so few patterns cannot show the saturation, which needs a counter at 0xFFFF_FFFF. The layout stage then cuts the data inputs of the changed registers from their old cones, removes every gate that no longer drives anything, back to the registers, macros and ports, adds the copied cells, places them in free sites with every base cell locked, and gives a buffer to each base driver that the new loads would take over the fanout limit of 8. The spare cells go in with them. Only the nets whose pins changed are rerouted, antennas are repaired on them, and fill goes in again. The post-route timing stage of the main flow then runs on the result and repairs setup or hold only where a scene misses its margin. Sign-off compares the final netlist with the new synthesis (equiv), and holds the pins, their order, the outline, the placement of every base cell and the clock tree to the base, with the removed cells and the spare flip-flops as the listed exceptions (frozen).
 
+Metal-only ECO
+--------------
+
+Release 1.2 adds the ``SATURATED`` bit to STATUS and raises the ID's version to 3 (section Control registers). It is made on release 1.1's routed database in metal only, from the spare cells that release 1.1 placed, so that the base layers of release 1.1 stay as they are and only the masks of the lower routing layers are made again. This is possible because the change needs no new state: the bit is the OR of six conditions that the saturation logic of release 1.1 already computes, and it enters the read data register through the read multiplexer, as the ID's new version bit does. Release 1.1's layout is rebuilt first, by the flow of section Functional ECO from ``base/r1_1/rtl/``.
+
+A script reads release 1.1's routed netlist and the synthesis of the current RTL (``flow/metal_patch.py``). It finds every net by its function over simulated patterns, never by its name. Each counter's all-ones condition is taken from a net of the saturation logic, or from the two inputs of the gate whose AND it is. A net that has wire on Metal5 or above is taken back to its driver's inputs, because a new branch of it could reach a held layer. Each source is checked alone over the 8,192 values of its counter nearest the top, every value with one or two bits clear, and random values, and must equal the condition at every one. The script then compares both netlists at every register, macro input and output port, finds the two bits of the read data register that differ (bit 1, the new STATUS bit, and bit 4, the ID's version), and mends each by a spare multiplexer on one input pin of its cone, selected by the decode of the word address that the cone already has. The patched netlist must equal the new synthesis at all 25,239 endpoints over 16,384 fresh patterns. Each gate is given the free spare of its kind nearest to its nets, within 200 um. A NOR gate can also be an AND-OR-invert gate with one AND input tied high.
+
+The layout stage (``flow/metal_change.tcl``) disconnects each used spare from its cluster's tie net, joins its inputs to the patch's nets and its output to a new net, and moves the mended pins to the multiplexers' outputs. A net that lost a pin is routed anew, and a net that only gained pins keeps its wire while the router adds the new branches. The new and reopened nets are held to Metal2 to Metal4, every other net is marked dont_touch, and antennas are mended by the router's layer changes only, since a diode would be a new cell. The stage stops if any cell, fill and ties included, was added, removed, resized or moved. A script compares the routed DEF of both releases net by net and layer by layer, and fails if a wire, via or patch on Metal5, TopMetal1, TopMetal2, Via4, TopVia1 or TopVia2 changed or if the supply nets changed (``flow/metal_masks.py``). The post-route timing stage only reports, and stops the flow if a scene misses its target, since a repair in this release must be made with spare cells in the patch. Sign-off compares the final netlist with the new synthesis (equiv) and holds the pins, their order, the outline, the placement, the base layers and the clock tree, and the wires of Metal5, TopMetal1, Via4 and TopVia1, to release 1.1 (frozen), with no exception.
+
+The change uses 17 spare cells in five clusters near the AXI4-Lite slave, and routes 48 nets, 17 of them new (run r10).
+
+=========  ==============================================================================
+Cluster    Spare cells used
+=========  ==============================================================================
+77         the not-all-ones terms of OVERRUN_COUNT with INVALID_COUNT, of DROP_COUNT and of WAIT_COUNT, and part of JOB_COUNT's
+17         parts of JOB_COUNT's and LOST_COUNT's terms
+18         parts of JOB_COUNT's and LOST_COUNT's terms, and the multiplexer of read data bit 4
+31         the AND of the six terms (not saturated)
+30         the multiplexer of read data bit 1
+=========  ==============================================================================
