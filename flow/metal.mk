@@ -23,11 +23,35 @@ $(RELEASE_OUT)/eco.odb $(RELEASE_OUT)/eco.def $(RELEASE_OUT)/eco.v &: $(ECO_OUT)
 	    CHANGE_PATCH=$(RELEASE_OUT)/patch.tcl $(call pnr_run,flow/metal_change.tcl,$(RELEASE_OUT)/change.log)
 
 # shapes changed on each layer, held masks and wires of other nets that moved
+MASKS_AFTER ?= $(RELEASE_OUT)/eco.def
+MASKS_OUT ?= $(RELEASE_OUT)/masks.txt
 $(RELEASE_OUT)/masks.txt: $(ECO_OUT)/eco.def $(RELEASE_OUT)/eco.def flow/metal_masks.py
-	python3 flow/metal_masks.py --before $(ECO_OUT)/eco.def --after $(RELEASE_OUT)/eco.def --lef $(IHP_TECH_LEF) \
-	    --changed $(RELEASE_OUT)/change.txt --held Metal5 TopMetal1 TopMetal2 Via4 TopVia1 TopVia2 > $@ \
-	    || (cat $@; exit 1)
-	cat $@
+	$(MAKE) --no-print-directory metal-masks
+
+.PHONY: metal-masks
+metal-masks:
+	python3 flow/metal_masks.py --before $(ECO_OUT)/eco.def --after $(MASKS_AFTER) --lef $(IHP_TECH_LEF) \
+	    --changed $(RELEASE_OUT)/change.txt --held Metal5 TopMetal1 TopMetal2 Via4 TopVia1 TopVia2 > $(MASKS_OUT) \
+	    || (cat $(MASKS_OUT); exit 1)
+	cat $(MASKS_OUT)
+
+# bad inputs: a Metal5 wire of the layout moved by one track, and an all-ones source taken from
+# another counter
+METAL_BAD_OUT ?= $(CHECKS_OUT)/bad/metal
+.PHONY: metal-check-bad metal-sources
+metal-check-bad: $(RELEASE_OUT)/eco.def $(RELEASE_OUT)/all_ones.txt
+	mkdir -p $(METAL_BAD_OUT)
+	awk '!done && /NEW Metal5 \( [0-9]+ [0-9]+ \) \( [0-9*]+ [0-9*]+ \)/ {$$5 = $$5 + 480; done = 1} {print}' \
+	    $(RELEASE_OUT)/eco.def > $(METAL_BAD_OUT)/moved.def
+	$(call changed,$(RELEASE_OUT)/eco.def,$(METAL_BAD_OUT)/moved.def)
+	@$(call expect_failure,metal-masks MASKS_AFTER=$(METAL_BAD_OUT)/moved.def MASKS_OUT=$(METAL_BAD_OUT)/masks.txt,$(METAL_BAD_OUT)/masks.log,MASKS FAIL: held layer Metal5 changed)
+	@$(call expect_failure,metal-sources METAL_FORCE=lost_count=$$(awk '/^overrun_count .* and / {print $$2; exit}' $(RELEASE_OUT)/all_ones.txt),$(METAL_BAD_OUT)/sources.log,disagrees with its counter)
+
+metal-sources:
+	mkdir -p $(METAL_BAD_OUT)
+	python3 flow/metal_patch.py --base $(ECO_OUT)/eco.v --new-synth $(RELEASE_OUT)/synth.v --def $(ECO_OUT)/eco.def \
+	    --liberty $(IHP_LIBS) --tcl $(METAL_BAD_OUT)/patch.tcl --proof $(METAL_BAD_OUT)/all_ones.txt \
+	    --force-source $(METAL_FORCE)
 
 # The post-route timing stage only reports: any repair would be made with spare cells, in the patch.
 $(RELEASE_OUT)/timing.txt: $(RELEASE_OUT)/eco.odb flow/metal_timing.tcl flow/report_endpoints.tcl \

@@ -280,6 +280,8 @@ def main():
     parser.add_argument('--reach', type=float, default=200.0, help='largest distance of a used spare from its nets (um)')
     parser.add_argument('--held', nargs='+', default=['Metal5', 'TopMetal1', 'TopMetal2', 'Via4', 'TopVia1', 'TopVia2'],
                         help='layers whose wires the change must leave as they are')
+    parser.add_argument('--force-source', action='append', default=[], metavar='COUNTER=NET',
+                        help='takes NET as the all-ones condition of COUNTER, for a test of the check')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--proof', required=True)
     args = parser.parse_args()
@@ -322,6 +324,9 @@ def main():
     for counter in COUNTERS:
         top_vector = bit_vector([1 if value == TOP else 0 for value in counters[counter]], 0)
         sources[counter] = find_all_ones(base, base_sim, counter, args.unit, top_vector, high_nets)
+        for forced in args.force_source:
+            if forced.split('=')[0] == counter:
+                sources[counter] = [(forced.split('=')[1], True)]
         terms = [f'{net}' if positive else f'not {net}' for net, positive in sources[counter]]
         proof.write(f'{counter:14s} {" and ".join(terms)}\n')
     proof.write('\n')
