@@ -3,7 +3,23 @@ Kelantan-PRACH integration notes
 
 Kelantan-PRACH is delivered as one flat hard block for IHP SG13G2. It is placed as a strip between the front end on its north edge and the uplink processor on its south edge, with its clocks entering at the west end. The ports and the register map are given in the Kelantan-PRACH interface description.
 
-Release 1.1 is release 1.0's routed layout with a functional ECO (saturating event counters and ID version 2) and spare cells. Its outline, pins, pin order, supply straps and clock tree sinks are those of release 1.0, apart from one clock sink added by each spare flip-flop, so a chip floorplan made for release 1.0 takes release 1.1 unchanged. The views below must all be taken again, because the netlist, timing and GDS have changed.
+Release 1.2 is release 1.1's routed layout with a metal-only ECO (STATUS bit ``SATURATED`` and ID version 3). It keeps every base layer of release 1.1, every cell in its place, and the masks from Via4 up, so a chip that takes release 1.1 takes release 1.2 with the masks below changed, and with new netlist, timing and GDS views:
+
+============  ===================================================
+Masks         Release 1.2 against release 1.1
+============  ===================================================
+Metal1        changed
+Via1          changed
+Metal2        changed
+Via2          changed
+Metal3        changed
+Via3          changed
+Metal4        changed
+Via4 and up   unchanged (Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2)
+base layers   unchanged (every layer below Metal1, and the cells)
+============  ===================================================
+
+Release 1.1 is release 1.0's routed layout with a functional ECO (saturating event counters and ID version 2) and spare cells. Its outline, pins, pin order, supply straps and clock tree sinks are those of release 1.0, apart from one clock sink added by each spare flip-flop, so a chip floorplan made for release 1.0 takes release 1.1 and release 1.2 unchanged. The views below are those of release 1.2.
 
 Outline and pins
 ----------------
@@ -32,12 +48,12 @@ Power
 
 The block's supply pins are pairs of TopMetal1 straps, 4.0 um wide, running north to south over the whole core. The VDD strap of the first pair is centred at x = 131.60 um from the die's lower left corner and the others follow every 255.36 um (14 pairs), with each VSS strap 6.84 um east of its VDD strap. Three shorter pairs stand in channels between macros (x = 1,052.72, 1,875.80 and 2,334.08 um for VDD). The LEF abstract gives every strap as a pin shape.
 
-The specification's 3% of static drop per rail is shared: the block takes 1% (12 mV) from its TopMetal1 straps to any cell, and the chip's grid and package keep 2% (24 mV). The block was signed off with the chip's TopMetal2 straps taken every 200 um per net from east to west (VDD at y = 50 um and VSS at y = 150 um, each plus multiples of 200 um), which cross its straps at 74 points on VDD and 60 on VSS (signoff/power_sources.py). Its drop was then 1.99 mV (0.17%) on VDD at 64.4 mW of the sustained workload (run r09), and the project's own check holds it to the 1% share. The largest current into one crossing was 2.2 mA on the layout of release 1.0 (run r07), which the change does not move. The chip's grid must reach every pair at least every 200 um along it, with at least two TopVia2 cuts at each crossing, and a chip grid with fewer crossings must be checked again with its own feed points.
+The specification's 3% of static drop per rail is shared: the block takes 1% (12 mV) from its TopMetal1 straps to any cell, and the chip's grid and package keep 2% (24 mV). The block was signed off with the chip's TopMetal2 straps taken every 200 um per net from east to west (VDD at y = 50 um and VSS at y = 150 um, each plus multiples of 200 um), which cross its straps at 74 points on VDD and 60 on VSS (signoff/power_sources.py). Its drop was then 1.99 mV (0.17%) on VDD at 64.4 mW of the sustained workload (runs r09 and r10), and the project's own check holds it to the 1% share. The largest current into one crossing was 2.2 mA on the layout of release 1.0 (run r07), which the change does not move. The chip's grid must reach every pair at least every 200 um along it, with at least two TopVia2 cuts at each crossing, and a chip grid with fewer crossings must be checked again with its own feed points.
 
 Clocks and timing
 -----------------
 
-clk and ing_clk are asynchronous to each other. The block forwards its AXI4-Lite clock at axil_clk_out, and the AXI4-Lite budgets of 8.3 ns in and out count from that pin, so the AXI4-Lite master must be clocked from axil_clk_out as it leaves the block. The ingress budget of 3.7 ns in and out counts from the mean arrival of ing_clk at the ingress registers, and the report budget of 3.3 ns from the mean arrival of clk. The hand-off SDC files give every clock, budget and exception, by mode (func, shift). The block's clock arrives at its port registers at the slow corner 1.92 ns after clk on average, and 1.13 ns after ing_clk (sign-off's port skew check, run r09), and the port budgets already allow for it.
+clk and ing_clk are asynchronous to each other. The block forwards its AXI4-Lite clock at axil_clk_out, and the AXI4-Lite budgets of 8.3 ns in and out count from that pin, so the AXI4-Lite master must be clocked from axil_clk_out as it leaves the block. The ingress budget of 3.7 ns in and out counts from the mean arrival of ing_clk at the ingress registers, and the report budget of 3.3 ns from the mean arrival of clk. The hand-off SDC files give every clock, budget and exception, by mode (func, shift). The block's clock arrives at its port registers at the slow corner 1.92 ns after clk on average, and 1.13 ns after ing_clk (sign-off's port skew check, runs r09 and r10), and the port budgets already allow for it.
 
 Scan
 ----
@@ -75,7 +91,7 @@ The block holds 872 spare cells in 81 clusters for metal-only fixes, one cluster
 Hand-off views
 --------------
 
-``make handoff`` writes the views below into build/handoff from the final database of release 1.1, after the functional ECO and the post-route timing stage, and then reads each of them back. Each Liberty view is written in a session with only its own corner loaded, from the functional constraints without the driving cell, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses above the block.
+``make handoff`` writes the views below into build/handoff from the final database of release 1.2, after the metal-only ECO, and then reads each of them back. Each Liberty view is written in a session with only its own corner loaded, from the functional constraints without the driving cell, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses above the block.
 
 =================================  ===================================================================
 View                               Content
@@ -91,11 +107,11 @@ prach_top_CORNER.spef              the extracted parasitics of each corner, with
 
 The SDC files need no other file. They hold every clock, the generated and forwarded AXI4-Lite clocks, the port budgets, the case settings and the exceptions, each exception and case setting with its reason as a comment. The port budgets count from a named register's clock pin (-reference_pin), the register nearest the mean clock arrival of its clock at the slow corner. The read-back check reads each file alone into a new session on the final database and fails on a warning or error of the SDC reader, on an unconstrained endpoint, and on a clock, case setting or exception that the committed constraints have and the file lacks. The forwarded clock's port axil_clk_out is the only endpoint without an output delay, because it carries a clock.
 
-The platform's extraction rules are nominal only. Sign-off times the slow corner with the capacitance of that extraction times 1.12 and the fast corner with 0.88, so each corner's SPEF carries its own capacitance: ground and coupling capacitance are scaled by 1.12 (slow), 1.00 (typical) and 0.88 (fast), and resistance is nominal in all three. Each Liberty view is written with its own corner's SPEF. The scaling step reads its output back and fails unless the total capacitance is the stated multiple of the nominal 367.78 pF over 45,638 nets (run r09).
+The platform's extraction rules are nominal only. Sign-off times the slow corner with the capacitance of that extraction times 1.12 and the fast corner with 0.88, so each corner's SPEF carries its own capacitance: ground and coupling capacitance are scaled by 1.12 (slow), 1.00 (typical) and 0.88 (fast), and resistance is nominal in all three. Each Liberty view is written with its own corner's SPEF. The scaling step reads its output back and fails unless the total capacitance is the stated multiple of the nominal 368.61 pF over 45,655 nets (run r10).
 
 The timing views leave out two things. The crossing exceptions between clk and ing_clk are not in them, which is safe because those exceptions cover only paths between registers inside the block, and every port is timed against exactly one of the two clocks. The views therefore have no path that an exception would change. s_axil_bresp[0] and s_axil_rresp[0] are constant and have no arcs. The setup and hold checks at the inputs include the block's 5% derates, while the clock-to-output arcs are written without them, so the chip's own cell derate must be applied to the block as to any other cell.
 
-Every view was checked against the block's own timing of its ports on the final database, at the same corner and with the same constraints without the driving cell. The check takes the view's arcs at zero input and clock transition and at the 20 fF output load, applies the 5% derate to the clock-to-output arcs, and fails on any arc that differs by more than 20 ps or 2%, whichever is larger, or that exists on one side only. On the layout of run r09 it compared 227 setup, 224 hold and 328 clock-to-output arcs at each corner, and the largest differences were 45.6 ps (slow), 26.1 ps (typical) and 15.1 ps (fast), all on s_axil_rdata[6] with a 2.7 ns clock-to-output delay. The setup and hold arcs agreed within 10 ps. The reset ports have setup arcs only, against the recovery of their synchronizers.
+Every view was checked against the block's own timing of its ports on the final database, at the same corner and with the same constraints without the driving cell. The check takes the view's arcs at zero input and clock transition and at the 20 fF output load, applies the 5% derate to the clock-to-output arcs, and fails on any arc that differs by more than 20 ps or 2%, whichever is larger, or that exists on one side only. On the layout of run r10 it compared 227 setup, 224 hold and 328 clock-to-output arcs at each corner, and the largest differences were 45.4 ps (slow), 25.9 ps (typical) and 15.0 ps (fast), all on s_axil_rdata[6] with a 2.7 ns clock-to-output delay. The setup and hold arcs agreed within 10 ps. The reset ports have setup arcs only, against the recovery of their synchronizers.
 
 Known open items
 ----------------

@@ -293,7 +293,7 @@ The clock and synchronizer cells have the same pin names in both kits, so the tw
 
 The divider's buffer is a plain buffer on IHP and a clock buffer on sky130. It stays a cell of its own in both kits because ``axil_clk`` is defined on ``u_clock_div/u_buf/X`` in the functional and the reference constraints. In scan shift ``test_mode`` opens the divider gate, switches the ingress domain to ``clk`` and makes each reset port act directly through its bypass mux, so every chain runs on ``clk``. ``scan_en`` opens the core clock gate during shift. The reference constraints hold ``test_mode`` and ``scan_en`` at 0.
 
-The netlists do not always keep the wrapper's cell. The port-name check of run r09 found these changes, each under the wrapper's own instance name:
+The netlists do not always keep the wrapper's cell. The port-name check of run r10 found these changes, each under the wrapper's own instance name:
 
 .. list-table::
    :header-rows: 1
@@ -303,10 +303,10 @@ The netlists do not always keep the wrapper's cell. The port-name check of run r
      - Changes to the wrappers' cells
    * - IHP synthesis
      - none
-   * - IHP routed netlist of release 1.1 (after the functional ECO and the timing stage)
+   * - IHP routed netlist of release 1.2 (after the metal-only ECO)
      - all 38 ``sg13g2_dfrbpq_1`` are scan registers (37 ``sg13g2_sdfrbpq_1``, 1 ``sg13g2_sdfrbpq_2``), swapped after the floorplan. 4 of the 6 ``sg13g2_mux2_2`` are ``sg13g2_mux2_1`` (the reset bypass of ``u_core_reset/u_core_reset_sync``, for example).
    * - sky130 reference synthesis
-     - none (release 1.0's reference had 3 ``sky130_fd_sc_hd__dfrtp_1`` sized up to ``sky130_fd_sc_hd__dfrtp_2``)
+     - 4 ``sky130_fd_sc_hd__dfrtp_1`` sized up to ``sky130_fd_sc_hd__dfrtp_2`` (``u_ingress/u_read_pointer_sync/bits[0].u_stage2``, for example). Release 1.1's reference had none, and release 1.0's had 3.
 
 The synchronizer stages are in the scan chains on IHP. The sky130 reference has no scan insertion.
 
@@ -332,7 +332,7 @@ The IHP macros' fast views are characterized at -55 C, while the standard cells'
 Reference area and timing
 -------------------------
 
-The reference is the common RTL with the sky130 wrappers, synthesized at 85 MHz on ``clk``, 122.88 MHz on ``ing_clk`` and 42.5 MHz on ``axil_clk`` and timed by static timing after the buffering of wide nets, with ideal clocks and no wires (``make ref``, written to ``build/sky130/ref_timing.txt``). The figures below are from the build of run r09, on the RTL of release 1.1. Release 1.0's reference (run r08) had 24,616 cells, 321,176 um2 of cells and +1.520 ns on ``clk`` and +1.269 ns on ``ing_clk``. The change of the AXI4-Lite slave moved the other paths through synthesis alone. Every figure is an estimate, because the SRAMs have typical views only and the netlist has no wires.
+The reference is the common RTL with the sky130 wrappers, synthesized at 85 MHz on ``clk``, 122.88 MHz on ``ing_clk`` and 42.5 MHz on ``axil_clk`` and timed by static timing after the buffering of wide nets, with ideal clocks and no wires (``make ref``, written to ``build/sky130/ref_timing.txt``). The figures below are from the build of run r10, on the RTL of release 1.2. Release 1.1's reference (run r09) had 24,809 cells, 324,070 um2 of cells and +1.546 ns on ``clk`` and +1.066 ns on ``ing_clk``, and release 1.0's (run r08) 24,616 cells, 321,176 um2 of cells, +1.520 ns and +1.269 ns. The changes of the AXI4-Lite slave moved the other paths through synthesis alone. Every figure is an estimate, because the SRAMs have typical views only and the netlist has no wires.
 
 .. list-table::
    :header-rows: 1
@@ -342,14 +342,14 @@ The reference is the common RTL with the sky130 wrappers, synthesized at 85 MHz 
      - sky130 reference (estimate)
      - IHP, for comparison
    * - Standard cells
-     - 24,809
-     - 36,627 (synthesis)
+     - 24,833
+     - 36,663 (synthesis)
    * - Registers
      - 8,151
      - 7,760 (synthesis)
    * - Cell area
-     - 324,070 um2
-     - 847,446 um2 (routed, run r09)
+     - 323,475 um2
+     - 846,240 um2 (routed, sign-off's cell area without fill, run r10)
    * - Macros
      - 12
      - 7
@@ -357,10 +357,10 @@ The reference is the common RTL with the sky130 wrappers, synthesized at 85 MHz 
      - 3,132,984 um2
      - 826,885 um2
    * - Setup slack, ``clk``
-     - +1.546 ns at 85 MHz
-     - +0.848 ns at 120 MHz (sign-off, run r09)
+     - +1.715 ns at 85 MHz
+     - +0.848 ns at 120 MHz (sign-off, run r10)
    * - Setup slack, ``ing_clk``
-     - +1.066 ns
+     - +1.222 ns
      -
    * - Setup slack, ``axil_clk``
      - +9.576 ns
@@ -369,7 +369,7 @@ The reference is the common RTL with the sky130 wrappers, synthesized at 85 MHz 
      - +13.598 ns
      -
 
-The reference's macro area is nine 512-word macros at 284,538 um2 and three 256-word macros at 190,713 um2. The IHP figure is the sum of the seven macros' outlines in their LEF views. The reference's cell count includes the buffers added to wide nets before timing (24,618 cells from synthesis). Its worst path on ``clk`` runs from the sequencer's job-start register into the chirp generator's increment, and on ``ing_clk`` from the read-pointer synchronizer to ``s_axis_ing_tready`` under its output budget, not through the memories. In release 1.0's reference the worst ``clk`` path ran from ``m_axis_rep_tready`` into the report queue, and a query of the paths through the macros' read outputs, under the same constraints, gave +4.45 ns on the banks and the profile buffer and +4.50 ns on the configuration memory and the queue, for the half cycle from the falling edge. That query was not repeated on release 1.1.
+The reference's macro area is nine 512-word macros at 284,538 um2 and three 256-word macros at 190,713 um2. The IHP figure is the sum of the seven macros' outlines in their LEF views. The reference's cell count includes the buffers added to wide nets before timing (24,641 cells from synthesis). Its worst path on ``clk`` runs from the sequencer's job-start register into the chirp generator's increment, and on ``ing_clk`` from the read-pointer synchronizer to ``s_axis_ing_tready`` under its output budget, not through the memories. In release 1.0's reference the worst ``clk`` path ran from ``m_axis_rep_tready`` into the report queue, and a query of the paths through the macros' read outputs, under the same constraints, gave +4.45 ns on the banks and the profile buffer and +4.50 ns on the configuration memory and the queue, for the half cycle from the falling edge. That query was not repeated on release 1.1 or 1.2, and the worst paths of release 1.2's reference were not traced.
 
 Port checks
 -----------
@@ -382,7 +382,7 @@ Both port checks are make targets of the project checks (``make port-check``, wh
 
    * - Check
      - What it runs
-     - Last result (run r09)
+     - Last result (run r10)
    * - Port reports
      - The testbench's port run (``+test=port``, cells 0 and 1 with one root each) in the simulator, in four states with the kits' cell and macro models and without delays, on the RTL with the IHP wrappers, the RTL with the sky130 wrappers, the IHP netlist of synthesis and the sky130 reference netlist. The sky130 runs clock the core at 85 MHz. Every run must pass and print the same report words in the same order.
      - PASS, the 4 runs give the same 12 words
