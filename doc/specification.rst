@@ -409,7 +409,7 @@ tielo, tiehi           sg13g2_tielo/hi   1, 1    constants, which also tie the c
 flop                   sg13g2_sdfrbpq_1  0 or 1  a new state bit
 =====================  ================  ======  ==========================================================
 
-The mix follows what the logic of this design is made of: counters, flags and read multiplexers of two-input gates, and-or-invert gates and multiplexers. Every cell is named ``spare_<cluster>_<kind>_<index>`` (for example ``spare_07_mux2_0``), and scripts find the spares by the pattern ``spare_*``. Every gate input is tied low by the cluster's tie-low cell, and the gates are marked dont_touch, so that no later repair removes or resizes them. The flip-flop's data, scan input and scan enable are tied low and its reset input high, and its clock comes from the nearest leaf of the tree of clk that has fewer than eight sinks and no other spare, so a fix that uses it leaves the clock tree alone. Each such leaf gains one sink. A cluster gets no flip-flop where no such leaf lies within 150 um, because a longer clock wire would slow the leaf's own registers and the flip-flop would be clocked late. That happens in 19 clusters: nine along the die's west and north edges, and ten between 1,900 and 2,600 um from the west edge, where the lanes' registers are clocked through a clock gate and 186 of the 199 clock leaves in the band belong to the gated clock (run r09). The spare flip-flops are not in a scan chain. Stitching them in would change release 1.0's chains, which the test program follows, and a flip-flop with its data tied low observes nothing. A fix that puts one to use joins it to a chain in the same metal change, or lists it as unscanned.
+The mix follows what the logic of this design is made of: counters, flags and read multiplexers of two-input gates, and-or-invert gates and multiplexers. Every cell is named ``spare_<cluster>_<kind>_<index>`` (for example ``spare_07_mux2_0``), and scripts find the spares by the pattern ``spare_*``. Every gate input is tied low by the cluster's tie-low cell, and the gates are marked dont_touch, so that no later repair removes or resizes them. The flip-flop's data, scan input and scan enable are tied low and its reset input high, and its clock comes from the nearest leaf of the tree of clk that has fewer than eight sinks and no other spare, so a fix that uses it leaves the clock tree alone. Each such leaf gains one sink. A cluster gets no flip-flop where no such leaf lies within 150 um, because a longer clock wire would slow the leaf's own registers and the flip-flop would be clocked late. That happens in 19 clusters: nine along the die's west and north edges, and ten between 1,900 and 2,600 um from the west edge, where the lanes' registers are clocked through a clock gate and 186 of the 199 clock leaves in the band belong to the gated clock (run r09). The spare flip-flops are not in a scan chain. Stitching them in would change release 1.0's chains, which the test program follows, and a flip-flop with its data tied low observes nothing. A fix that puts one to use joins it to a chain in the same metal change, or lists it as unscanned. Release 1.2 uses 17 of the spare gates and no flip-flop (section Metal-only ECO).
 
 Power grid
 ~~~~~~~~~~

@@ -1,7 +1,7 @@
 r10: release 1.2, a metal-only ECO on release 1.1's layout
 ==========================================================
 
-Release 1.2 adds the ``SATURATED`` bit to STATUS and raises the ID's version to 3. The change is made on release 1.1's routed database from its spare cells, in Metal1 to Metal4 and Via1 to Via3 only. The figures below are from a whole ``make signoff`` on main, started at commit 81cec56 (the later commits change only documents and the bad-input targets), on 8 threads, which rebuilt release 1.2's layout, the sky130 reference and every hand-off view, and ran the whole sign-off and then the project's own checks. It ended in ``SIGNOFF PASS prach: 31 passed; not applicable: rebuilt, levels, faults``, with lock, goals, frozen and record (17 of 17) passing, and every own check passed. The release run is described at the end.
+Release 1.2 adds the ``SATURATED`` bit to STATUS and raises the ID's version to 3. The change is made on release 1.1's routed database from its spare cells, in Metal1 to Metal4 and Via1 to Via3 only. The figures below are from a whole ``make signoff`` on main, started at commit 81cec56 (the later commits change only documents and the bad-input targets), on 8 threads, which rebuilt release 1.2's layout, the sky130 reference and every hand-off view, and ran the whole sign-off and then the project's own checks. It ended in ``SIGNOFF PASS prach: 31 passed; not applicable: rebuilt, levels, faults``, with lock, goals, frozen and record (17 of 17) passing, and every own check passed. The release run, at the end, repeated every figure.
 
 Chain of releases
 -----------------
@@ -201,6 +201,11 @@ Every own check passed on the same build:
    SPARE PASS
 
 The saturation case fails on release 1.1, on its RTL and on its routed netlist, with ``ID reads 50524123, expected 50524133`` and then ``STATUS 00000000 after the drops, expected 00000002 (SATURATED 1)``, 10 errors before the testbench stops. The control unit testbench fails on release 1.1's slave with 26 errors (5 ID reads and 21 STATUS reads). Both pass on release 1.2's RTL, and the saturation case on release 1.2's routed netlist. ``make checks-bad`` passed: the held-mask comparison fails on a DEF with one Metal5 wire moved by one track, and the all-ones check on another counter's net.
+
+Release run
+-----------
+
+The release run is ``make release`` from a clean clone of commit 0238d00 with an empty build folder, on 8 threads, with CI running beside it on another clean clone for 13 of its minutes. It rebuilt release 1.0's layout from ``base/r1_0/rtl/``, release 1.1's ECO from ``base/r1_1/rtl/``, release 1.2's metal-only ECO from the current RTL, the sky130 reference and every hand-off view, ran the whole sign-off under the release bars and then the project's own checks. It took 39 minutes and ended in ``SIGNOFF PASS prach: 31 passed; not applicable: rebuilt, levels, faults``, with the report marked as a release and nothing pending. Every own check passed. Its syntheses and routed DEFs of all three releases are identical, byte for byte, to those of the working build above, and every sign-off figure came out the same. The GDS files differ only in the write dates of the library header and of 417 structure headers.
 
 What was skipped
 ----------------

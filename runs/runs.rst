@@ -97,8 +97,8 @@ Each row is one run of the flow on the full design (eight cells, NUM_LANES = 3, 
      - 0
      - 1,673,125
    * - r10_release_1_2.rst
-     - 81cec56
-     - release 1.2: release 1.1's layout with the metal-only ECO from 17 spare cells, whole sign-off (all checks pass)
+     - 0238d00
+     - release 1.2: release 1.1's layout with the metal-only ECO from 17 spare cells, sign-off with the release bars (all checks pass)
      - +0.848
      - 0.00
      - +0.111

@@ -6,7 +6,7 @@ Kelantan-PRACH is a short-format PRACH preamble detector for eight cells (four s
 
 The north row holds banks 0 and 1 from the west and the configuration memory at the east end, the south row banks 2 and 3, the profile buffer and the report queue, with their pins facing the central band of logic. The picture shows release 1.2: the 17 spare cells that its metal-only ECO rewired are marked red, in five clusters beside the AXI4-Lite slave at the east end.
 
-Release 1.2 signs off: the whole sign-off of its layout ends in SIGNOFF PASS, with lock, goals, record and frozen passing (runs/r10_release_1_2.rst), and the project's own checks pass on the same build. The limits it was held to are the specification's, in `signoff/prach.limits.toml`, including the frozen outline as a goal on die area. Nothing is pending. Synthesis gives 36,663 cells at NUM_LANES = 3, 22% over the requirements' estimate of about 30,000, for the reasons given in the specification (section Size).
+Release 1.2 signs off: the release run of commit 0238d00 ends in SIGNOFF PASS under the release bars, with lock, goals, record and frozen passing (runs/r10_release_1_2.rst), and the project's own checks pass on the same build. The limits it was held to are the specification's, in `signoff/prach.limits.toml`, including the frozen outline as a goal on die area. Nothing is pending. Synthesis gives 36,663 cells at NUM_LANES = 3, 22% over the requirements' estimate of about 30,000, for the reasons given in the specification (section Size).
 
 ## Releases
 
@@ -14,14 +14,17 @@ Release 1.2 signs off: the whole sign-off of its layout ends in SIGNOFF PASS, wi
 |---|---|---|---|---|
 | 1.0 | 0fded33 | runs/r08_release_1_0.rst | 2026-12-20 | the first hand-off; its release run built commit 58ce83d, and 0fded33 adds only the README's release section and the run record |
 | 1.1 | df25eea | runs/r09_release_1_1.rst | 2026-12-20 | saturating event counters and ID version 2, by a functional ECO on release 1.0's routed layout, with 872 spare cells; the commit after it adds only the README's release sections, the run record and its row in the table of runs |
+| 1.2 | 0238d00 | runs/r10_release_1_2.rst | 2026-12-20 | STATUS bit SATURATED and ID version 3, by a metal-only ECO from 17 spare cells on release 1.1's routed layout; the commit after it adds only this row, the release run's account in the run record and in the README, and one sentence of the specification |
 
-Releases are named by their commit. The repository carries no tags, so `git checkout 0fded33` and `make release` rebuild release 1.0 as before, from that commit's own files.
+Releases are named by their commit. The repository carries no tags, so `git checkout 0fded33` or `git checkout df25eea` and `make release` rebuild release 1.0 or 1.1 as before, from that commit's own files.
 
 ### Release 1.2
 
 Release 1.2 adds bit 1 of STATUS, ``SATURATED``, which reads 1 while any event counter holds 0xFFFF_FFFF, and raises the ID's version to 3, so ID reads 0x5052_4133 (Kelantan-PRACH interface description, section Register map). The change was made on release 1.1's routed database in metal only: 17 of its spare cells, in clusters 17, 18, 30, 31 and 77, were rewired, and no cell was added, removed, resized or moved. Only Metal1 to Metal4 and Via1 to Via3 changed. Every base layer and every mask from Via4 up is release 1.1's (specification, section Metal-only ECO).
 
 `make signoff` on main builds release 1.0's layout, release 1.1's functional ECO on it and release 1.2's metal-only ECO on that, each from its own RTL: release 1.0's and release 1.1's copies of the one changed RTL file stand in `base/r1_0/rtl/` and `base/r1_1/rtl/`, with the script that copied them from their commits. `make metal` runs the last step (`flow/metal_patch.py`, `flow/metal_change.tcl`, `flow/metal_masks.py`, `flow/metal_timing.tcl`). Sign-off reads release 1.2's layout and compares it with release 1.1's under `[frozen]`, base layers and held masks included.
+
+The release run is `make release` from a clean clone of commit 0238d00 with an empty build folder, on 8 threads (runs/r10_release_1_2.rst). It rebuilt the three layouts, the reference and the hand-off views, read each view back, and ran the whole sign-off with `--release`, which ended in SIGNOFF PASS with 31 checks passed and nothing pending, in 39 minutes. Every own check passed. Its DEFs of the three releases are identical, byte for byte, to those of the working build.
 
 ### Release 1.1
 
@@ -37,7 +40,7 @@ Release 1.0's release run is `make release` from a clean clone of commit 58ce83d
 
 ## Targets and results
 
-Figures are from the whole sign-off of release 1.2 (runs/r10_release_1_2.rst), unless a row names another source. Timing is by the sign-off command with extracted parasitics and 5% OCV, at the slow corner (1.08 V, 125 C) for setup and at every corner for hold.
+Figures are from the release run of release 1.2 (runs/r10_release_1_2.rst), unless a row names another source. Timing is by the sign-off command with extracted parasitics and 5% OCV, at the slow corner (1.08 V, 125 C) for setup and at every corner for hold.
 
 | Target | Limit | Result |
 |---|---|---|
