@@ -117,6 +117,11 @@ The masks that change are Metal1 to Metal4 and Via1 to Via3. Every other net is 
 
 Sign-off counts 50 rerouted nets: the 48 of the change and the 2 that the router moved. ``equiv`` proved the final netlist equal to the synthesis of the new RTL (6 of 6 items), and ``rtl`` passed (7 of 7).
 
+.. figure:: ../doc/layout.png
+   :width: 100%
+
+   Release 1.2 from its GDS (``make build/prach/r1_2/eco.png``), with the 17 used spare cells in red beside the AXI4-Lite slave at the east end.
+
 .. figure:: ../doc/layout_change.png
    :width: 100%
 
@@ -134,6 +139,21 @@ The post-route timing stage of release 1.2 (``flow/metal_timing.tcl``) only repo
    func_fast         2.873        0      0.120        0
    shift_slow        3.394        0      0.318        0
    shift_fast        5.369        0      0.120        0
+
+The worst endpoints of release 1.2, from ``build/prach/r1_2/endpoints.txt``:
+
+::
+
+   scene       check kind      slack  budget depth   data  startpoint -> endpoint
+   func_slow   setup reg-reg   0.747       -    37  6.955  u_detector/square_first -> u_detector/power[31]
+   func_slow   setup reg-reg   0.799       -    36  6.920  u_detector/square_part[1] -> u_detector/square[30]
+   shift_slow  setup in-out    3.451  +0.190    21  3.323  ing_rst_n -> s_axis_ing_tready
+   func_fast   hold  reg-reg   0.126       -     0  0.130  u_core_reset_sync/u_stage1 -> u_stage2/SCD
+   func_fast   hold  reg-reg   0.128       -     0  0.130  u_core_reset_sync/u_stage1 -> u_stage2/D
+   shift_fast  hold  in-reg    0.116  +0.009     1  0.154  s_axis_ing_tdata[9] -> u_ingress/input_word[9]/D
+   shift_fast  hold  in-reg    0.123  +0.009     3  0.143  scan_en -> u_ing_reset_sync/u_stage1/SCE
+
+None of them passes through the new logic. At the flow's nominal extraction the worst setup path into read data bit 1 runs from ``JOB_COUNT`` through the spare gates with +3.258 ns at the slow corner, and bit 4's worst setup path has +2.194 ns. Their worst hold paths, +0.349 and +0.368 ns at the fast corner, are the registers' own hold loops.
 
 The flow's endpoint report now agrees with sign-off on port paths. On release 1.1 sign-off's worst hold endpoint, the input ``s_axis_ing_tdata[9]`` in shift mode at the fast corner (+0.111 ns), stood at +0.136 ns in the flow, behind the three that the report listed. Four causes add up to the 25 ps. The platform's RC script leaves the vias at a tenth of the kit's resistance, which sign-off uses (16.8 ps). The flow read one nominal extraction into every scene, where sign-off scales it by 1.12 at slow and 0.88 at fast (12.4 ps). The two extractors differ on short nets (about 6 ps). The flow counted the port budget from one reference register for both corners, picked before any wire was read, where sign-off picks it at each corner alone (9.8 ps the other way). The report now extracts with the kit's via resistances, scales each corner, recounts each port path's budget from that scene's own mean clock arrival, and lists the worst input-to-register, register-to-output and input-to-output path of each scene and check. Release 1.1's layout, before and after the change to the report:
 
