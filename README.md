@@ -14,7 +14,7 @@ Release 1.2 signs off: the release run of commit 0238d00 ends in SIGNOFF PASS un
 |---|---|---|---|---|
 | 1.0 | 0fded33 | runs/r08_release_1_0.rst | 2026-12-20 | the first hand-off; its release run built commit 58ce83d, and 0fded33 adds only the README's release section and the run record |
 | 1.1 | df25eea | runs/r09_release_1_1.rst | 2026-12-20 | saturating event counters and ID version 2, by a functional ECO on release 1.0's routed layout, with 872 spare cells; the commit after it adds only the README's release sections, the run record and its row in the table of runs |
-| 1.2 | 0238d00 | runs/r10_release_1_2.rst | 2026-12-20 | STATUS bit SATURATED and ID version 3, by a metal-only ECO from 17 spare cells on release 1.1's routed layout; the commit after it adds only this row, the release run's account in the run record and in the README, and one sentence of the specification |
+| 1.2 | 0238d00 | runs/r10_release_1_2.rst | 2026-12-20 | STATUS bit SATURATED and ID version 3, by a metal-only ECO from 17 spare cells on release 1.1's routed layout; the two commits after it change only documents: this row, the release run's account in the run record and in the README, one sentence of the specification and more of the run record |
 
 Releases are named by their commit. The repository carries no tags, so `git checkout 0fded33` or `git checkout df25eea` and `make release` rebuild release 1.0 or 1.1 as before, from that commit's own files.
 
