@@ -5,9 +5,6 @@ include tools/tools.mk
 THREADS ?= 6
 NUM_LANES ?= 3
 OUT ?= build/prach
-# the layout of each release after the first
-ECO_OUT ?= $(OUT)/r1_1
-RELEASE_OUT ?= $(OUT)/r1_2
 REF_OUT ?= build/sky130
 
 PDK_ROOT ?= /opt/pdk
@@ -45,11 +42,6 @@ SKY130_SYNTH_DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130
 RTL_COMMON := $(sort $(wildcard rtl/*.sv))
 RTL_IHP := $(RTL_COMMON) $(sort $(wildcard rtl/ihp/*.sv))
 
-# Each release is built from its own sources. A release's RTL differs from rtl/ only in the files
-# kept in base/rRELEASE/rtl/, which take the place of those of the same name.
-release_rtl = $(foreach file,$(RTL_IHP),$(or $(wildcard base/$(1)/rtl/$(notdir $(file))),$(file)))
-RTL_IHP_BASE := $(call release_rtl,r1_0)
-RTL_IHP_R1_1 := $(call release_rtl,r1_1)
 RTL_SKY130 := $(RTL_COMMON) $(sort $(wildcard rtl/sky130/*.sv))
 SDC_FUNC := constraints/prach_func.sdc
 SDC_REF := constraints/prach_ref_sky130.sdc
@@ -67,9 +59,9 @@ floorplan: $(OUT)/pdn.odb
 place: $(OUT)/place.odb
 ref: $(REF_OUT)/ref_timing.txt
 
-$(OUT)/synth.v: $(RTL_IHP_BASE) $(SDC_FUNC) $(SYNTH_SCRIPT) $(IHP_LIBS) Makefile tools/tools.mk
+$(OUT)/synth.v: $(RTL_IHP) $(SDC_FUNC) $(SYNTH_SCRIPT) $(IHP_LIBS) Makefile tools/tools.mk
 	mkdir -p $(OUT)
-	$(IHP_ENV) SYNTH_DIR=$(OUT) RTL_FILES="$(RTL_IHP_BASE)" DONT_USE="$(IHP_SYNTH_DONT_USE)" \
+	$(IHP_ENV) SYNTH_DIR=$(OUT) RTL_FILES="$(RTL_IHP)" DONT_USE="$(IHP_SYNTH_DONT_USE)" \
 	    TIE_LOW="sg13g2_tielo L_LO" TIE_HIGH="sg13g2_tiehi L_HI" $(call synth_run,$(OUT))
 
 $(OUT)/floorplan.odb $(OUT)/floorplan.def &: $(OUT)/synth.v flow/floorplan.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(IHP_LEFS)
@@ -88,14 +80,14 @@ CHECK_DEF ?= $(OUT)/place.def
 check-floorplan: $(CHECK_DEF)
 	$(IHP_ENV) CHECK_DEF=$(CHECK_DEF) $(call pnr_run,flow/check_floorplan.tcl,$(OUT)/check_floorplan.log)
 
-# equivalence of the base's placed netlist with its RTL, in functional mode with the scan outputs left out
+# equivalence of the placed netlist with its RTL, in functional mode with the scan outputs left out
 EQUIV_DB ?= $(OUT)/place.odb
 EQUIV_BUDGET_S ?= 600
 equiv: $(OUT)/equiv.pass
 
-$(OUT)/equiv.pass: $(EQUIV_DB) $(OUT)/synth.v $(RTL_IHP_BASE) $(IHP_LIBS) $(EQUIV_SCRIPTS)
+$(OUT)/equiv.pass: $(EQUIV_DB) $(OUT)/synth.v $(RTL_IHP) $(IHP_LIBS) $(EQUIV_SCRIPTS)
 	$(IHP_ENV) EQUIV_DIR=$(OUT)/equiv EQUIV_DB=$(EQUIV_DB) STAGES_DIR=$(OUT)/stages TOP=prach_top \
-	    RTL_FILES="$(RTL_IHP_BASE)" CLOCK_PORTS="clk ing_clk" HELD_INPUTS="scan_en=0 test_mode=0" \
+	    RTL_FILES="$(RTL_IHP)" CLOCK_PORTS="clk ing_clk" HELD_INPUTS="scan_en=0 test_mode=0" \
 	    SCAN_OUTPUTS=scan_out EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) $(call equiv_run,$(OUT)/equiv.log)
 	touch $@
 
@@ -171,21 +163,20 @@ ci-floorplan: check-floorplan
 -include model/model.mk
 
 include flow/layout.mk
-include flow/change.mk
-include flow/metal.mk
+include flow/release.mk
 # the checks name the hand-off views in their prerequisites
 include flow/handoff.mk
 include tests/checks.mk
 
-# whole sign-off from the committed files: release 1.0's layout through its timing ECO, the functional
-# ECO of release 1.1 on it, the metal-only ECO of release 1.2 on that, the reference netlist, the
-# hand-off views, the sign-off command and the project's own checks
+# whole sign-off from the committed files: the layout through its timing ECO, release 1.2's footprint
+# from its own commit, the reference netlist, the hand-off views, the sign-off command and the
+# project's own checks
 SIGNOFF_OUT ?= build/signoff/prach
 .PHONY: signoff own-checks power-sources
 
 SIGNOFF_FLAGS ?=
 
-signoff: gds eco change metal ref handoff
+signoff: gds eco footprint ref handoff
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
@@ -194,7 +185,7 @@ signoff: gds eco change metal ref handoff
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-own-checks: check-floorplan check-scan port-check x-check scan-check target-check saturate-check eco-check
+own-checks: check-floorplan check-scan port-check x-check scan-check target-check saturate-check spare-check
 
 # the IR feed points follow the power grid's TopMetal1 straps
 power-sources: $(OUT)/pdn.def signoff/power_sources.py

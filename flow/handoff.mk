@@ -2,7 +2,7 @@ HANDOFF ?= build/handoff
 HANDOFF_TOP := prach_top
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
-HANDOFF_DB ?= $(RELEASE_OUT)/eco.odb
+HANDOFF_DB ?= $(OUT)/eco.odb
 
 # libraries of each corner, SRAMs included (their fast views are characterized at -55 C)
 IHP_TYP_LIBS := $(IHP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -67,7 +67,7 @@ $(HANDOFF)/$(HANDOFF_TOP)_%.lib: $(HANDOFF_DB) $(HANDOFF)/$(HANDOFF_TOP)_%.spef 
 	    HANDOFF_SPEF=$(HANDOFF)/$(HANDOFF_TOP)_$*.spef VIEW_SDC_FILE=$(VIEW_SDC) \
 	    $(call pnr_run,flow/handoff.tcl,$(HANDOFF)/run/$*.log)
 
-$(HANDOFF)/$(HANDOFF_TOP).gds: $(RELEASE_OUT)/eco.gds
+$(HANDOFF)/$(HANDOFF_TOP).gds: $(OUT)/eco.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 	cmp $< $@

@@ -14,16 +14,20 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [files]
-synth = "build/prach/r1_2/synth.v"
-def = "build/prach/r1_2/eco.def"
-gds = "build/prach/r1_2/eco.gds"
+synth = "build/prach/synth.v"
+def = "build/prach/eco.def"
+gds = "build/prach/eco.gds"
 
-# release 1.2 is release 1.1's routed layout with a metal-only change made from its spare cells
+# release 2.0 is a new layout on release 1.2's footprint
 [frozen]
-start = "build/prach/r1_1/eco.def"
-keep = ["pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal5", "TopMetal1", "Via4", "TopVia1"]
-reason = "release 1.2 rewires spare cells on Metal1 to Metal4 and Via1 to Via3 only, and keeps every cell and the masks above Metal4 of release 1.1"
+start = "build/release_1_2/build/prach/pdn.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 2.0 is a new layout of the same function for the same place in the chip, so its pins, their order and the outline stay those of release 1.2, which release 1.0's power grid DEF holds"
+
+# power on the sign-off workload at the typical corner, 35% below release 1.2's 64.4 mW
+[[goal]]
+figure = "power_mw"
+max = 42.0
 
 [[mode]]
 name = "func"

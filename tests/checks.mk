@@ -19,9 +19,9 @@ SKY130_PERIOD := 11.765
 # port checks
 
 PORT_OUT ?= $(CHECKS_OUT)/port
-PORT_NETLIST_IHP ?= $(RELEASE_OUT)/synth.v
+PORT_NETLIST_IHP ?= $(OUT)/synth.v
 PORT_NETLIST_SKY130 ?= $(REF_OUT)/synth.v
-PORT_NETLIST_FINAL ?= $(wildcard $(RELEASE_OUT)/eco.v)
+PORT_NETLIST_FINAL ?= $(wildcard $(OUT)/eco.v)
 PORT_RTL ?= $(RTL_COMMON)
 
 port-check: port-reports port-names
@@ -46,7 +46,7 @@ port-names: $(PORT_NETLIST_IHP) $(PORT_NETLIST_SKY130)
 
 X_OUT ?= $(CHECKS_OUT)/x
 X_RTL ?= $(RTL_IHP)
-X_NETLIST ?= $(RELEASE_OUT)/synth.v
+X_NETLIST ?= $(OUT)/synth.v
 
 x-check: $(X_NETLIST)
 	rm -rf $(X_OUT) && mkdir -p $(X_OUT)
@@ -60,7 +60,7 @@ x-check: $(X_NETLIST)
 
 SATURATE_OUT ?= $(CHECKS_OUT)/saturate
 SATURATE_RTL ?= $(RTL_IHP)
-SATURATE_NETLIST ?= $(RELEASE_OUT)/eco.v
+SATURATE_NETLIST ?= $(OUT)/eco.v
 SATURATE_BENCH = +define+COUNTER_DEPOSIT +incdir+tests/cases $(BENCH_FILES) +test=saturation
 
 saturate-check: saturate-rtl saturate-netlist
@@ -83,7 +83,7 @@ saturate-netlist: $(SATURATE_NETLIST)
 
 SCAN_OUT ?= $(CHECKS_OUT)/scan
 SCAN_DB ?= $(OUT)/stitch.odb
-SCAN_NETLIST ?= $(firstword $(wildcard $(RELEASE_OUT)/eco.v) $(SCAN_OUT)/layout.v)
+SCAN_NETLIST ?= $(firstword $(wildcard $(OUT)/eco.v) $(SCAN_OUT)/layout.v)
 SCAN_CHAINS ?= 8
 
 $(SCAN_OUT)/layout.v: $(SCAN_DB) tests/write_netlist.tcl
@@ -104,7 +104,7 @@ scan-check: $(SCAN_NETLIST)
 
 TARGET_OUT ?= $(CHECKS_OUT)/target
 LATENCY_RTL ?= $(RTL_IHP)
-LOOP_DB ?= $(lastword $(wildcard $(OUT)/place.odb $(OUT)/cts.odb $(OUT)/final.odb $(OUT)/eco.odb $(ECO_OUT)/eco.odb $(RELEASE_OUT)/eco.odb))
+LOOP_DB ?= $(lastword $(wildcard $(OUT)/place.odb $(OUT)/cts.odb $(OUT)/final.odb $(OUT)/eco.odb))
 LOOP_CLOCK_TREE ?= $(if $(filter %place.odb,$(LOOP_DB)),0,1)
 LOOP_SDC ?= $(SDC_FUNC)
 LOOP_SPEF ?=
@@ -179,7 +179,7 @@ expect_failure = echo "$(firstword $(1)) on a bad input, log in $(2)"; \
 changed = ! cmp -s $(1) $(2) || (echo "$(2) is unchanged, the edit no longer matches $(1)"; exit 1)
 
 checks-bad: port-reports-bad port-names-bad x-check-bad scan-check-bad target-check-bad sdc-check-bad view-check-bad \
-    saturate-check-bad eco-check-bad metal-check-bad
+    saturate-check-bad spare-check-bad
 
 # two report bits swapped at the outputs of the IHP netlist
 port-reports-bad: $(PORT_NETLIST_IHP)
@@ -263,7 +263,7 @@ view-check-bad: $(HANDOFF)/prach_top_slow_1p08V_125C.lib
 	@$(call expect_failure,view-check VIEW_CHECK_VIEWS=$(BAD_OUT)/views VIEW_CHECK_OUT=$(BAD_OUT)/view_check VIEW_CHECK_CORNERS=slow_1p08V_125C,$(BAD_OUT)/view_check.log,VIEW CHECK FAIL)
 
 # counters that wrap as in release 1.0, and a netlist whose WAIT_COUNT bit 7 register drives another net
-SATURATE_BAD_NETLIST ?= $(ECO_OUT)/synth.v
+SATURATE_BAD_NETLIST ?= $(OUT)/synth.v
 saturate-check-bad: $(SATURATE_BAD_NETLIST)
 	rm -rf $(BAD_OUT)/saturate_rtl && mkdir -p $(BAD_OUT)/saturate_rtl
 	cp $(RTL_IHP) $(BAD_OUT)/saturate_rtl/
@@ -274,3 +274,18 @@ saturate-check-bad: $(SATURATE_BAD_NETLIST)
 	sed 's|\.Q(\\u_axil/wait_count\[7\] )|.Q(wait_spare )|' $(SATURATE_BAD_NETLIST) > $(BAD_OUT)/saturate_nets.v
 	$(call changed,$(SATURATE_BAD_NETLIST),$(BAD_OUT)/saturate_nets.v)
 	@$(call expect_failure,saturate-netlist SATURATE_OUT=$(BAD_OUT)/saturate SATURATE_NETLIST=$(BAD_OUT)/saturate_nets.v,$(BAD_OUT)/saturate_nets.log,COUNTER NETS FAIL)
+
+# spare cells: mix, ties and reach
+SPARE_DEF ?= $(OUT)/eco.def
+SPARE_REACH_UM := 150
+
+.PHONY: spare-check spare-check-bad
+spare-check: $(SPARE_DEF)
+	$(PYTHON) tests/spare_cells.py --def $(SPARE_DEF) --spares flow/spares.txt --liberty $(IHP_CELL_LIB) \
+	    --lef $(IHP_LEFS) --limit $(SPARE_REACH_UM) --optional flop
+
+# the layout with the spare cells west of 1,000 um taken out
+spare-check-bad: $(OUT)/eco.def
+	mkdir -p $(BAD_OUT)
+	$(PYTHON) tests/cases/drop_spares.py $(OUT)/eco.def 1000 > $(BAD_OUT)/west.def
+	@$(call expect_failure,spare-check SPARE_DEF=$(BAD_OUT)/west.def,$(BAD_OUT)/spares.log,SPARE FAIL)

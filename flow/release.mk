@@ -1,0 +1,21 @@
+# Earlier releases are built from their own commits, each in a folder of its own under build/.
+RELEASE_1_2_COMMIT := 0238d0011885d570bcf979b649bed00749c4992f
+RELEASE_1_2_DIR ?= build/release_1_2
+RELEASE_1_2_OUT := $(RELEASE_1_2_DIR)/build/prach
+
+# The inner make gets none of this make's command-line variables.
+release_1_2_make = env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE) -C $(RELEASE_1_2_DIR) THREADS=$(THREADS)
+
+$(RELEASE_1_2_DIR)/Makefile:
+	rm -rf $(RELEASE_1_2_DIR)
+	mkdir -p $(RELEASE_1_2_DIR)
+	git archive $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2_DIR)
+
+# Release 2.0 keeps the pins and outline of release 1.2. Both were set with release 1.0's power grid
+# and kept by 1.1 and 1.2, so that grid's DEF is the footprint that sign-off holds the layout to.
+FOOTPRINT_DEF := $(RELEASE_1_2_OUT)/pdn.def
+.PHONY: footprint
+footprint: $(FOOTPRINT_DEF)
+
+$(FOOTPRINT_DEF): | $(RELEASE_1_2_DIR)/Makefile
+	$(release_1_2_make) build/prach/pdn.def
