@@ -179,7 +179,7 @@ expect_failure = echo "$(firstword $(1)) on a bad input, log in $(2)"; \
 changed = ! cmp -s $(1) $(2) || (echo "$(2) is unchanged, the edit no longer matches $(1)"; exit 1)
 
 checks-bad: port-reports-bad port-names-bad x-check-bad scan-check-bad target-check-bad sdc-check-bad view-check-bad \
-    saturate-check-bad spare-check-bad
+    saturate-check-bad spare-check-bad power-report-bad
 
 # two report bits swapped at the outputs of the IHP netlist
 port-reports-bad: $(PORT_NETLIST_IHP)
@@ -289,3 +289,26 @@ spare-check-bad: $(OUT)/eco.def
 	mkdir -p $(BAD_OUT)
 	$(PYTHON) tests/cases/drop_spares.py $(OUT)/eco.def 1000 > $(BAD_OUT)/west.def
 	@$(call expect_failure,spare-check SPARE_DEF=$(BAD_OUT)/west.def,$(BAD_OUT)/spares.log,SPARE FAIL)
+
+# power by unit and by kind, and the load rate of every register group, from a sign-off run
+POWER_RUN ?= $(SIGNOFF_OUT)
+POWER_OUT ?= $(CHECKS_OUT)/power
+
+.PHONY: power-report power-report-bad
+power-report:
+	mkdir -p $(POWER_OUT)
+	$(PYTHON) flow/power_by_unit.py $(POWER_RUN) --top 25 --groups $(POWER_OUT)/groups.txt > $(POWER_OUT)/power.txt
+	cat $(POWER_OUT)/power.txt
+
+# a run without its activity file, and one whose power table has a line cut short
+POWER_BAD_OUT ?= $(BAD_OUT)/power
+power-report-bad:
+	rm -rf $(POWER_BAD_OUT)
+	mkdir -p $(POWER_BAD_OUT)/missing/power $(POWER_BAD_OUT)/cut/power $(POWER_BAD_OUT)/cut/activity
+	cp $(POWER_RUN)/power/instances.tsv $(POWER_BAD_OUT)/missing/power/
+	@$(call expect_failure,power-report POWER_RUN=$(POWER_BAD_OUT)/missing POWER_OUT=$(POWER_BAD_OUT)/missing,$(POWER_BAD_OUT)/missing.log,missing .*activity.tcl)
+	cp $(POWER_RUN)/activity/activity.tcl $(POWER_BAD_OUT)/cut/activity/
+	awk -F '\t' 'NR == 1000 {print $$1 "\t" $$2 "\t" $$3; next} {print}' $(POWER_RUN)/power/instances.tsv \
+	    > $(POWER_BAD_OUT)/cut/power/instances.tsv
+	$(call changed,$(POWER_RUN)/power/instances.tsv,$(POWER_BAD_OUT)/cut/power/instances.tsv)
+	@$(call expect_failure,power-report POWER_RUN=$(POWER_BAD_OUT)/cut POWER_OUT=$(POWER_BAD_OUT)/cut,$(POWER_BAD_OUT)/cut.log,instances.tsv:1000: cannot parse)
