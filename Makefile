@@ -164,6 +164,7 @@ ci-floorplan: check-floorplan
 
 include flow/layout.mk
 include flow/release.mk
+include flow/metal.mk
 # the checks name the hand-off views in their prerequisites
 include flow/handoff.mk
 include tests/checks.mk

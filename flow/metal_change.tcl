@@ -10,9 +10,6 @@ read_scenes $::env(BASE_DB)
 set metal_top_layer Metal4
 set_routing_layers -signal $min_signal_layer-$metal_top_layer -clock $min_signal_layer-$max_route_layer
 
-# the patch: spare gates with their new inputs, and the pins that take their outputs
-source $::env(CHANGE_PATCH)
-
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -58,6 +55,10 @@ foreach net [$block getNets] {
         dict set pins_before [$net getName] [net_pins $net]
     }
 }
+
+# The patch, spare gates with their new inputs and the pins that take their outputs, is read after
+# the cells are recorded, so that an edit made by the patch itself is caught below.
+source $::env(CHANGE_PATCH)
 
 global_route -start_incremental
 

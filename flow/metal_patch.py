@@ -282,6 +282,8 @@ def main():
                         help='layers whose wires the change must leave as they are')
     parser.add_argument('--force-source', action='append', default=[], metavar='COUNTER=NET',
                         help='takes NET as the all-ones condition of COUNTER, for a test of the check')
+    parser.add_argument('--swap-inputs', action='append', default=[], metavar='ROLE',
+                        help='swaps the first two inputs of the patch gate ROLE, for a test of the comparison')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--proof', required=True)
     args = parser.parse_args()
@@ -512,6 +514,12 @@ def main():
         rewires.append((load, mux[1], register, select, label))
         print(f'{register} {pin}: pin {load[0]}/{load[1]} takes {label} where {select} ({what}) is 1, '
               f'else {net}')
+
+    for role in args.swap_inputs:
+        gates = [gate for gate in builder.gates if gate['role'] == role]
+        if not gates:
+            raise SystemExit(f'no patch gate {role}')
+        gates[0]['inputs'][:2] = gates[0]['inputs'][1::-1]
 
     # the patched netlist against the new synthesis, at every endpoint, with fresh patterns
     for check_seed in ('check 1', 'check 2'):

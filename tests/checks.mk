@@ -179,7 +179,7 @@ expect_failure = echo "$(firstword $(1)) on a bad input, log in $(2)"; \
 changed = ! cmp -s $(1) $(2) || (echo "$(2) is unchanged, the edit no longer matches $(1)"; exit 1)
 
 checks-bad: port-reports-bad port-names-bad x-check-bad scan-check-bad target-check-bad sdc-check-bad view-check-bad \
-    saturate-check-bad spare-check-bad power-report-bad
+    saturate-check-bad spare-check-bad metal-check-bad power-report-bad
 
 # two report bits swapped at the outputs of the IHP netlist
 port-reports-bad: $(PORT_NETLIST_IHP)
