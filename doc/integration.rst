@@ -107,7 +107,7 @@ prach_top_CORNER.spef              the extracted parasitics of each corner, with
 
 The SDC files need no other file. They hold every clock, the generated and forwarded AXI4-Lite clocks, the port budgets, the case settings and the exceptions, each exception and case setting with its reason as a comment. The port budgets count from a named register's clock pin (-reference_pin), the register nearest the mean clock arrival of its clock at the slow corner. The read-back check reads each file alone into a new session on the final database and fails on a warning or error of the SDC reader, on an unconstrained endpoint, and on a clock, case setting or exception that the committed constraints have and the file lacks. The forwarded clock's port axil_clk_out is the only endpoint without an output delay, because it carries a clock.
 
-The platform's extraction rules are nominal only. Sign-off times the slow corner with the capacitance of that extraction times 1.12 and the fast corner with 0.88, so each corner's SPEF carries its own capacitance: ground and coupling capacitance are scaled by 1.12 (slow), 1.00 (typical) and 0.88 (fast), and resistance is nominal in all three. Each Liberty view is written with its own corner's SPEF. The scaling step reads its output back and fails unless the total capacitance is the stated multiple of the nominal 368.61 pF over 45,655 nets (run r10).
+The platform's extraction rules are nominal only. The views are extracted once, with the vias at the kit's resistance (20 ohms on Via1 to Via4) rather than the tenth of it that the platform's RC settings give. Sign-off times the slow corner with the capacitance of that extraction times 1.12 and the fast corner with 0.88, so each corner's SPEF carries its own capacitance: ground and coupling capacitance are scaled by 1.12 (slow), 1.00 (typical) and 0.88 (fast), and resistance is the same in all three. The flow's own post-route timing and hold repair read the same extraction with the same factors. Each Liberty view is written with its own corner's SPEF. The scaling step reads its output back and fails unless the total capacitance is the stated multiple of the nominal 368.61 pF over 45,655 nets (run r10).
 
 The timing views leave out two things. The crossing exceptions between clk and ing_clk are not in them, which is safe because those exceptions cover only paths between registers inside the block, and every port is timed against exactly one of the two clocks. The views therefore have no path that an exception would change. s_axil_bresp[0] and s_axil_rresp[0] are constant and have no arcs. The setup and hold checks at the inputs include the block's 5% derates, while the clock-to-output arcs are written without them, so the chip's own cell derate must be applied to the block as to any other cell.
 

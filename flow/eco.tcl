@@ -1,28 +1,18 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] extraction.tcl]
 set ::clock_tree_built 1
 read_scenes $out/final.odb
 set scenes {func_slow func_fast shift_slow shift_fast}
 set_routing_layers -signal $min_signal_layer-$max_route_layer -clock $min_signal_layer-$max_route_layer
-
-# The platform's extraction rules hold a single nominal model, so one extraction is read
-# into every scene, and the corners differ by their libraries alone.
-proc annotate_scenes {spef_file} {
-    global rcx_rules scenes
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $spef_file
-    foreach scene $scenes {
-        read_spef -corner $scene $spef_file
-    }
-}
 
 proc worst_slack {scene delay} {
     set paths [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1 -sort_by_slack]
     return [get_property [lindex $paths 0] slack]
 }
 
-annotate_scenes $out/eco_before.spef
+annotate_corners $out/eco_before.spef
 report_scenes $out/eco_before.txt
 
 proc cell_state {inst} {
@@ -206,7 +196,7 @@ dict for {name state} $cells_before {
 }
 
 # timing on the new wires
-annotate_scenes $out/eco.spef
+annotate_corners $out/eco.spef
 report_design_area
 report_scenes $out/eco.txt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \

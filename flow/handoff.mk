@@ -11,7 +11,10 @@ handoff_libs_slow_1p08V_125C = $(IHP_LIBS)
 handoff_libs_typ_1p20V_25C = $(IHP_TYP_LIBS)
 handoff_libs_fast_1p32V_m40C = $(IHP_FAST_LIBS)
 
-# Sign-off times slow with maximum and fast with minimum RC, the nominal capacitance times 1.12 and 0.88.
+# Each corner scales the ground and coupling capacitance of one extraction made with the kit's via
+# resistance, and keeps its resistance. Slow takes maximum RC (1.12 times the nominal capacitance)
+# and fast minimum RC (0.88 times), as sign-off times them, and typical the extraction itself. These
+# are the factors of flow/extraction.tcl, by which the flow's own timing reads the same extraction.
 handoff_rc_slow_1p08V_125C = 1.12
 handoff_rc_typ_1p20V_25C = 1.00
 handoff_rc_fast_1p32V_m40C = 0.88
@@ -36,8 +39,8 @@ $(HANDOFF_ABSTRACT) &: $(HANDOFF_DB) flow/handoff.tcl $(FLOW_SETTINGS)
 	$(HANDOFF_ENV) HANDOFF_SESSION=abstract HANDOFF_LIB_FILES="$(IHP_LIBS)" \
 	    $(call pnr_run,flow/handoff.tcl,$(HANDOFF)/run/abstract.log)
 
-# one nominal extraction, scaled for each corner
-$(HANDOFF_NOMINAL_SPEF): $(HANDOFF_DB) flow/handoff.tcl $(FLOW_SETTINGS)
+# one nominal extraction at the kit's via resistance, scaled for each corner
+$(HANDOFF_NOMINAL_SPEF): $(HANDOFF_DB) flow/handoff.tcl flow/extraction.tcl $(FLOW_SETTINGS)
 	mkdir -p $(HANDOFF)/run
 	$(HANDOFF_ENV) HANDOFF_SESSION=extract HANDOFF_LIB_FILES="$(IHP_LIBS)" HANDOFF_SPEF=$@ \
 	    $(call pnr_run,flow/handoff.tcl,$(HANDOFF)/run/extract.log)

@@ -67,9 +67,10 @@ if {$session eq "abstract"} {
     read_sdc $::env(HANDOFF_SDC_IN)
     write_sdc -digits 4 $::env(HANDOFF_SDC_OUT)
 } elseif {$session eq "extract"} {
-    # The platform's rules hold one nominal model, which the corners' files scale.
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $::env(HANDOFF_SPEF)
+    # The platform's rules hold one nominal model, which the corners' files scale. The vias
+    # take the kit's resistance, as in sign-off and in the flow's own timing.
+    source [file join [file dirname [info script]] extraction.tcl]
+    extract_kit_vias $::env(HANDOFF_SPEF)
 } else {
     # The views are timed without the port driving cell, because the timing model would
     # otherwise count its delay into every arc and hide hold misses at the chip level.

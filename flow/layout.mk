@@ -34,7 +34,7 @@ $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v &: $(OUT)/global_route.odb flow
 
 # timing repair on the routed database with extracted wires, and the hand-off reads its result
 $(OUT)/eco.odb $(OUT)/eco.def $(OUT)/eco.v &: $(OUT)/final.odb flow/eco.tcl flow/report_endpoints.tcl \
-    flow/scenes.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT)
+    flow/extraction.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT)
 	$(LAYOUT_ENV) $(call pnr_run,flow/eco.tcl,$(OUT)/eco.log)
 
 # endpoints and layer usage of any routed database, for the run records; it rebuilds nothing

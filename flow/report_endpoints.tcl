@@ -253,72 +253,9 @@ proc port_candidates {ends} {
     return $kept
 }
 
-# The platform's RC script leaves the database's via resistance at a tenth of the kit's (2 ohms
-# for 20 on Via1), and sign-off times the slow corner with 1.12 and the fast corner with 0.88
-# times the nominal capacitance. The wires are therefore extracted again with the kit's via
-# resistance, which is put back afterwards, and each corner reads its own scaled copy.
-set kit_vias {}
-foreach lef $lef_files {
-    set file [open $lef]
-    set layer ""
-    set cut 0
-    while {[gets $file line] >= 0} {
-        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
-            set cut 0
-        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-            set cut 1
-        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-            dict set kit_vias $layer $ohms
-        } elseif {[regexp {^\s*END\s} $line]} {
-            set cut 0
-        }
-    }
-    close $file
-}
-
-# one extraction at the kit's via resistance
-set tech [ord::get_db_tech]
-set session_vias {}
-foreach layer [$tech getLayers] {
-    if {[$layer getType] ne "CUT"} {
-        continue
-    }
-    set name [$layer getName]
-    if {![dict exists $kit_vias $name]} {
-        error "no resistance for the cut layer $name in $lef_files"
-    }
-    dict set session_vias $name [$layer getResistance]
-    $layer setResistance [dict get $kit_vias $name]
-}
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/endpoints.spef
-dict for {name ohms} $session_vias {
-    [$tech findLayer $name] setResistance $ohms
-}
-
-# a copy for each corner, its capacitance unit scaled
-foreach {corner factor} {slow 1.12 fast 0.88} {
-    set source [open $out/endpoints.spef]
-    set target [open $out/endpoints_$corner.spef w]
-    set scaled 0
-    while {!$scaled && [gets $source line] >= 0} {
-        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)$} $line -> value unit]} {
-            set line "*C_UNIT [expr {$value * $factor}] $unit"
-            set scaled 1
-        }
-        puts $target $line
-    }
-    fcopy $source $target
-    close $source
-    close $target
-    if {!$scaled} {
-        error "no capacitance unit in $out/endpoints.spef"
-    }
-    foreach scene [list func_$corner shift_$corner] {
-        read_spef -corner $scene $out/endpoints_$corner.spef
-    }
-    file delete $out/endpoints_$corner.spef
-}
+# wires extracted as sign-off does
+source [file join [file dirname [info script]] extraction.tcl]
+annotate_corners $out/endpoints.spef
 
 set register_arrivals {}
 set endpoints_file $out/endpoints.txt

@@ -73,7 +73,7 @@ The sky130 reference (`make ref`, release 1.2 run) synthesizes to 24,833 cells a
 
 RTL freeze: the RTL is frozen at commit 2ea4115, with the die of 3,598.56 by 899.64 um (3,237,409 um2) that 52% utilization gives at that netlist. From then on an RTL change needs a reason from a report, a review row or a failing test. The changes up to release 1.0 came from rows R15 to R19 of the design review and from the RTL check's reading of unpacked one-bit arrays. Release 1.1's change of the register map came as a specification change, and reached the layout by the functional ECO, and release 1.2's by the metal-only ECO. The outline stays.
 
-Open items: the saturation and the SATURATED bit are tested only by the project's saturation case, which deposits counter values from the testbench, and by the control unit testbench, because the sign-off runs may not reach inside the design and cannot reach 2^32 events. The sign-off's mutants drew none in that logic. The metal-only ECO's router moved two nets outside the change, although no mask above Metal4 changed. The flow's endpoint report now extracts as sign-off does, but the flow's own hold repair and the hand-off SPEF still use the platform's via resistance and one nominal extraction. The chip's TopMetal2 feed points are assumed, the kit's extra DRC rules are not run, and the SPEF views carry the nominal extraction scaled per corner. The spare flip-flops are not in a scan chain, and 19 clusters have no flip-flop (specification, section Spare cells).
+Open items: the saturation and the SATURATED bit are tested only by the project's saturation case, which deposits counter values from the testbench, and by the control unit testbench, because the sign-off runs may not reach inside the design and cannot reach 2^32 events. The sign-off's mutants drew none in that logic. The metal-only ECO's router moved two nets outside the change, although no mask above Metal4 changed. The chip's TopMetal2 feed points are assumed, the kit's extra DRC rules are not run, and the SPEF views carry the nominal extraction scaled per corner. The spare flip-flops are not in a scan chain, and 19 clusters have no flip-flop (specification, section Spare cells).
 
 ## Repository
 
