@@ -163,6 +163,21 @@ view-check: $(VIEW_SDC) $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_CHECK_VIEW
 	    $(PYTHON) tests/view_timing.py --view $(VIEW_CHECK_VIEWS)/prach_top_$(corner).lib \
 	    --timing $(VIEW_CHECK_OUT)/$(corner)_ports.txt --sdc $(VIEW_SDC) --tolerance-ps 20 --tolerance-pct 2 &&) true
 
+# release 2.0 against release 1.2 at every register and output port, in functional mode, with
+# each new clock gate taken as the load enable of the registers behind it
+
+GATE_EQUIV_OUT ?= $(CHECKS_OUT)/gate_equiv
+GATE_EQUIV_RTL ?= $(RTL_IHP)
+GATE_EQUIV_BUDGET_S ?= 600
+
+.PHONY: gate-equiv gate-equiv-bad
+gate-equiv: $(GATE_EQUIV_RTL) $(GATE_EQUIV_SCRIPTS) tests/lower_rtl.tcl | $(RELEASE_1_2_DIR)/Makefile
+	mkdir -p $(GATE_EQUIV_OUT)
+	EQUIV_DIR=$(GATE_EQUIV_OUT)/run TOP=prach_top NUM_LANES=$(NUM_LANES) THREADS=$(THREADS) LIB_FILES="$(IHP_LIBS)" \
+	    GOLDEN_FILES="$$(ls $(RELEASE_1_2_DIR)/rtl/*.sv $(RELEASE_1_2_DIR)/rtl/ihp/*.sv)" RTL_FILES="$(GATE_EQUIV_RTL)" \
+	    CLOCK_PORTS="clk ing_clk" HELD_INPUTS="scan_en=0 test_mode=0" EQUIV_BUDGET_S=$(GATE_EQUIV_BUDGET_S) \
+	    $(call gate_equiv_run,$(GATE_EQUIV_OUT)/gate_equiv.log)
+
 # Each check is run on a bad input that it must reject. The inputs are written below BAD_OUT,
 # and a run passes only when the check fails with its own message.
 
@@ -179,7 +194,7 @@ expect_failure = echo "$(firstword $(1)) on a bad input, log in $(2)"; \
 changed = ! cmp -s $(1) $(2) || (echo "$(2) is unchanged, the edit no longer matches $(1)"; exit 1)
 
 checks-bad: port-reports-bad port-names-bad x-check-bad scan-check-bad target-check-bad sdc-check-bad view-check-bad \
-    saturate-check-bad spare-check-bad metal-check-bad power-report-bad
+    saturate-check-bad spare-check-bad metal-check-bad power-report-bad gate-equiv-bad
 
 # two report bits swapped at the outputs of the IHP netlist
 port-reports-bad: $(PORT_NETLIST_IHP)
@@ -274,6 +289,13 @@ saturate-check-bad: $(SATURATE_BAD_NETLIST)
 	sed 's|\.Q(\\u_axil/wait_count\[7\] )|.Q(wait_spare )|' $(SATURATE_BAD_NETLIST) > $(BAD_OUT)/saturate_nets.v
 	$(call changed,$(SATURATE_BAD_NETLIST),$(BAD_OUT)/saturate_nets.v)
 	@$(call expect_failure,saturate-netlist SATURATE_OUT=$(BAD_OUT)/saturate SATURATE_NETLIST=$(BAD_OUT)/saturate_nets.v,$(BAD_OUT)/saturate_nets.log,COUNTER NETS FAIL)
+
+# a clock gate enable one term short of its registers' load condition
+gate-equiv-bad:
+	rm -rf $(BAD_OUT)/gate_rtl && mkdir -p $(BAD_OUT)/gate_rtl
+	cp $(RTL_IHP) $(BAD_OUT)/gate_rtl/
+	$(PYTHON) tests/cases/short_enable.py $(BAD_OUT)/gate_rtl
+	@$(call expect_failure,gate-equiv GATE_EQUIV_OUT=$(BAD_OUT)/gate_equiv GATE_EQUIV_RTL="$(addprefix $(BAD_OUT)/gate_rtl/,$(notdir $(RTL_IHP)))",$(BAD_OUT)/gate_equiv.log,register bits differ)
 
 # spare cells: mix, ties and reach
 SPARE_DEF ?= $(OUT)/eco.def

@@ -103,6 +103,7 @@ The tools are named only in `tools/` (see `tools/README.rst` for versions and wh
 | `make ref` | the sky130 reference synthesis at 85 MHz |
 | `make model` | the Murphi model of the update pipeline (needs the Debian package rumur) |
 | `make port-check x-check scan-check target-check saturate-check eco-check` | the project's own checks; `make checks-bad` shows each failing on its bad input |
+| `make gate-equiv` | the current RTL against release 1.2's at every register and output port, each clock gate taken as its registers' load enable |
 | `make ci` | the test command: what CI runs through `.ci/run` |
 | `make size`, `make report-layout` | cells, registers and area by unit; the worst endpoints and layer usage of a routed database |
 | `make handoff` | the hand-off views, each read back and checked: GDS, LEF abstract, netlist, SDC per mode, SPEF and Liberty per corner (`build/handoff/`) |
