@@ -1,14 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-yaml_list() {
-    local items=()
-    for item in "$@"; do
-        items+=("'$item'")
-    done
-    local IFS=,
-    echo "[${items[*]}]"
-}
+source "$(dirname "$0")/equiv_common.sh"
 
 # The checker refuses a path through a symbolic link and inputs in its working folder,
 # so it runs in the real folder with its inputs one level below.
@@ -17,10 +10,6 @@ rm -rf "$work"
 mkdir -p "$work/in"
 
 # reference from the RTL, without the scan outputs
-lib_options=()
-for lib in $LIB_FILES; do
-    lib_options+=(--lib "$lib")
-done
 port_options=()
 for port in $SCAN_OUTPUTS; do
     port_options+=(--remove-port "$port")
@@ -33,11 +22,6 @@ EQUIV_NETLIST="$work/in/net.v" laypnr -no_init -no_splash -exit -threads "$THREA
 
 # Hints may not lie above the working folder either.
 cp -r "$STAGES_DIR" "$work/in/stages"
-
-constants=()
-for held in $HELD_INPUTS; do
-    constants+=("${held%=*}: ${held#*=}")
-done
 
 cat > "$work/job.yaml" <<EOF
 input_paths:
@@ -53,10 +37,7 @@ clock: $(yaml_list $CLOCK_PORTS)
 control_rule: off
 constants: {$(IFS=,; echo "${constants[*]}")}
 hints: ['in/stages']
-budget_wall_s: $EQUIV_BUDGET_S
-threads: $THREADS
-report_json: 'report.json'
-log_file: 'eqcheck.log'
+$(job_run_keys)
 EOF
 
 cd "$work"

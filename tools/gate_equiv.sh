@@ -1,24 +1,13 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-yaml_list() {
-    local items=()
-    for item in "$@"; do
-        items+=("'$item'")
-    done
-    local IFS=,
-    echo "[${items[*]}]"
-}
+source "$(dirname "$0")/equiv_common.sh"
 
 # The checker refuses a path through a symbolic link and inputs in its working folder.
 work=$(realpath -m "$EQUIV_DIR")
 rm -rf "$work"
 mkdir -p "$work/in" "$work/lower"
 
-lib_options=()
-for lib in $LIB_FILES; do
-    lib_options+=(--lib "$lib")
-done
 
 # both releases elaborated with the kit cells as boxes
 gatesyn ref --top "$TOP" -G "NUM_LANES=$NUM_LANES" "${lib_options[@]}" --threads "$THREADS" \
@@ -32,11 +21,6 @@ gatesyn ref --top "$TOP" -G "NUM_LANES=$NUM_LANES" "${lib_options[@]}" --threads
 LOWER_IN="$work/lower/candidate_ref.v" LOWER_OUT="$work/in/candidate.v" \
     yosys -q -l "$work/lower.log" -c tests/lower_rtl.tcl > /dev/null \
     || (tail -20 "$work/lower.log"; exit 1)
-
-constants=()
-for held in $HELD_INPUTS; do
-    constants+=("${held%=*}: ${held#*=}")
-done
 
 # Each clock gate stands for the load enable of the registers on its output. The registers
 # are paired by name and compared bit by bit, so a gate that closes while its register must
@@ -56,10 +40,7 @@ clock: $(yaml_list $CLOCK_PORTS)
 control_rule: off
 clock_gates: as_enables
 constants: {$(IFS=,; echo "${constants[*]}")}
-budget_wall_s: $EQUIV_BUDGET_S
-threads: $THREADS
-report_json: 'report.json'
-log_file: 'eqcheck.log'
+$(job_run_keys)
 EOF
 
 cd "$work"
