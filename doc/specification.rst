@@ -485,3 +485,72 @@ Cluster    Spare cells used
 31         the AND of the six terms (not saturated)
 30         the multiplexer of read data bit 1
 =========  ==============================================================================
+
+Power
+-----
+
+Release 2.0 has release 1.2's function, ports, outline, pins and power grid, and a new layout in which the clocks of registers that hold most of the time are gated. Release 1.2 drew 64.4 mW on the sign-off workload at the typical corner (run r11). The registers took 41.9 mW of it and the clock tree 15.8 mW, and nearly all of the registers' share is the internal power of their clock pins, about 5.1 uW a flip-flop whether it changes or not. The other logic took 6.1 mW and the SRAMs 0.6 mW. On that workload 5,890 of the 7,760 registers take a new value in fewer than 1% of the cycles, 3,971 of them through a load enable. Release 2.0 must draw at most 42.0 mW on the same workload at the same corner, 35% less.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is an instance of the wrapper prach_clock_gate, a latch-based integrated clock gate (sg13g2_slgcp_1 on IHP, sky130_fd_sc_hd__sdlclkp_1 on sky130). Its enable is the load condition of the registers that it clocks, and the gate is their only load enable: the registers behind it have no condition of their own for it, so they load in exactly the cycles in which the gate passes an edge. Where an if/else-if chain chooses what a register loads, the chain stays, with its last arm as a plain else, and the gate's enable is the OR of the chain's conditions. Where several registers share one gate but not one condition (for example a request register that loads on writes only while its gate opens for reads too), the narrower condition stays in the register. Each enable is computed from registers and ports of the gate's own clock in the gate's own module. The latch is open while the clock is low and holds the enable while it is high, so an enable must settle before the rising edge at the gate's clock pin, which is earlier than the edge at its registers by the gate's own subtree.
+
+A gate is given to a group of eight or more register bits that share a load condition and load in fewer than 5% of the cycles. The grain follows the load condition: one gate for each FIFO word, queue entry, pending antenna half and event counter (fine), and one gate for the state of a whole unit where one condition loads it all (coarse, such as the ingress unit's per-cell counters and flags while the link is down or a beat advances). u_core_gate, which stops the lanes, the chirp generator and the detector while the core is idle, stays, and their gates sit behind it.
+
+=========================  =====  ======  ========  ============================================================  ==========
+Unit                       Gates  Bits    Clock     Gated groups                                                  Saving
+=========================  =====  ======  ========  ============================================================  ==========
+Ingress                    27     1,323   ing_clk,  FIFO words (16 gates on ing_clk), beat and update registers,  6.4 mW
+                                          clk       pending halves (8), per-cell state (1)
+Bank ports (four)          8      552     clk       dispatch register, write data at the macro pins               2.7 mW
+Report queue               10     246     clk       write port, level and unread counts, read pointer and         1.2 mW
+                                                    address, window answer, stream slots (4)
+Sequencer                  39     492     clk       job queue entries (16), occasion numbers (8), token entries   2.2 mW
+                                                    (8), zone settings (2), entry, staged context, commit, pass,
+                                                    lock flags
+AXI4-Lite slave            9      305     axil_clk, request and read answer (axil_clk), response, six event   1.2 mW
+                                          clk       counters
+Lanes (three)              6      303     clk_gated shadow line and result chain of each lane                1.5 mW
+Chirp generator            4      89      clk_gated root, pass mark, next root's recursion and sample         0.4 mW
+Detector                   17     612     clk_gated result and power, noise sums (2), profile port, zone       2.8 mW
+                                                    search, peak, detection FIFO entries (4), reports
+Total                      120    3,922                                                                   18.4 mW
+=========================  =====  ======  ========  ============================================================  ==========
+
+The saving of a group is its bits times 5.0 uW times the share of cycles in which it holds, less 8 uW for the gate, from release 1.2's load rates. On axil_clk a flip-flop costs half as much, and those two gates are counted at half. The clock tree adds to it, because the tree below a closed gate stops too. Release 1.2's tree has 1,092 leaf buffers for 7,760 registers, and about half of the registers move behind gates, so the leaf level's 11 mW should fall by about 5 mW, and the tree above the gates serves 120 gates in place of 3,922 registers. The gates draw about 1 mW. The expected total is then about 64.4 - 18.4 - 5 + 1 = 42 mW, at the target with no margin, so the layout is judged by its sign-off power first.
+
+Registers left on their clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================================  ======================================================================
+Registers                                          Reason
+=================================================  ======================================================================
+Synchronizers and reset synchronizers              They must sample every edge.
+Core reset delay line                              It counts the core reset's assertion and release, and runs in reset.
+Gray pointers and their counters                   They cross to the other clock, and are under 8 bits each.
+Bank port in-flight table and sums                 They load every cycle without a condition, so a gate would change
+(stage_data, stage_addr, stage3_sum to             their content against release 1.2, and stage3_sum closes the
+stage5_sum)                                        forwarding loop, whose one-cycle budget carries no gated clock.
+Read captures at the SRAM pins                     They load every cycle with no logic between macro and register.
+(read_word, capture_word)
+Ingress input register, AXI4-Lite capture and      They load every cycle without a condition.
+memory data registers, pipeline flags
+Lane datapaths, chirp table and phase registers    They load in 10% to 50% of the cycles while the core runs, where a
+                                                   gate costs more than it saves.
+Detector divider                                   Its only exact enable (engine waiting or dividing) is high in about
+                                                   95% of the cycles.
+Groups under 8 bits with a condition of their own  A gate costs as much as one or two flip-flops.
+=================================================  ======================================================================
+
+Test, reset and the first cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test enable of every gate is scan_en. In scan shift it opens every gate, so the eight chains shift through the gated registers as through the others. In capture scan_en is low and every gate follows its enable, so the enable logic is tested like other logic. test_mode does not act on the gates. It switches the ingress clock to clk ahead of the ingress unit's gates, and opens the divider's gate ahead of the AXI4-Lite slave's, so in test every gate runs on clk.
+
+A register with an asynchronous reset resets through its reset pin whatever its gate does, and so does every register that release 1.2 reset. A synchronous clear is part of the load condition and therefore of the enable, as in the ingress unit's per-cell state, whose gate is open while the link is down. During a domain's reset every enable is computed from registers that are in reset or from the other domains' flags that the reset has cleared. Most enables are then low, because valid flags and state machines reset to idle, and the rest are open where the reset state flushes. In the first cycle after a reset the enable is computed from the reset values, and the registers load exactly as in release 1.2. The gate's latch has no reset. It takes its enable in the first low phase of its clock, before the first rising edge, so a gate is correct from the first edge at power-up. A core reset alone leaves ing_clk and axil_clk running, and each of their gates follows its own domain's registers, which that reset does not change.
+
+Clock tree
+~~~~~~~~~~
+
+Each gate is placed at the centre of the registers that it clocks, and a gate with more than eight loads drives them through a subtree of its own, since the kit's fanout limit of 8 holds on clock nets too. The tree builder balances the gated leaves against the free ones, and the run record gives the insertion delay and skew of both kinds, the port skew and the clock slew. Hold between a gated and a free leaf at the fast corner is repaired like any other hold path.
