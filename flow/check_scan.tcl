@@ -55,10 +55,11 @@ proc reach {net} {
     return $found
 }
 
+# spare flip-flops stay off the chains
 set scan_masters [dict values $scan_twins]
 set registers {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $scan_masters} {
+    if {[[$inst getMaster] getName] in $scan_masters && ![string match spare_* [$inst getName]]} {
         dict set registers [$inst getName] 0
     }
 }

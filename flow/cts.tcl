@@ -11,6 +11,7 @@ set dbu [$block getDbUnitsPerMicron]
 # The SRAM clock pins leave the tree while it is built and are joined to the register
 # tree afterwards, so that no macro is clocked later than its capture registers.
 set macro_clocks {}
+set macro_roots {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -19,6 +20,7 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {[[$iterm getMTerm] getName] in $macro_clock_pins && $net ne "NULL"} {
             lappend macro_clocks $iterm
+            dict set macro_roots [$inst getName] $net
             $iterm disconnect
         }
     }
@@ -49,12 +51,40 @@ foreach inst $macros {
         error "no capture registers at $name"
     }
 
+    # The macro stays on the buffer tree of its own clock net. A capture register behind a
+    # clock gate of its own is followed up through that gate into this tree first.
+    set tree {}
+    set pending [list [dict get $macro_roots $name]]
+    while {[llength $pending]} {
+        set pending [lassign $pending tree_net]
+        dict set tree [$tree_net getName] 1
+        foreach iterm [$tree_net getITerms] {
+            if {[$iterm isInputSignal] && [string match *buf* [[[$iterm getInst] getMaster] getName]]} {
+                lappend pending [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+    }
+
     # Macros side by side can share that net, so a full one passes the macro on to the leaf
     # with the next most capture registers.
     set net ""
     foreach {leaf count} [lsort -integer -decreasing -stride 2 -index 1 $leaves] {
         set candidate $leaf
+        while {![dict exists $tree [$candidate getName]]} {
+            set driver [[$candidate getFirstOutput] getInst]
+            set master [[$driver getMaster] getName]
+            if {$master eq $clock_gate} {
+                set candidate [[$driver findITerm CLK] getNet]
+            } elseif {[string match *buf* $master]} {
+                set candidate [[$driver findITerm A] getNet]
+            } else {
+                error "capture registers of $name at [$leaf getName] are not below its clock [[dict get $macro_roots $name] getName]"
+            }
+        }
         for {set level 0} {$level < $macro_clock_levels} {incr level} {
+            if {[$candidate getFirstOutput] eq "NULL"} {
+                break
+            }
             set driver [[$candidate getFirstOutput] getInst]
             if {![string match *buf* [[$driver getMaster] getName]]} {
                 break
@@ -86,6 +116,72 @@ foreach inst $macros {
         [tcl::mathop::+ {*}[dict values $leaves]] capture registers)"
 }
 detailed_placement
+
+# A spare flip-flop whose leaf driver stands out of reach is removed, so that no long wire
+# joins it to the tree.
+set kept 0
+foreach inst [$block getInsts] {
+    if {![string match spare_*_flop_* [$inst getName]]} {
+        continue
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    lassign [$inst getLocation] x y
+    lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+    set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
+    if {$distance > $spare_clock_reach} {
+        puts [format "%s left out: %.1f um from its leaf %s" [$inst getName] $distance [$leaf getName]]
+        odb::dbInst_destroy $inst
+    } else {
+        incr kept
+    }
+}
+puts "spare flip-flops on the tree: $kept"
+
+# Every net of the clock network, from the clock sources through buffers, inverters, muxes
+# and clock gates, may drive at most the library's fanout limit.
+set pending {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend pending [get_nets -of_objects $source]
+    }
+}
+set seen {}
+set crowded 0
+set gate_loads {}
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set name [get_full_name $net]
+    if {[dict exists $seen $name]} {
+        continue
+    }
+    dict set seen $name 1
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+    set count [expr {[llength $loads] + [llength $ports]}]
+    if {$count > $cts_cluster_size} {
+        puts "clock net $name drives $count loads"
+        incr crowded
+    }
+    foreach pin $loads {
+        if {[get_property $pin is_register_clock]} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[get_property [get_lib_cells -of_objects $cell] name] eq $clock_gate} {
+            set output [get_pins -of_objects $cell -filter "direction == output"]
+            dict set gate_loads [get_full_name $cell] [llength [get_pins -quiet -of_objects \
+                [get_nets -of_objects $output] -filter "direction == input"]]
+        }
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            lappend pending [get_nets -of_objects $output]
+        }
+    }
+}
+set widest [tcl::mathfunc::max 0 {*}[dict values $gate_loads]]
+puts "clock network: [dict size $seen] nets, [dict size $gate_loads] clock gates driving at most $widest loads"
+if {$crowded > 0} {
+    error "$crowded clock nets over the fanout limit of $cts_cluster_size"
+}
 
 # port budgets follow the tree
 set ::clock_tree_built 1

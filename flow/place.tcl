@@ -114,6 +114,38 @@ global_connect
 
 global_placement -timing_driven -density $place_density
 
+# Each clock gate moves to the centre of the registers that it clocks, so that the tree under
+# it stays short.
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+set longest 0.0
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne $clock_gate} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        }
+    }
+    if {![llength $xs]} {
+        continue
+    }
+    set master [$gate getMaster]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2.0)}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2.0)}]
+    lassign [$gate getLocation] old_x old_y
+    set longest [expr {max($longest, (abs($x - $old_x) + abs($y - $old_y)) / double($dbu))}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr moved
+}
+puts [format "clock gates moved to their registers: %d, the farthest by %.1f um" $moved $longest]
+
 # Each synchronizer goes to the free row place nearest to its second stage, with the first
 # stage and any tie cell just west of it. The cells stay firm, so that no later legalization
 # parts them.
@@ -179,6 +211,192 @@ report_design_area
 estimate_parasitics -placement
 buffer_ports
 repair_design -case_ports
+
+# Spare clusters: one beside the pin edge of each macro, then a hexagonal grid over the
+# standard cells, and a cluster at the farthest cell for any still out of reach.
+set spare_kinds {}
+set spares [open $spare_file]
+foreach line [split [read $spares] \n] {
+    set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+    if {[llength $words]} {
+        lappend spare_kinds $words
+    }
+}
+close $spares
+
+set cell_points {}
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    if {[$master isBlock]} {
+        lappend macros [list [$inst getName] $inst]
+    } elseif {![regexp $physical_cells [$master getName]]} {
+        lappend cell_points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+}
+
+# Later stages add cells at the ports (the scan input buffers) and in the channels between
+# macros (repair buffers on long nets), so these places are covered too, moved into the core.
+set core [$block getCoreArea]
+set places {}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+foreach place $places {
+    lassign $place x y
+    set x [expr {min(max($x, [$core xMin] + $dbu), [$core xMax] - $dbu)}]
+    set y [expr {min(max($y, [$core yMin] + $dbu), [$core yMax] - $dbu)}]
+    lappend cell_points [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+set spare_centres {}
+set macro_boxes {}
+foreach entry [lsort -index 0 $macros] {
+    set inst [lindex $entry 1]
+    set box [$inst getBBox]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}] \
+        x0 y0 x1 y1
+    lappend macro_boxes [list [expr {$x0 - $spare_halo}] [expr {$y0 - $spare_halo}] \
+        [expr {$x1 + $spare_halo}] [expr {$y1 + $spare_halo}]]
+    if {[$inst getOrient] eq "R0"} {
+        set edge_y [expr {$y0 - $spare_edge_offset}]
+    } else {
+        set edge_y [expr {$y1 + $spare_edge_offset}]
+    }
+    lappend spare_centres [list [expr {($x0 + $x1) / 2}] $edge_y]
+}
+
+set die [$block getDieArea]
+lassign [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}] \
+    die_x0 die_y0 die_x1 die_y1
+set pitch [expr {$spare_radius * sqrt(3.0)}]
+set row 0
+for {set y [expr {$die_y0 + $pitch * sqrt(3.0) / 4}]} {$y < $die_y1} {set y [expr {$y + $pitch * sqrt(3.0) / 2}]} {
+    for {set x [expr {$die_x0 + ($row % 2 ? $pitch / 2 : $pitch / 4)}]} {$x < $die_x1} {set x [expr {$x + $pitch}]} {
+        set free 1
+        foreach box $macro_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                set free 0
+            }
+        }
+        foreach centre $spare_centres {
+            if {hypot($x - [lindex $centre 0], $y - [lindex $centre 1]) <= $pitch / 2} {
+                set free 0
+            }
+        }
+        if {!$free} {
+            continue
+        }
+        set near 0
+        foreach point $cell_points {
+            if {hypot($x - [lindex $point 0], $y - [lindex $point 1]) < $spare_radius && [incr near] >= $spare_least_cells} {
+                lappend spare_centres [list $x $y]
+                break
+            }
+        }
+    }
+    incr row
+}
+
+set distances {}
+foreach point $cell_points {
+    lassign $point x y
+    lappend distances [tcl::mathfunc::min {*}[lmap centre $spare_centres {
+        expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}}]]
+}
+while {[tcl::mathfunc::max {*}$distances] > $spare_radius} {
+    set farthest [lsearch -real -exact $distances [tcl::mathfunc::max {*}$distances]]
+    set centre [lindex $cell_points $farthest]
+    lappend spare_centres $centre
+    lassign $centre centre_x centre_y
+    set distances [lmap distance $distances point $cell_points {
+        expr {min($distance, hypot([lindex $point 0] - $centre_x, [lindex $point 1] - $centre_y))}}]
+}
+puts [format "spare clusters: %d, farthest standard cell %.1f um from one" [llength $spare_centres] \
+    [tcl::mathfunc::max {*}$distances]]
+
+# A spare flip-flop is left out where no register on the clock port's own net lies within
+# reach, because the tree would then join it by a long wire.
+set clock_net [[$block findBTerm clk] getNet]
+set clock_points {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $clock_gate} {
+        lappend clock_points [$inst getLocation]
+    }
+}
+
+set db [ord::get_db]
+set fixed_spares {}
+set spare_flops 0
+set index 0
+foreach centre $spare_centres {
+    lassign $centre x y
+    set cluster [format %02d $index]
+    incr index
+    set low [odb::dbNet_create $block spare_${cluster}_low]
+    set high [odb::dbNet_create $block spare_${cluster}_high]
+    foreach kind $spare_kinds {
+        lassign $kind kind master count
+        if {$kind eq "flop"} {
+            set near 0
+            foreach point $clock_points {
+                if {abs([lindex $point 0] - $x * $dbu) + abs([lindex $point 1] - $y * $dbu) <= $spare_clock_reach * $dbu} {
+                    set near 1
+                    break
+                }
+            }
+            if {!$near} {
+                puts "spare_${cluster}_flop left out: no register on clk within $spare_clock_reach um"
+                continue
+            }
+        }
+        for {set copy 0} {$copy < $count} {incr copy} {
+            set inst [odb::dbInst_create $block [$db findMaster $master] spare_${cluster}_${kind}_$copy]
+            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $inst setPlacementStatus PLACED
+
+            # inputs low, the reset high, and the flip-flop on the clock port's net
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {$master eq "sg13g2_tielo" && $pin eq "L_LO"} {
+                    $iterm connect $low
+                } elseif {$master eq "sg13g2_tiehi" && $pin eq "L_HI"} {
+                    $iterm connect $high
+                } elseif {$pin eq "RESET_B"} {
+                    $iterm connect $high
+                } elseif {$pin eq "CLK"} {
+                    $iterm connect $clock_net
+                } elseif {[$iterm isInputSignal]} {
+                    $iterm connect $low
+                }
+            }
+            if {$kind eq "flop"} {
+                incr spare_flops
+            } else {
+                lappend fixed_spares [$inst getName]
+            }
+        }
+    }
+}
+global_connect
+
+# The flip-flops stay free, because the tree builder cannot connect a dont_touch register.
+set_dont_touch [get_cells $fixed_spares]
+puts "spare cells: [expr {[llength $fixed_spares] + $spare_flops}], $spare_flops of them flip-flops"
+
 detailed_placement
 check_placement
 

@@ -12,11 +12,11 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core_x0 [expr {[[$block getCoreArea] xMin] / $dbu}]
 
-# scan registers
+# Scan registers, whatever clock gate they are behind. Spare flip-flops stay off the chains.
 set scan_masters [dict values $scan_twins]
 set registers {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $scan_masters} {
+    if {[[$inst getMaster] getName] in $scan_masters && ![string match spare_* [$inst getName]]} {
         dict set registers [$inst getName] $inst
     }
 }
@@ -148,19 +148,26 @@ for {set index 0} {$index < $scan_chains} {incr index} {
         -buffer_name scan_in_buffer_$index -net_name scan_in_net_$index
 }
 
-# clock domains met along each chain, by the register clock nets before the tree
+# Clock domains met along each chain, by the register clock nets before the tree. A gated
+# register counts with the net ahead of its clock gate, which scan shift keeps open.
 set index 0
 foreach chain $chains {
     set changes 0
     set last ""
     foreach inst $chain {
-        set clock [[[$inst findITerm CLK] getNet] getName]
+        set net [[$inst findITerm CLK] getNet]
+        set driver [$net getFirstOutput]
+        while {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $clock_gate} {
+            set net [[[$driver getInst] findITerm CLK] getNet]
+            set driver [$net getFirstOutput]
+        }
+        set clock [$net getName]
         if {$last ne "" && $clock ne $last} {
             incr changes
         }
         set last $clock
     }
-    puts [format "scan chain %d: %d registers, %d changes of clock net" $index [llength $chain] $changes]
+    puts [format "scan chain %d: %d registers, %d changes of clock domain" $index [llength $chain] $changes]
     incr index
 }
 

@@ -77,6 +77,17 @@ set dont_use {sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold
 set place_density 0.60
 set tie_cells {sg13g2_tiehi sg13g2_tielo}
 
+# Spare clusters on release 1.1's grid: one beside the pin edge of each macro, then a hexagonal
+# grid of this radius over the standard cells. A grid point needs this many cells within the
+# radius and must lie clear of the macros' halos.
+set spare_file [file join [file dirname [info script]] spares.txt]
+set spare_radius 140.0
+set spare_edge_offset 12.0
+set spare_halo 10.0
+set spare_least_cells 20
+set spare_clock_reach 150.0
+set physical_cells {^sg13g2_(fill|decap|antenna)}
+
 # Scan chains run up and down columns of this width. Of 10 to 45 um, 30 gave the least wire.
 set scan_chains 8
 set scan_column_width 30.0
