@@ -9,6 +9,8 @@ The two-step core reset that came from R15 changed the reset scheme after the RT
 
 The power grid and the floorplan then changed after the RTL freeze (run r06): the Metal5 straps over the band were removed, the TopMetal1 straps were sized from the block's current, and the configuration memory moved to the east end of the north row. That change was reviewed on its own, R22 to R26, by recomputing its budgets from the specification, the scripts and the routed layout. None of its cases breaks a limit of the block, and each was settled in the documents or by a check.
 
+The power plan of release 2.0 (specification, section Power) changes the clock architecture after the RTL freeze, so it was reviewed on its own from the requirements and the plan alone, R27 to R34. The review worked through each domain's reset alone in mid-traffic and the first access after it, registers behind a closed gate that must clear, scan shift and capture, the gates on the divided AXI4-Lite clock, the forwarding loop and the in-flight table, enable arrival against the tree at the slow corner, hold between gated and free leaves at the fast corner and the fanout limit. Twenty-three of its cases did not fail. None of its findings is of high severity.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 7 35 30 24
@@ -148,4 +150,43 @@ The power grid and the floorplan then changed after the RTL freeze (run r06): th
      - The floorplan section placed the ingress unit at the west end. In the routed layout its FIFO and pairing registers stand 1.0 to 1.65 mm from the west edge, between the bank ports that they feed, and the input wires from the pins on the west part of the north edge take up to 1.5 ns of buffering.
      - The text now gives the placement that the wires choose. The ingress inputs keep more than 1.9 ns of slack against their 3.7 ns budget, so no placement region is added.
      - Unit positions from the routed DEF and the ing_clk input paths of run r07.
-
+   * - R27
+     - medium
+     - A gate stands at its registers, so its clock pin sees the edge one or two buffer levels before them, about 0.7 to 1.1 ns early at the slow corner, while its enable is launched by registers at the leaves. An enable whose path had less than about 1.1 ns of slack in release 1.2 (the per-cell state of the ingress unit, the update and dispatch registers, the detector's result and report gates) could miss the +0.42 ns that release 2.0 must keep.
+     - No change to the plan. The gates' enable checks are setup checks of the gate cells, which the flow repairs and sign-off times like other paths. The run record lists the worst enable paths.
+     - Sign-off slack, func at the slow corner, at least +0.42 ns (run r11), with the gates' enable paths listed.
+   * - R28
+     - medium
+     - Fourteen gates clock exactly eight registers. If a gate drove its eight clock pins itself, its small output would give a clock slew of about 0.3 ns, twice the limit of 150 ps.
+     - Every gate drives its registers through a subtree of its own, which the tree builder adds, and the tree stage fails on any clock net with more than eight loads.
+     - The tree stage's fanout check and sign-off's clocks and electrical checks (run r11).
+   * - R29
+     - medium
+     - The power estimate counted the gates' own power twice and left out that the 27 gates behind u_core_gate save nothing in the cycles in which the core is idle, which u_core_gate already stopped. Recomputed, the total is about 42.1 to 42.3 mW against the 42.0 mW target, with no margin.
+     - The specification gives the corrected sum. Gating the bank ports' in-flight data on its valid was proposed for margin and is not taken, because those registers would then differ from release 1.2's, which the equivalence at every register forbids. The layout is judged by its sign-off power.
+     - Sign-off power at the typical corner on the sign-off workload (run r11).
+   * - R30
+     - low
+     - The detector's divider was left on its clock in the specification and gated in the unit's table, by an enable that is high in 95% of the cycles.
+     - The divider stays on its clock. Release 2.0 has 120 register gates besides u_core_gate and the divider's gate.
+     - The count of prach_clock_gate instances in the synthesized netlist (run r11).
+   * - R31
+     - low
+     - The enables of the report queue's level, unread and read pointer gates take ``word_sent``, which falls without a clock edge when the caught core reset request closes the stream. A fall at the gate latch's closing edge could pass a short pulse to those registers.
+     - No change. The same term already reaches the ungated stream registers of release 1.2 in the same way, and the core reset clears all of them 34 or 35 cycles later, before any port takes a transfer.
+     - Bench run core_reset, in which rst_n falls while reports wait on the stream and the stream is released with it.
+   * - R32
+     - medium
+     - The runs listed with the plan compared the converted units with release 1.2 only in part. A register that lost a narrower condition than its gate's enable (such as the detector's word_invalid) would have passed every one of them.
+     - The current RTL is proved equal to release 1.2's at every register and output port, with each gate taken as its registers' load enable (``make gate-equiv``).
+     - make gate-equiv (run r11), and make checks-bad, which sees it fail on an enable one term short.
+   * - R33
+     - low
+     - The saturation case deposits counter values into the routed netlist by a force on a net inside the IHP clock gate's cell model, which the sky130 cell does not have.
+     - The saturation case runs on IHP netlists only, since the sky130 reference is synthesized for the port checks alone. The deposit script checks that every net that it forces exists.
+     - make saturate-check on the routed netlist (run r11).
+   * - R34
+     - low
+     - The plan said that test_mode does not act on the gates, while test_mode opens the divider's gate, and it kept an old statement that gated registers keep their own load condition.
+     - The text names the register gates and states that each gate is its registers' only load enable.
+     - The specification, section Power.

@@ -518,7 +518,7 @@ Detector                   17     612     clk_gated result and power, noise sums
 Total                      120    3,922                                                                   18.4 mW
 =========================  =====  ======  ========  ============================================================  ==========
 
-The saving of a group is its bits times 5.0 uW times the share of cycles in which it holds, less 8 uW for the gate, from release 1.2's load rates. On axil_clk a flip-flop costs half as much, and those two gates are counted at half. The clock tree adds to it, because the tree below a closed gate stops too. Release 1.2's tree has 1,092 leaf buffers for 7,760 registers, and about half of the registers move behind gates, so the leaf level's 11 mW should fall by about 5 mW, and the tree above the gates serves 120 gates in place of 3,922 registers. The gates draw about 1 mW. The expected total is then about 64.4 - 18.4 - 5 + 1 = 42 mW, at the target with no margin, so the layout is judged by its sign-off power first.
+The saving of a group is its bits times 5.0 uW times the share of cycles in which it holds, less 8 uW for the gate, from release 1.2's load rates. On axil_clk a flip-flop costs half as much, and those two gates are counted at half. The clock tree adds to it, because the tree below a closed gate stops too. Release 1.2's tree has 1,092 leaf buffers for 7,760 registers, about half of the registers move behind gates, and the leaf level's 11 mW should fall by about 5.6 mW. Part of the saving was already made by u_core_gate, which stops the lanes, the chirp generator and the detector whenever the core is idle, at least 30% of the cycles at the specified load, so their 27 gates add about 1.9 mW less than the table gives. The expected total is then about 64.4 - 18.4 - 5.6 + 1.9 = 42.3 mW, at the target with no margin, so the layout is judged by its sign-off power first.
 
 Registers left on their clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -546,7 +546,7 @@ Groups under 8 bits with a condition of their own  A gate costs as much as one o
 Test, reset and the first cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The test enable of every gate is scan_en. In scan shift it opens every gate, so the eight chains shift through the gated registers as through the others. In capture scan_en is low and every gate follows its enable, so the enable logic is tested like other logic. test_mode does not act on the gates. It switches the ingress clock to clk ahead of the ingress unit's gates, and opens the divider's gate ahead of the AXI4-Lite slave's, so in test every gate runs on clk.
+The test enable of every gate is scan_en. In scan shift it opens every gate, so the eight chains shift through the gated registers as through the others. In capture scan_en is low and every gate follows its enable, so the enable logic is tested like other logic. test_mode does not act on the register gates. It switches the ingress clock to clk ahead of the ingress unit's gates, and opens the divider's gate ahead of the AXI4-Lite slave's, so in test every gate runs on clk.
 
 A register with an asynchronous reset resets through its reset pin whatever its gate does, and so does every register that release 1.2 reset. A synchronous clear is part of the load condition and therefore of the enable, as in the ingress unit's per-cell state, whose gate is open while the link is down. During a domain's reset every enable is computed from registers that are in reset or from the other domains' flags that the reset has cleared. Most enables are then low, because valid flags and state machines reset to idle, and the rest are open where the reset state flushes. In the first cycle after a reset the enable is computed from the reset values, and the registers load exactly as in release 1.2. The gate's latch has no reset. It takes its enable in the first low phase of its clock, before the first rising edge, so a gate is correct from the first edge at power-up. A core reset alone leaves ing_clk and axil_clk running, and each of their gates follows its own domain's registers, which that reset does not change.
 
