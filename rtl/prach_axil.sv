@@ -2,6 +2,7 @@ module prach_axil #(
     parameter int NUM_LANES = 3
 ) (
     input  logic        axil_clk,
+    input  logic        scan_en,
     input  logic        axil_rst_n,
     input  logic [11:0] s_axil_awaddr,
     input  logic        s_axil_awvalid,

@@ -1,5 +1,6 @@
 module prach_bank_port (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
 
     input  logic        update_valid,

@@ -2,6 +2,7 @@ module prach_chirp_gen #(
     parameter int NUM_LANES = 3
 ) (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
     input  logic        cycle_parity,
 

@@ -1,5 +1,6 @@
 module prach_corr_lane (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
 
     input  logic [63:0] word,

@@ -1,5 +1,6 @@
 module prach_detector (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
 
     // pass results from lane 0

@@ -1,5 +1,6 @@
 module prach_ingress (
     input  logic        ing_clk,
+    input  logic        scan_en,
     input  logic        ing_rst_n,
     input  logic [31:0] s_axis_ing_tdata,
     input  logic [7:0]  s_axis_ing_tuser,

@@ -1,5 +1,6 @@
 module prach_report_queue (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
     input  logic        core_request_n,
     input  logic        core_open,

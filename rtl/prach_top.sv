@@ -137,6 +137,7 @@ module prach_top #(
 
     prach_ingress u_ingress (
         .ing_clk(ing_clk_muxed),
+        .scan_en(scan_en),
         .ing_rst_n(rst_ing_n),
         .s_axis_ing_tdata(s_axis_ing_tdata),
         .s_axis_ing_tuser(s_axis_ing_tuser),
@@ -211,6 +212,7 @@ module prach_top #(
 
     prach_bank_port u_bank_port0 (
         .clk(clk),
+        .scan_en(scan_en),
         .rst_n(rst_core_n),
         .update_valid(update_valid[0]),
         .update_ready(update_ready[0]),
@@ -241,6 +243,7 @@ module prach_top #(
 
     prach_bank_port u_bank_port1 (
         .clk(clk),
+        .scan_en(scan_en),
         .rst_n(rst_core_n),
         .update_valid(update_valid[1]),
         .update_ready(update_ready[1]),
@@ -271,6 +274,7 @@ module prach_top #(
 
     prach_bank_port u_bank_port2 (
         .clk(clk),
+        .scan_en(scan_en),
         .rst_n(rst_core_n),
         .update_valid(update_valid[2]),
         .update_ready(update_ready[2]),
@@ -301,6 +305,7 @@ module prach_top #(
 
     prach_bank_port u_bank_port3 (
         .clk(clk),
+        .scan_en(scan_en),
         .rst_n(rst_core_n),
         .update_valid(update_valid[3]),
         .update_ready(update_ready[3]),
@@ -371,6 +376,7 @@ module prach_top #(
         .NUM_LANES(NUM_LANES)
     ) u_seq (
         .clk(clk),
+        .scan_en(scan_en),
         .rst_n(rst_core_n),
         .occasion_end(occasion_end),
         .occasion_cell(occasion_cell),
@@ -439,6 +445,7 @@ module prach_top #(
         .NUM_LANES(NUM_LANES)
     ) u_chirp_gen (
         .clk(clk_gated),
+        .scan_en(scan_en),
         .rst_n(rst_core_n),
         .cycle_parity(cycle_parity),
         .step(chirp_step),
@@ -463,6 +470,7 @@ module prach_top #(
     for (genvar lane = 0; lane < NUM_LANES; lane++) begin : lanes
         prach_corr_lane u_lane (
             .clk(clk_gated),
+            .scan_en(scan_en),
             .rst_n(rst_core_n),
             .word(lane_word),
             .word_strobe(lane_strobe),
@@ -496,6 +504,7 @@ module prach_top #(
 
     prach_detector u_detector (
         .clk(clk_gated),
+        .scan_en(scan_en),
         .rst_n(rst_core_n),
         .pass_done(pass_done),
         .pass_base(pass_base),
@@ -552,6 +561,7 @@ module prach_top #(
 
     prach_report_queue u_report_queue (
         .clk(clk),
+        .scan_en(scan_en),
         .rst_n(rst_core_n),
         .core_request_n(core_request_n),
         .core_open(core_open),
@@ -599,6 +609,7 @@ module prach_top #(
         .NUM_LANES(NUM_LANES)
     ) u_axil (
         .axil_clk(axil_clk),
+        .scan_en(scan_en),
         .axil_rst_n(rst_axil_n),
         .s_axil_awaddr(s_axil_awaddr),
         .s_axil_awvalid(s_axil_awvalid),
