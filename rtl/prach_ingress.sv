@@ -110,9 +110,23 @@ module prach_ingress (
         end
     end
 
-    always_ff @(posedge ing_clk) begin
-        if (input_valid) begin
-            fifo_word[write_count[3:0]] <= input_word;
+    // fifo words, one gate each
+
+    for (genvar word_index = 0; word_index < DEPTH; word_index++) begin : words
+        logic word_load;
+        logic word_clock;
+
+        assign word_load = input_valid && write_count[3:0] == 4'(word_index);
+
+        prach_clock_gate u_gate (
+            .clk_in(ing_clk),
+            .enable(word_load),
+            .test_enable(scan_en),
+            .clk_out(word_clock)
+        );
+
+        always_ff @(posedge word_clock) begin
+            fifo_word[word_index] <= input_word;
         end
     end
 
@@ -147,6 +161,7 @@ module prach_ingress (
     logic [7:0]  beat_user;
     logic        beat_last;
     logic        beat_advance;
+    logic        beat_clock;
 
     // The core's up flag rises four cycles after its reset is released, so that the low pulse is
     // long enough for the ingress side to see. It falls as soon as the core starts to close, well
@@ -249,10 +264,15 @@ module prach_ingress (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (fifo_pop) begin
-            {beat_last, beat_user, beat_data} <= fifo_word[read_count[3:0]];
-        end
+    prach_clock_gate u_beat_gate (
+        .clk_in(clk),
+        .enable(fifo_pop),
+        .test_enable(scan_en),
+        .clk_out(beat_clock)
+    );
+
+    always_ff @(posedge beat_clock) begin
+        {beat_last, beat_user, beat_data} <= fifo_word[read_count[3:0]];
     end
 
     // per-cell state
@@ -287,6 +307,9 @@ module prach_ingress (
     logic        pend_left;
     logic        end_valid;
     logic        item_valid;
+    logic        update_clock;
+    logic        cell_state_load;
+    logic        cell_state_clock;
 
     assign beat_cell = beat_user[2:0];
     assign beat_antenna = beat_user[3];
@@ -328,16 +351,21 @@ module prach_ingress (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (beat_advance) begin
-            upd_cell <= beat_cell;
-            upd_rep <= beat_rep;
-            upd_index <= index;
-            upd_data <= {beat_data, pend_data[beat_cell]};
-            upd_write <= pair && !locked;
-            upd_last <= beat_last;
-            upd_invalid <= locked || !end_valid;
-        end
+    prach_clock_gate u_update_gate (
+        .clk_in(clk),
+        .enable(beat_advance),
+        .test_enable(scan_en),
+        .clk_out(update_clock)
+    );
+
+    always_ff @(posedge update_clock) begin
+        upd_cell <= beat_cell;
+        upd_rep <= beat_rep;
+        upd_index <= index;
+        upd_data <= {beat_data, pend_data[beat_cell]};
+        upd_write <= pair && !locked;
+        upd_last <= beat_last;
+        upd_invalid <= locked || !end_valid;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -370,17 +398,38 @@ module prach_ingress (
 
     // pending halves
 
-    always_ff @(posedge clk) begin
-        if (beat_advance && !locked && store) begin
-            pend_index[beat_cell] <= index;
-            pend_rep[beat_cell] <= beat_rep;
-            pend_data[beat_cell] <= beat_data;
+    for (genvar cell_index = 0; cell_index < CELLS; cell_index++) begin : pending
+        logic pend_load;
+        logic pend_clock;
+
+        assign pend_load = beat_advance && !locked && store && beat_cell == 3'(cell_index);
+
+        prach_clock_gate u_gate (
+            .clk_in(clk),
+            .enable(pend_load),
+            .test_enable(scan_en),
+            .clk_out(pend_clock)
+        );
+
+        always_ff @(posedge pend_clock) begin
+            pend_index[cell_index] <= index;
+            pend_rep[cell_index] <= beat_rep;
+            pend_data[cell_index] <= beat_data;
         end
     end
 
     // counters and occasion flags
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign cell_state_load = link_state != LINK_RUN || beat_advance;
+
+    prach_clock_gate u_cell_state_gate (
+        .clk_in(clk),
+        .enable(cell_state_load),
+        .test_enable(scan_en),
+        .clk_out(cell_state_clock)
+    );
+
+    always_ff @(posedge cell_state_clock or negedge rst_n) begin
         if (!rst_n) begin
             for (int c = 0; c < CELLS; c++) begin
                 sample_count[c][0] <= '0;
@@ -402,38 +451,36 @@ module prach_ingress (
                     started[c] <= 1'b0;
                 end
             end
-        end else if (beat_advance) begin
-            if (locked && !beat_last) begin
+        end else if (locked && !beat_last) begin
+            occasion_ok[beat_cell] <= 1'b0;
+        end else if (beat_last) begin
+            sample_count[beat_cell][0] <= '0;
+            sample_count[beat_cell][1] <= '0;
+            last_rep[beat_cell] <= beat_rep;
+            pend_valid[beat_cell] <= 1'b0;
+            occasion_ok[beat_cell] <= 1'b1;
+            rep0_done[beat_cell] <= 1'b0;
+            started[beat_cell] <= 1'b0;
+        end else begin
+            started[beat_cell] <= 1'b1;
+            if (drop) begin
                 occasion_ok[beat_cell] <= 1'b0;
-            end else if (beat_last) begin
-                sample_count[beat_cell][0] <= '0;
-                sample_count[beat_cell][1] <= '0;
+            end
+            if (counted) begin
                 last_rep[beat_cell] <= beat_rep;
+                if (rep_change) begin
+                    sample_count[beat_cell][!beat_antenna] <= '0;
+                end
+                sample_count[beat_cell][beat_antenna] <= index + 8'd1;
+            end
+            if (store) begin
+                pend_valid[beat_cell] <= 1'b1;
+            end
+            if (pair) begin
                 pend_valid[beat_cell] <= 1'b0;
-                occasion_ok[beat_cell] <= 1'b1;
-                rep0_done[beat_cell] <= 1'b0;
-                started[beat_cell] <= 1'b0;
-            end else begin
-                started[beat_cell] <= 1'b1;
-                if (drop) begin
-                    occasion_ok[beat_cell] <= 1'b0;
-                end
-                if (counted) begin
-                    last_rep[beat_cell] <= beat_rep;
-                    if (rep_change) begin
-                        sample_count[beat_cell][!beat_antenna] <= '0;
-                    end
-                    sample_count[beat_cell][beat_antenna] <= index + 8'd1;
-                end
-                if (store) begin
-                    pend_valid[beat_cell] <= 1'b1;
-                end
-                if (pair) begin
-                    pend_valid[beat_cell] <= 1'b0;
-                end
-                if (last_word) begin
-                    rep0_done[beat_cell] <= 1'b1;
-                end
+            end
+            if (last_word) begin
+                rep0_done[beat_cell] <= 1'b1;
             end
         end
     end
