@@ -34,6 +34,8 @@ module prach_bank_port (
     logic [8:0]  dispatch_addr;
     logic        dispatch_read;
     logic [63:0] dispatch_data;
+    logic        dispatch_load;
+    logic        dispatch_clock;
 
     // in-flight table, indexed by cycles since the read slot
     logic [3:0]  stage_valid;
@@ -62,6 +64,7 @@ module prach_bank_port (
     logic [63:0] sum_next;
     logic [5:0]  entry_valid;
     logic [5:0]  entry_half;
+    logic        bank_din_clock;
 
     // writes presented in the next cycle
     assign write_plain = stage_valid[2] & ~stage_shared[2];
@@ -85,12 +88,19 @@ module prach_bank_port (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (update_valid && update_ready) begin
-            dispatch_addr <= update_addr;
-            dispatch_read <= update_read;
-            dispatch_data <= update_data;
-        end
+    assign dispatch_load = update_valid & update_ready;
+
+    prach_clock_gate u_dispatch_gate (
+        .clk_in(clk),
+        .enable(dispatch_load),
+        .test_enable(scan_en),
+        .clk_out(dispatch_clock)
+    );
+
+    always_ff @(posedge dispatch_clock) begin
+        dispatch_addr <= update_addr;
+        dispatch_read <= update_read;
+        dispatch_data <= update_data;
     end
 
     // hazard compare against the entries whose write falls after this read; an entry read two cycles
@@ -181,10 +191,17 @@ module prach_bank_port (
         end
     end
 
-    always_ff @(posedge clk) begin
+    prach_clock_gate u_bank_din_gate (
+        .clk_in(clk),
+        .enable(write_next),
+        .test_enable(scan_en),
+        .clk_out(bank_din_clock)
+    );
+
+    always_ff @(posedge bank_din_clock) begin
         if (write_plain) begin
             bank_din <= sum_next;
-        end else if (write_shared) begin
+        end else begin
             bank_din <= stage3_sum;
         end
     end

@@ -43,6 +43,7 @@ module prach_report_queue (
     logic [8:0] unread;
     logic       write_accept;
     logic       word_sent;
+    logic       write_clock;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -60,31 +61,61 @@ module prach_report_queue (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mem_a_we <= 1'b0;
-            write_pointer <= '0;
         end else begin
             mem_a_we <= write_accept;
-            if (write_accept) begin
-                write_pointer <= write_pointer + 8'd1;
-            end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (write_accept) begin
-            mem_a_addr <= write_pointer;
-            mem_a_din <= rep_wr_data;
+    prach_clock_gate u_write_gate (
+        .clk_in(clk),
+        .enable(write_accept),
+        .test_enable(scan_en),
+        .clk_out(write_clock)
+    );
+
+    always_ff @(posedge write_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= '0;
+        end else begin
+            write_pointer <= write_pointer + 8'd1;
         end
+    end
+
+    always_ff @(posedge write_clock) begin
+        mem_a_addr <= write_pointer;
+        mem_a_din <= rep_wr_data;
     end
 
     // Level counts every word from its acceptance until it leaves on the stream, including the
     // words in the output buffer, so a slot is never rewritten before its word is sent.
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic [8:0] level_next;
+    logic       level_change;
+    logic       level_clock;
+
+    assign level_next = rep_level + {8'd0, write_accept} - {8'd0, word_sent};
+    assign level_change = write_accept || word_sent;
+
+    prach_clock_gate u_rep_level_gate (
+        .clk_in(clk),
+        .enable(level_change),
+        .test_enable(scan_en),
+        .clk_out(level_clock)
+    );
+
+    always_ff @(posedge level_clock or negedge rst_n) begin
         if (!rst_n) begin
             rep_level <= '0;
+        end else begin
+            rep_level <= level_next;
+        end
+    end
+
+    // room is set in the first cycle after reset without a level change, so it stays on clk
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             rep_room <= 1'b0;
         end else begin
-            rep_level <= rep_level + {8'd0, write_accept} - {8'd0, word_sent};
-            rep_room <= rep_level + {8'd0, write_accept} - {8'd0, word_sent} <= ROOM_LIMIT;
+            rep_room <= level_next <= ROOM_LIMIT;
         end
     end
 
@@ -102,6 +133,11 @@ module prach_report_queue (
     logic       capture_valid;
     logic       capture_window;
     logic [31:0] capture_word;
+    logic       unread_change;
+    logic       unread_clock;
+    logic       read_issue;
+    logic       read_pointer_clock;
+    logic       read_address_clock;
 
     // A window read of the word being written in the same macro cycle waits one cycle, so that
     // it returns the new word and the two ports never meet on one address.
@@ -109,24 +145,58 @@ module prach_report_queue (
     assign stream_read = unread != 9'd0 && in_flight + buffered - {2'd0, word_sent} < 3'(SLOTS) && (core_open || !qrd_req);
     assign window_read = !stream_read && qrd_req && !window_busy && !window_clash;
 
+    assign unread_change = write_accept || stream_read;
+    assign read_issue = stream_read || window_read;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            unread <= '0;
-            read_pointer <= '0;
             mem_b_re <= 1'b0;
         end else begin
-            unread <= unread + {8'd0, write_accept} - {8'd0, stream_read};
-            mem_b_re <= stream_read || window_read;
-            if (stream_read) begin
-                read_pointer <= read_pointer + 8'd1;
-            end
+            mem_b_re <= read_issue;
         end
     end
 
-    always_ff @(posedge clk) begin
+    prach_clock_gate u_unread_gate (
+        .clk_in(clk),
+        .enable(unread_change),
+        .test_enable(scan_en),
+        .clk_out(unread_clock)
+    );
+
+    always_ff @(posedge unread_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            unread <= '0;
+        end else begin
+            unread <= unread + {8'd0, write_accept} - {8'd0, stream_read};
+        end
+    end
+
+    prach_clock_gate u_read_pointer_gate (
+        .clk_in(clk),
+        .enable(stream_read),
+        .test_enable(scan_en),
+        .clk_out(read_pointer_clock)
+    );
+
+    always_ff @(posedge read_pointer_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pointer <= '0;
+        end else begin
+            read_pointer <= read_pointer + 8'd1;
+        end
+    end
+
+    prach_clock_gate u_mem_b_addr_gate (
+        .clk_in(clk),
+        .enable(read_issue),
+        .test_enable(scan_en),
+        .clk_out(read_address_clock)
+    );
+
+    always_ff @(posedge read_address_clock) begin
         if (stream_read) begin
             mem_b_addr <= read_pointer;
-        end else if (window_read) begin
+        end else begin
             mem_b_addr <= qrd_addr;
         end
     end
@@ -162,18 +232,28 @@ module prach_report_queue (
 
     // window answer
 
+    logic window_answer;
+    logic answer_clock;
+
+    assign window_answer = capture_valid && capture_window;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             qrd_ack <= 1'b0;
         end else begin
-            qrd_ack <= capture_valid && capture_window;
+            qrd_ack <= window_answer;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (capture_valid && capture_window) begin
-            qrd_data <= capture_word;
-        end
+    prach_clock_gate u_qrd_data_gate (
+        .clk_in(clk),
+        .enable(window_answer),
+        .test_enable(scan_en),
+        .clk_out(answer_clock)
+    );
+
+    always_ff @(posedge answer_clock) begin
+        qrd_data <= capture_word;
     end
 
     // output buffer
@@ -212,9 +292,21 @@ module prach_report_queue (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (push) begin
-            slot_word[slot_tail] <= {push_last, capture_word};
+    for (genvar i = 0; i < SLOTS; i++) begin : slots
+        logic slot_load;
+        logic slot_clock;
+
+        assign slot_load = push && slot_tail == 2'(i);
+
+        prach_clock_gate u_gate (
+            .clk_in(clk),
+            .enable(slot_load),
+            .test_enable(scan_en),
+            .clk_out(slot_clock)
+        );
+
+        always_ff @(posedge slot_clock) begin
+            slot_word[i] <= {push_last, capture_word};
         end
     end
 

@@ -99,6 +99,7 @@ module prach_update_tb;
     for (genvar b = 0; b < 4; b++) begin : g_bank
         prach_bank_port u_bank_port (
             .clk            (clk),
+            .scan_en        (1'b0),
             .rst_n          (rst_n),
             .update_valid   (update_valid[b]),
             .update_ready   (update_ready[b]),
