@@ -126,8 +126,6 @@ module prach_axil #(
             s_axil_bvalid <= 1'b0;
             write_error <= 1'b0;
             s_axil_rvalid <= 1'b0;
-            read_error <= 1'b0;
-            s_axil_rdata <= '0;
         end else begin
             case (bus_state)
                 BUS_IDLE: begin
@@ -160,8 +158,6 @@ module prach_axil #(
                             write_error <= response_error;
                         end else begin
                             s_axil_rvalid <= 1'b1;
-                            read_error <= response_error;
-                            s_axil_rdata <= response_data;
                         end
                     end
                 end
@@ -179,6 +175,29 @@ module prach_axil #(
         end
     end
 
+    // read answer
+    logic read_answer;
+    logic read_answer_clock;
+
+    assign read_answer = bus_state == BUS_WAIT && acknowledge_seen && !request_write;
+
+    prach_clock_gate u_read_answer_gate (
+        .clk_in(axil_clk),
+        .enable(read_answer),
+        .test_enable(scan_en),
+        .clk_out(read_answer_clock)
+    );
+
+    always_ff @(posedge read_answer_clock or negedge axil_rst_n) begin
+        if (!axil_rst_n) begin
+            read_error <= 1'b0;
+            s_axil_rdata <= '0;
+        end else begin
+            read_error <= response_error;
+            s_axil_rdata <= response_data;
+        end
+    end
+
     // OKAY or SLVERR
     assign s_axil_bresp = {write_error, 1'b0};
     assign s_axil_rresp = {read_error, 1'b0};
@@ -187,14 +206,26 @@ module prach_axil #(
     logic unused_byte_address;
     assign unused_byte_address = ^{s_axil_awaddr[1:0], s_axil_araddr[1:0]};
 
+    logic request_load;
+    logic request_clock;
+
+    assign request_load = bus_state == BUS_ACCEPT_WRITE || bus_state == BUS_ACCEPT_READ;
+
+    prach_clock_gate u_request_gate (
+        .clk_in(axil_clk),
+        .enable(request_load),
+        .test_enable(scan_en),
+        .clk_out(request_clock)
+    );
+
     // Request fields have no reset, so that an AXI4-Lite reset cannot change them under the core.
-    always_ff @(posedge axil_clk) begin
+    always_ff @(posedge request_clock) begin
         if (bus_state == BUS_ACCEPT_WRITE) begin
             request_write <= 1'b1;
             request_addr <= s_axil_awaddr[11:2];
             request_data <= s_axil_wdata;
             request_strb <= s_axil_wstrb;
-        end else if (bus_state == BUS_ACCEPT_READ) begin
+        end else begin
             request_write <= 1'b0;
             request_addr <= s_axil_araddr[11:2];
         end
@@ -244,20 +275,104 @@ module prach_axil #(
         return (counted && count != '1) ? count + 32'd1 : count;
     endfunction
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic overrun_count_clock;
+
+    prach_clock_gate u_overrun_count_gate (
+        .clk_in(clk),
+        .enable(ev_overrun),
+        .test_enable(scan_en),
+        .clk_out(overrun_count_clock)
+    );
+
+    always_ff @(posedge overrun_count_clock or negedge rst_n) begin
         if (!rst_n) begin
             overrun_count <= '0;
-            drop_count <= '0;
-            invalid_count <= '0;
-            wait_count <= '0;
-            job_count <= '0;
-            lost_count <= '0;
         end else begin
             overrun_count <= count_up(overrun_count, ev_overrun);
+        end
+    end
+
+    logic drop_count_clock;
+
+    prach_clock_gate u_drop_count_gate (
+        .clk_in(clk),
+        .enable(ev_drop),
+        .test_enable(scan_en),
+        .clk_out(drop_count_clock)
+    );
+
+    always_ff @(posedge drop_count_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_count <= '0;
+        end else begin
             drop_count <= count_up(drop_count, ev_drop);
+        end
+    end
+
+    logic invalid_count_clock;
+
+    prach_clock_gate u_invalid_count_gate (
+        .clk_in(clk),
+        .enable(ev_invalid),
+        .test_enable(scan_en),
+        .clk_out(invalid_count_clock)
+    );
+
+    always_ff @(posedge invalid_count_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            invalid_count <= '0;
+        end else begin
             invalid_count <= count_up(invalid_count, ev_invalid);
+        end
+    end
+
+    logic wait_count_clock;
+
+    prach_clock_gate u_wait_count_gate (
+        .clk_in(clk),
+        .enable(ev_wait),
+        .test_enable(scan_en),
+        .clk_out(wait_count_clock)
+    );
+
+    always_ff @(posedge wait_count_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            wait_count <= '0;
+        end else begin
             wait_count <= count_up(wait_count, ev_wait);
+        end
+    end
+
+    logic job_count_clock;
+
+    prach_clock_gate u_job_count_gate (
+        .clk_in(clk),
+        .enable(ev_job),
+        .test_enable(scan_en),
+        .clk_out(job_count_clock)
+    );
+
+    always_ff @(posedge job_count_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            job_count <= '0;
+        end else begin
             job_count <= count_up(job_count, ev_job);
+        end
+    end
+
+    logic lost_count_clock;
+
+    prach_clock_gate u_lost_count_gate (
+        .clk_in(clk),
+        .enable(ev_lost),
+        .test_enable(scan_en),
+        .clk_out(lost_count_clock)
+    );
+
+    always_ff @(posedge lost_count_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            lost_count <= '0;
+        end else begin
             lost_count <= count_up(lost_count, ev_lost);
         end
     end
@@ -411,15 +526,29 @@ module prach_axil #(
         end
     end
 
+    logic response_load;
+    logic response_clock;
+
+    assign response_load = (server_state == SERVER_IDLE && request_seen)
+        || (server_state == SERVER_CONFIG_READ && read_bus[2])
+        || (server_state == SERVER_QUEUE && qrd_ack);
+
+    prach_clock_gate u_response_gate (
+        .clk_in(clk),
+        .enable(response_load),
+        .test_enable(scan_en),
+        .clk_out(response_clock)
+    );
+
     // Response fields have no reset, which keeps a core reset from changing them while the bus
     // side takes them.
-    always_ff @(posedge clk) begin
-        if (server_state == SERVER_IDLE && request_seen) begin
+    always_ff @(posedge response_clock) begin
+        if (server_state == SERVER_IDLE) begin
             response_error <= !decoded;
             response_data <= decoded && register_space ? register_word : '0;
-        end else if (server_state == SERVER_CONFIG_READ && read_bus[2]) begin
+        end else if (server_state == SERVER_CONFIG_READ) begin
             response_data <= request_addr[2] ? capture_word[63:32] : capture_word[31:0];
-        end else if (server_state == SERVER_QUEUE && qrd_ack) begin
+        end else begin
             response_data <= qrd_data;
         end
     end

@@ -110,11 +110,24 @@ module prach_seq #(
   assign queue_push = occasion_end && !queue_full;
   assign job_queue_level = queue_level;
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_cell[queue_tail] <= occasion_cell;
-      queue_occasion[queue_tail] <= occasion_number[occasion_cell];
-      queue_invalid[queue_tail] <= occasion_invalid;
+  logic [QUEUE_DEPTH-1:0] queue_write;
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : queue_entries
+    logic write_clock;
+
+    assign queue_write[entry] = queue_push && queue_tail == 4'(entry);
+
+    prach_clock_gate u_gate (
+      .clk_in(clk),
+      .enable(queue_write[entry]),
+      .test_enable(scan_en),
+      .clk_out(write_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
+      queue_cell[entry] <= occasion_cell;
+      queue_occasion[entry] <= occasion_number[occasion_cell];
+      queue_invalid[entry] <= occasion_invalid;
     end
   end
 
@@ -124,15 +137,8 @@ module prach_seq #(
       queue_tail <= '0;
       queue_level <= '0;
       ev_lost <= 1'b0;
-      for (int index = 0; index < 8; index++) begin
-        occasion_number[index] <= '0;
-      end
     end else begin
       ev_lost <= occasion_end && queue_full;
-
-      if (occasion_end) begin
-        occasion_number[occasion_cell] <= occasion_number[occasion_cell] + 8'd1;
-      end
 
       if (queue_push) begin
         queue_tail <= queue_tail + 4'd1;
@@ -143,6 +149,30 @@ module prach_seq #(
       end
 
       queue_level <= queue_level + 5'(queue_push) - 5'(queue_pop);
+    end
+  end
+
+  // occasion numbers by cell
+  logic [7:0] occasion_step;
+
+  for (genvar index = 0; index < 8; index++) begin : occasion_numbers
+    logic number_clock;
+
+    assign occasion_step[index] = occasion_end && occasion_cell == 3'(index);
+
+    prach_clock_gate u_gate (
+      .clk_in(clk),
+      .enable(occasion_step[index]),
+      .test_enable(scan_en),
+      .clk_out(number_clock)
+    );
+
+    always_ff @(posedge number_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        occasion_number[index] <= '0;
+      end else begin
+        occasion_number[index] <= occasion_number[index] + 8'd1;
+      end
     end
   end
 
@@ -175,13 +205,26 @@ module prach_seq #(
   assign token_size = zone_size[token_half];
   assign token_threshold = zone_threshold[token_half];
 
-  always_ff @(posedge clk) begin
-    if (token_push) begin
-      token_cell_mem[token_tail] <= token_push_cell;
-      token_slot_mem[token_tail] <= token_push_slot;
-      token_occasion_mem[token_tail] <= token_push_occasion;
-      token_invalid_mem[token_tail] <= token_push_invalid;
-      token_half_mem[token_tail] <= token_push_half;
+  logic [TOKEN_DEPTH-1:0] token_write;
+
+  for (genvar entry = 0; entry < TOKEN_DEPTH; entry++) begin : token_entries
+    logic write_clock;
+
+    assign token_write[entry] = token_push && token_tail == 3'(entry);
+
+    prach_clock_gate u_gate (
+      .clk_in(clk),
+      .enable(token_write[entry]),
+      .test_enable(scan_en),
+      .clk_out(write_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
+      token_cell_mem[entry] <= token_push_cell;
+      token_slot_mem[entry] <= token_push_slot;
+      token_occasion_mem[entry] <= token_push_occasion;
+      token_invalid_mem[entry] <= token_push_invalid;
+      token_half_mem[entry] <= token_push_half;
     end
   end
 
@@ -279,24 +322,71 @@ module prach_seq #(
     token_push_half = commit && job_half;
   end
 
-  always_ff @(posedge clk) begin
-    if (take_head) begin
-      entry_cell <= queue_cell[queue_head];
-      entry_occasion <= queue_occasion[queue_head];
-    end
+  logic entry_clock;
 
-    if (stage == STAGE_LOAD && ctx_ack) begin
-      staged_root <= context_root >= 8'd139 ? context_root - 8'd139 : context_root;
-      staged_size <= context_ncs >= 8'd2 && context_ncs <= 8'd139 ? context_ncs : 8'd139;
-      staged_threshold <= ctx_word[47:40];
-      staged_last <= entry_slot >= ctx_word[49:48];
-    end
+  prach_clock_gate u_entry_gate (
+    .clk_in(clk),
+    .enable(take_head),
+    .test_enable(scan_en),
+    .clk_out(entry_clock)
+  );
 
-    // the detector may still search the job before last, so its zone setting changes only here
-    if (commit) begin
-      chirp_root <= staged_root;
-      zone_size[job_half] <= staged_size;
-      zone_threshold[job_half] <= staged_threshold;
+  always_ff @(posedge entry_clock) begin
+    entry_cell <= queue_cell[queue_head];
+    entry_occasion <= queue_occasion[queue_head];
+  end
+
+  logic context_load;
+  logic staged_clock;
+
+  assign context_load = stage == STAGE_LOAD && ctx_ack;
+
+  prach_clock_gate u_staged_gate (
+    .clk_in(clk),
+    .enable(context_load),
+    .test_enable(scan_en),
+    .clk_out(staged_clock)
+  );
+
+  always_ff @(posedge staged_clock) begin
+    staged_root <= context_root >= 8'd139 ? context_root - 8'd139 : context_root;
+    staged_size <= context_ncs >= 8'd2 && context_ncs <= 8'd139 ? context_ncs : 8'd139;
+    staged_threshold <= ctx_word[47:40];
+    staged_last <= entry_slot >= ctx_word[49:48];
+  end
+
+  // job taken by the correlator
+  logic commit_clock;
+
+  prach_clock_gate u_commit_gate (
+    .clk_in(clk),
+    .enable(commit),
+    .test_enable(scan_en),
+    .clk_out(commit_clock)
+  );
+
+  always_ff @(posedge commit_clock) begin
+    chirp_root <= staged_root;
+  end
+
+  // the detector may still search the job before last, so its zone setting changes only here
+  logic [1:0] zone_load;
+
+  for (genvar half = 0; half < 2; half++) begin : zones
+    logic zone_clock;
+
+    assign zone_load[half] = commit && job_half == 1'(half);
+
+    prach_clock_gate u_gate (
+      .clk_in(clk),
+      .enable(zone_load[half]),
+      .test_enable(scan_en),
+      .clk_out(zone_clock)
+    );
+
+    always_ff @(posedge zone_clock) begin
+      zone_size[half] <= staged_size;
+      zone_threshold[half] <= staged_threshold;
     end
   end
 
@@ -366,13 +456,8 @@ module prach_seq #(
       cur_cell <= '0;
       cur_half <= 1'b0;
       cur_last <= 1'b0;
-      cur_pass <= '0;
       cur_word <= '0;
-      cur_base <= '0;
       next_valid <= 1'b0;
-      next_cell <= '0;
-      next_half <= 1'b0;
-      next_last <= 1'b0;
       next_age <= '0;
       corr_read <= '0;
     end else begin
@@ -384,9 +469,6 @@ module prach_seq #(
 
       if (commit) begin
         next_valid <= 1'b1;
-        next_cell <= entry_cell;
-        next_half <= job_half;
-        next_last <= staged_last;
         next_age <= '0;
       end
 
@@ -405,12 +487,8 @@ module prach_seq #(
           cur_word <= cur_word + 8'd1;
         end else if (!pass_end) begin
           cur_word <= '0;
-          cur_pass <= cur_pass + 6'd1;
-          cur_base <= cur_base + LANE_STEP;
         end else begin
           cur_word <= '0;
-          cur_pass <= '0;
-          cur_base <= '0;
           cur_valid <= next_valid;
           cur_cell <= next_cell;
           cur_half <= next_half;
@@ -418,6 +496,44 @@ module prach_seq #(
           next_valid <= 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge commit_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      next_cell <= '0;
+      next_half <= 1'b0;
+      next_last <= 1'b0;
+    end else begin
+      next_cell <= entry_cell;
+      next_half <= job_half;
+      next_last <= staged_last;
+    end
+  end
+
+  // end of a pass
+  logic pass_advance;
+  logic pass_clock;
+
+  assign pass_advance = issue && word_end;
+
+  prach_clock_gate u_pass_gate (
+    .clk_in(clk),
+    .enable(pass_advance),
+    .test_enable(scan_en),
+    .clk_out(pass_clock)
+  );
+
+  always_ff @(posedge pass_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_pass <= '0;
+      cur_base <= '0;
+    end else if (!pass_end) begin
+      cur_pass <= cur_pass + 6'd1;
+      cur_base <= cur_base + LANE_STEP;
+    end else begin
+      cur_pass <= '0;
+      cur_base <= '0;
     end
   end
 
@@ -441,15 +557,32 @@ module prach_seq #(
   // cell lock, from the occasion end until the cycle after the last read of the last job
   logic       unlock;
   logic [2:0] unlock_cell;
+  logic       lock_change;
+  logic       lock_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       unlock <= 1'b0;
       unlock_cell <= '0;
-      cell_locked <= '0;
     end else begin
       unlock <= issue && word_end && pass_end && cur_last;
       unlock_cell <= cur_cell;
+    end
+  end
+
+  assign lock_change = (queue_push && !occasion_invalid) || unlock;
+
+  prach_clock_gate u_cell_locked_gate (
+    .clk_in(clk),
+    .enable(lock_change),
+    .test_enable(scan_en),
+    .clk_out(lock_clock)
+  );
+
+  always_ff @(posedge lock_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cell_locked <= '0;
+    end else begin
       for (int index = 0; index < 8; index++) begin
         if (queue_push && !occasion_invalid && occasion_cell == index[2:0]) begin
           cell_locked[index] <= 1'b1;
@@ -491,13 +624,13 @@ module prach_seq #(
     for (int stage_index = 1; stage_index < 4; stage_index++) begin
       event_bank[stage_index] <= event_bank[stage_index - 1];
     end
+  end
 
-    if (issue && word_end) begin
-      pass_base <= cur_base;
-      pass_count <= LAST_WORD - cur_base < 8'(NUM_LANES - 1) ? 3'(8'(WORDS) - cur_base) : LANE_COUNT;
-      pass_half <= cur_half;
-      pass_job_last <= pass_end;
-    end
+  always_ff @(posedge pass_clock) begin
+    pass_base <= cur_base;
+    pass_count <= LAST_WORD - cur_base < 8'(NUM_LANES - 1) ? 3'(8'(WORDS) - cur_base) : LANE_COUNT;
+    pass_half <= cur_half;
+    pass_job_last <= pass_end;
   end
 
   // bank select

@@ -9,6 +9,7 @@ module prach_control_tb;
     logic ing_rst_n = 1'b0;
     logic s_axil_aresetn = 1'b0;
     logic rst_core_n;
+    logic core_request_n;
     logic core_open;
     logic rst_ing_n;
     logic rst_axil_n;
@@ -27,6 +28,7 @@ module prach_control_tb;
         .clk(clk),
         .rst_n(rst_n),
         .test_mode(1'b0),
+        .request_n(core_request_n),
         .core_open(core_open),
         .core_rst_n(rst_core_n)
     );
@@ -67,6 +69,7 @@ module prach_control_tb;
 
     prach_ingress u_ingress (
         .ing_clk(ing_clk),
+        .scan_en(1'b0),
         .ing_rst_n(rst_ing_n),
         .s_axis_ing_tdata(ing_tdata),
         .s_axis_ing_tuser(ing_tuser),
@@ -75,6 +78,7 @@ module prach_control_tb;
         .s_axis_ing_tready(ing_tready),
         .clk(clk),
         .rst_n(rst_core_n),
+        .core_request_n(core_request_n),
         .core_open(core_open),
         .cell_locked(cell_locked),
         .upd_valid(upd_valid),
@@ -132,6 +136,7 @@ module prach_control_tb;
 
     prach_axil #(.NUM_LANES(3)) u_axil (
         .axil_clk(axil_clk),
+        .scan_en(1'b0),
         .axil_rst_n(rst_axil_n),
         .s_axil_awaddr(awaddr),
         .s_axil_awvalid(awvalid),
@@ -205,7 +210,9 @@ module prach_control_tb;
 
     prach_report_queue u_report_queue (
         .clk(clk),
+        .scan_en(1'b0),
         .rst_n(rst_core_n),
+        .core_request_n(core_request_n),
         .core_open(core_open),
         .rep_wr_valid(rep_wr_valid),
         .rep_wr_ready(rep_wr_ready),
@@ -1707,7 +1714,7 @@ module prach_control_tb;
 
     logic [31:0] deposit_value;
 
-    // The counter takes the forced value through its own hold path on one clk edge without an event.
+    // The counter keeps the forced value after the release, since its clock is gated on its event.
     task automatic deposit_counter(input int counter, input logic [31:0] value);
         @(negedge clk);
         deposit_value = value;
