@@ -65,32 +65,77 @@ module prach_chirp_gen #(
     if (step) begin
       main_phase <= add_mod(source_phase, source_increment);
       main_increment <= add_mod(source_increment, source_root);
-      main_root <= source_root;
     end
+  end
 
-    if (step && mark) begin
-      mark_phase <= add_mod(source_phase, source_increment);
-      mark_increment <= add_mod(source_increment, source_root);
-    end
+  // The root loads only at a job start. Every other step would write main_root back to itself
+  // through source_root.
+  logic root_load;
+  logic root_clk;
 
+  assign root_load = step && job_start;
+
+  prach_clock_gate u_main_root_gate (
+      .clk_in(clk),
+      .enable(root_load),
+      .test_enable(scan_en),
+      .clk_out(root_clk)
+  );
+
+  always_ff @(posedge root_clk) begin
+    main_root <= next_root;
+  end
+
+  // next pass start
+  logic mark_load;
+  logic mark_clk;
+
+  assign mark_load = step && mark;
+
+  prach_clock_gate u_mark_gate (
+      .clk_in(clk),
+      .enable(mark_load),
+      .test_enable(scan_en),
+      .clk_out(mark_clk)
+  );
+
+  always_ff @(posedge mark_clk) begin
+    mark_phase <= add_mod(source_phase, source_increment);
+    mark_increment <= add_mod(source_increment, source_root);
+  end
+
+  // prefetched root
+  logic next_load;
+  logic next_clk;
+
+  assign next_load = prefetch || next_slot;
+
+  prach_clock_gate u_next_gate (
+      .clk_in(clk),
+      .enable(next_load),
+      .test_enable(scan_en),
+      .clk_out(next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
     if (prefetch) begin
       next_phase <= '0;
       next_increment <= root;
       next_root <= root;
-    end else if (next_slot) begin
+    end else begin
       next_phase <= add_mod(next_phase, next_increment);
       next_increment <= add_mod(next_increment, next_root);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge next_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_active <= 1'b0;
       next_count <= '0;
     end else if (prefetch) begin
       next_active <= 1'b1;
       next_count <= '0;
-    end else if (next_slot) begin
+    end else begin
       next_count <= next_count + 3'd1;
       if (next_count == 3'(NUM_LANES - 1)) begin
         next_active <= 1'b0;
@@ -219,10 +264,19 @@ module prach_chirp_gen #(
       line_in <= sample;
       main_fill <= table_fill;
     end
+  end
 
-    if (table_next) begin
-      next_sample <= sample;
-    end
+  logic next_sample_clk;
+
+  prach_clock_gate u_next_sample_gate (
+      .clk_in(clk),
+      .enable(table_next),
+      .test_enable(scan_en),
+      .clk_out(next_sample_clk)
+  );
+
+  always_ff @(posedge next_sample_clk) begin
+    next_sample <= sample;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -22,16 +22,25 @@ module prach_corr_lane (
 );
 
   // chirp line and its shadow
+  logic shadow_clk;
+
+  prach_clock_gate u_shadow_out_gate (
+      .clk_in(clk),
+      .enable(shadow_shift),
+      .test_enable(scan_en),
+      .clk_out(shadow_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (chirp_load) begin
       chirp_out <= shadow_out;
     end else if (chirp_shift) begin
       chirp_out <= chirp_in;
     end
+  end
 
-    if (shadow_shift) begin
-      shadow_out <= shadow_in;
-    end
+  always_ff @(posedge shadow_clk) begin
+    shadow_out <= shadow_in;
   end
 
   // stage flags: operand, antenna 0 product, antenna 1 product, result
@@ -113,10 +122,24 @@ module prach_corr_lane (
   end
 
   // result register, handed on towards the detector
-  always_ff @(posedge clk) begin
-    if (stage_valid[3] && stage_last[3]) begin
+  logic result_capture;
+  logic result_load;
+  logic result_clk;
+
+  assign result_capture = stage_valid[3] && stage_last[3];
+  assign result_load = result_capture || result_shift;
+
+  prach_clock_gate u_result_out_gate (
+      .clk_in(clk),
+      .enable(result_load),
+      .test_enable(scan_en),
+      .clk_out(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (result_capture) begin
       result_out <= {sum_q[23:8], sum_i[23:8], sum_q_held[23:8], sum_i_held[23:8]};
-    end else if (result_shift) begin
+    end else begin
       result_out <= result_in;
     end
   end

@@ -63,7 +63,6 @@ module prach_detector (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       take <= 1'b0;
-      lanes_left <= '0;
       square_active <= 1'b0;
       square_part <= '0;
     end else begin
@@ -71,9 +70,6 @@ module prach_detector (
 
       if (pass_done) begin
         take <= 1'b1;
-        lanes_left <= pass_count;
-      end else if (take) begin
-        lanes_left <= lanes_left - 3'd1;
       end
 
       if (take) begin
@@ -92,20 +88,53 @@ module prach_detector (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // delay and lane count of the next result
+  logic write_load;
+  logic write_clk;
+
+  assign write_load = pass_done || take;
+
+  prach_clock_gate u_write_delay_gate (
+      .clk_in(clk),
+      .enable(write_load),
+      .test_enable(scan_en),
+      .clk_out(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lanes_left <= '0;
+    end else if (pass_done) begin
+      lanes_left <= pass_count;
+    end else begin
+      lanes_left <= lanes_left - 3'd1;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
     if (pass_done) begin
       write_delay <= pass_base;
       write_half <= pass_half;
       write_job_last <= pass_job_last;
-    end else if (take) begin
+    end else begin
       write_delay <= write_delay + 8'd1;
     end
+  end
 
-    if (take) begin
-      result <= lane_result;
-      square_delay <= write_delay;
-      square_last <= write_job_last && lanes_left == 3'd1;
-    end
+  // result taken from lane 0
+  logic result_clk;
+
+  prach_clock_gate u_result_gate (
+      .clk_in(clk),
+      .enable(take),
+      .test_enable(scan_en),
+      .clk_out(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result <= lane_result;
+    square_delay <= write_delay;
+    square_last <= write_job_last && lanes_left == 3'd1;
   end
 
   logic signed [15:0] square_operand;
@@ -140,13 +169,22 @@ module prach_detector (
     square_end <= square_part == 2'd3;
     power_delay <= square_delay;
     power_last <= square_last;
-
-    if (square_valid) begin
-      power <= square_first ? square : power + square;
-    end
-
     ready_delay <= power_delay;
     ready_last <= power_last;
+  end
+
+  // power of one delay
+  logic power_clk;
+
+  prach_clock_gate u_power_gate (
+      .clk_in(clk),
+      .enable(square_valid),
+      .test_enable(scan_en),
+      .clk_out(power_clk)
+  );
+
+  always_ff @(posedge power_clk) begin
+    power <= square_first ? square : power + square;
   end
 
   // profile writes and the noise sums of both halves
@@ -155,9 +193,21 @@ module prach_detector (
   logic        search_issue;
   logic [8:0]  search_address;
 
-  always_ff @(posedge clk) begin
-    if (power_ready) begin
-      noise_sum[write_half] <= ready_delay == 8'd0 ? 39'(power) : noise_sum[write_half] + 39'(power);
+  for (genvar half = 0; half < 2; half++) begin : noise_halves
+    logic sum_load;
+    logic sum_clk;
+
+    assign sum_load = power_ready && write_half == 1'(half);
+
+    prach_clock_gate u_gate (
+        .clk_in(clk),
+        .enable(sum_load),
+        .test_enable(scan_en),
+        .clk_out(sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+      noise_sum[half] <= ready_delay == 8'd0 ? 39'(power) : noise_sum[half] + 39'(power);
     end
   end
 
@@ -172,11 +222,23 @@ module prach_detector (
   end
 
   // a result write wins over a search read
-  always_ff @(posedge clk) begin
+  logic profile_load;
+  logic profile_clk;
+
+  assign profile_load = power_ready || search_issue;
+
+  prach_clock_gate u_profile_gate (
+      .clk_in(clk),
+      .enable(profile_load),
+      .test_enable(scan_en),
+      .clk_out(profile_clk)
+  );
+
+  always_ff @(posedge profile_clk) begin
     if (power_ready) begin
       profile_addr <= {write_half, ready_delay};
       profile_din <= power;
-    end else if (search_issue) begin
+    end else begin
       profile_addr <= search_address;
     end
   end
@@ -193,6 +255,7 @@ module prach_detector (
   } engine_t;
 
   engine_t     engine;
+  logic        engine_start;
   logic [5:0]  divide_count;
   logic [7:0]  zone_size;
   logic [7:0]  factor;
@@ -225,6 +288,7 @@ module prach_detector (
   logic [38:0] scaled_floor;
   logic [34:0] threshold;
 
+  assign engine_start = engine == ENGINE_START;
   assign noise_partial = {noise_remainder, noise_quotient[38]};
   assign noise_bit = noise_partial >= 9'd139;
   assign zone_partial = {zone_remainder, zone_quotient[7]};
@@ -255,11 +319,17 @@ module prach_detector (
 
   // first preamble index of the root slot
   logic [8:0] preamble_base;
+  logic       preamble_base_clk;
 
-  always_ff @(posedge clk) begin
-    if (engine == ENGINE_START) begin
-      preamble_base <= (token_slot[0] ? 9'(zone_count) : 9'd0) + (token_slot[1] ? {zone_count, 1'b0} : 9'd0);
-    end
+  prach_clock_gate u_preamble_base_gate (
+      .clk_in(clk),
+      .enable(engine_start),
+      .test_enable(scan_en),
+      .clk_out(preamble_base_clk)
+  );
+
+  always_ff @(posedge preamble_base_clk) begin
+    preamble_base <= (token_slot[0] ? 9'(zone_count) : 9'd0) + (token_slot[1] ? {zone_count, 1'b0} : 9'd0);
   end
 
   // zone walk, d = (v S - t) mod 139
@@ -280,22 +350,42 @@ module prach_detector (
   assign search_issue = search_go && zone_in_range;
   assign search_address = {token_half, delay};
 
-  always_ff @(posedge clk) begin
-    if (engine == ENGINE_START) begin
+  logic zone_load;
+  logic zone_clk;
+
+  assign zone_load = engine_start || search_go;
+
+  prach_clock_gate u_zone_gate (
+      .clk_in(clk),
+      .enable(zone_load),
+      .test_enable(scan_en),
+      .clk_out(zone_clk)
+  );
+
+  always_ff @(posedge zone_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_step <= '0;
+    end else if (engine_start) begin
+      search_step <= '0;
+    end else begin
+      search_step <= search_step + 8'd1;
+    end
+  end
+
+  always_ff @(posedge zone_clk) begin
+    if (engine_start) begin
       zone <= '0;
       advance <= '0;
       zone_start <= '0;
       delay <= '0;
-    end else if (search_go) begin
-      if (zone_end) begin
-        zone <= zone + 8'd1;
-        advance <= '0;
-        zone_start <= zone_start + 9'(zone_size);
-        delay <= 8'(zone_start + 9'(zone_size));
-      end else begin
-        advance <= advance + 8'd1;
-        delay <= delay == 8'd0 ? 8'd138 : delay - 8'd1;
-      end
+    end else if (zone_end) begin
+      zone <= zone + 8'd1;
+      advance <= '0;
+      zone_start <= zone_start + 9'(zone_size);
+      delay <= 8'(zone_start + 9'(zone_size));
+    end else begin
+      advance <= advance + 8'd1;
+      delay <= delay == 8'd0 ? 8'd138 : delay - 8'd1;
     end
   end
 
@@ -337,25 +427,58 @@ module prach_detector (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (engine == ENGINE_START) begin
+  logic capture_zone_load;
+  logic capture_zone_clk;
+
+  assign capture_zone_load = engine_start || read_valid[2];
+
+  prach_clock_gate u_capture_zone_gate (
+      .clk_in(clk),
+      .enable(capture_zone_load),
+      .test_enable(scan_en),
+      .clk_out(capture_zone_clk)
+  );
+
+  always_ff @(posedge capture_zone_clk) begin
+    if (engine_start) begin
       capture_zone <= '0;
       capture_advance <= '0;
-    end else if (read_valid[2] && capture_end) begin
+    end else if (capture_end) begin
       capture_zone <= capture_zone + 8'd1;
       capture_advance <= '0;
-    end else if (read_valid[2]) begin
+    end else begin
       capture_advance <= capture_advance + 8'd1;
     end
+  end
 
-    if (read_valid[2] && (capture_first || capture > peak_power)) begin
-      peak_power <= capture;
-      peak_advance <= capture_advance;
-    end
+  logic peak_load;
+  logic peak_clk;
 
-    if (read_valid[2]) begin
-      peak_zone <= capture_zone;
-    end
+  assign peak_load = read_valid[2] && (capture_first || capture > peak_power);
+
+  prach_clock_gate u_peak_gate (
+      .clk_in(clk),
+      .enable(peak_load),
+      .test_enable(scan_en),
+      .clk_out(peak_clk)
+  );
+
+  always_ff @(posedge peak_clk) begin
+    peak_power <= capture;
+    peak_advance <= capture_advance;
+  end
+
+  logic peak_zone_clk;
+
+  prach_clock_gate u_peak_zone_gate (
+      .clk_in(clk),
+      .enable(read_valid[2]),
+      .test_enable(scan_en),
+      .clk_out(peak_zone_clk)
+  );
+
+  always_ff @(posedge peak_zone_clk) begin
+    peak_zone <= capture_zone;
   end
 
   assign zone_resolved = peak_done;
@@ -372,11 +495,23 @@ module prach_detector (
 
   assign fifo_push = peak_done && {3'b000, peak_power} > threshold;
 
-  always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      fifo_zone[fifo_tail] <= peak_zone;
-      fifo_advance[fifo_tail] <= peak_advance;
-      fifo_power[fifo_tail] <= peak_power[30:0];
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : fifo_entries
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = fifo_push && fifo_tail == 2'(entry);
+
+    prach_clock_gate u_gate (
+        .clk_in(clk),
+        .enable(entry_load),
+        .test_enable(scan_en),
+        .clk_out(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_zone[entry] <= peak_zone;
+      fifo_advance[entry] <= peak_advance;
+      fifo_power[entry] <= peak_power[30:0];
     end
   end
 
@@ -386,7 +521,6 @@ module prach_detector (
       fifo_tail <= '0;
       fifo_count <= '0;
       pending <= '0;
-      detections <= '0;
     end else begin
       if (fifo_push) begin
         fifo_tail <= fifo_tail + 2'd1;
@@ -398,12 +532,28 @@ module prach_detector (
 
       fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
       pending <= pending + 3'(search_go && zone_in_range && zone_end) - 3'(zone_resolved);
+    end
+  end
 
-      if (engine == ENGINE_START) begin
-        detections <= '0;
-      end else if (fifo_push) begin
-        detections <= detections + 8'd1;
-      end
+  logic detections_load;
+  logic detections_clk;
+
+  assign detections_load = engine_start || fifo_push;
+
+  prach_clock_gate u_detections_gate (
+      .clk_in(clk),
+      .enable(detections_load),
+      .test_enable(scan_en),
+      .clk_out(detections_clk)
+  );
+
+  always_ff @(posedge detections_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      detections <= '0;
+    end else if (engine_start) begin
+      detections <= '0;
+    end else begin
+      detections <= detections + 8'd1;
     end
   end
 
@@ -412,7 +562,6 @@ module prach_detector (
     if (!rst_n) begin
       engine <= ENGINE_IDLE;
       divide_count <= '0;
-      search_step <= '0;
       drain_count <= '0;
       summary_request <= 1'b0;
       summary_invalid <= 1'b0;
@@ -453,16 +602,12 @@ module prach_detector (
           end
         end
         ENGINE_START: begin
-          search_step <= '0;
           engine <= ENGINE_SEARCH;
         end
         ENGINE_SEARCH: begin
-          if (search_go) begin
-            search_step <= search_step + 8'd1;
-            if (search_step == 8'd138) begin
-              drain_count <= '0;
-              engine <= ENGINE_DRAIN;
-            end
+          if (search_go && search_step == 8'd138) begin
+            drain_count <= '0;
+            engine <= ENGINE_DRAIN;
           end
         end
         ENGINE_DRAIN: begin
@@ -518,7 +663,19 @@ module prach_detector (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic report_load;
+  logic report_clk;
+
+  assign report_load = (out_free && second_pending) || fifo_pop || summary_load;
+
+  prach_clock_gate u_report_gate (
+      .clk_in(clk),
+      .enable(report_load),
+      .test_enable(scan_en),
+      .clk_out(report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
     if (out_free && second_pending) begin
       rep_wr_data <= second_word;
       word_invalid <= summary_invalid;
@@ -526,7 +683,7 @@ module prach_detector (
       rep_wr_data <= detection_word;
       second_word <= {1'b0, fifo_power[fifo_head]};
       second_summary <= 1'b0;
-    end else if (summary_load) begin
+    end else begin
       rep_wr_data <= summary_word;
       second_word <= summary_invalid ? 32'd0 : {1'b0, noise_floor};
       second_summary <= 1'b1;

@@ -9,7 +9,7 @@ module prach_corr_tb;
 
   // clocks and reset
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic busy;
   logic gate_enable;
   logic clk_gated;
@@ -104,6 +104,7 @@ module prach_corr_tb;
       .NUM_LANES(NUM_LANES)
   ) u_seq (
       .clk(clk),
+      .scan_en(1'b0),
       .rst_n(rst_n),
       .occasion_end(occasion_end),
       .occasion_cell(occasion_cell),
@@ -160,6 +161,7 @@ module prach_corr_tb;
       .NUM_LANES(NUM_LANES)
   ) u_chirp_gen (
       .clk(clk_gated),
+      .scan_en(1'b0),
       .rst_n(rst_n),
       .cycle_parity(cycle_parity),
       .step(chirp_step),
@@ -183,6 +185,7 @@ module prach_corr_tb;
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     prach_corr_lane u_lane (
         .clk(clk_gated),
+        .scan_en(1'b0),
         .rst_n(rst_n),
         .word(lane_word),
         .word_strobe(lane_strobe),
@@ -203,6 +206,7 @@ module prach_corr_tb;
 
   prach_detector u_detector (
       .clk(clk_gated),
+      .scan_en(1'b0),
       .rst_n(rst_n),
       .pass_done(pass_done),
       .pass_base(pass_base),
@@ -781,6 +785,11 @@ module prach_corr_tb;
   endtask
 
   initial begin
+    // The reset falls after time zero, because a register behind a closed clock gate takes
+    // its asynchronous reset only from that edge.
+    #1;
+    rst_n = 1'b0;
+
     for (int b = 0; b < 4; b++) begin
       for (int word = 0; word < 512; word++) begin
         bank[b][word] = {$urandom, $urandom};
