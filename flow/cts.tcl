@@ -59,8 +59,9 @@ foreach inst $macros {
         set pending [lassign $pending tree_net]
         dict set tree [$tree_net getName] 1
         foreach iterm [$tree_net getITerms] {
-            if {[$iterm isInputSignal] && [string match *buf* [[[$iterm getInst] getMaster] getName]]} {
-                lappend pending [[[$iterm getInst] findITerm X] getNet]
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isInputSignal] && [regexp {_(buf|inv)_} $master]} {
+                lappend pending [[[$iterm getInst] getFirstOutput] getNet]
             }
         }
     }
@@ -70,26 +71,37 @@ foreach inst $macros {
     set net ""
     foreach {leaf count} [lsort -integer -decreasing -stride 2 -index 1 $leaves] {
         set candidate $leaf
+        set inverted 0
         while {![dict exists $tree [$candidate getName]]} {
             set driver [[$candidate getFirstOutput] getInst]
             set master [[$driver getMaster] getName]
             if {$master eq $clock_gate} {
                 set candidate [[$driver findITerm CLK] getNet]
-            } elseif {[string match *buf* $master]} {
+            } elseif {[regexp {_(buf|inv)_} $master]} {
+                set inverted [expr {$inverted ^ [string match *_inv_* $master]}]
                 set candidate [[$driver findITerm A] getNet]
             } else {
                 error "capture registers of $name at [$leaf getName] are not below its clock [[dict get $macro_roots $name] getName]"
             }
         }
-        for {set level 0} {$level < $macro_clock_levels} {incr level} {
+
+        # The tree may hold inverter pairs, so only a net of the leaf's polarity can take the macro.
+        set level 0
+        while {$inverted || $level < $macro_clock_levels} {
             if {[$candidate getFirstOutput] eq "NULL"} {
                 break
             }
             set driver [[$candidate getFirstOutput] getInst]
-            if {![string match *buf* [[$driver getMaster] getName]]} {
+            set master [[$driver getMaster] getName]
+            if {![regexp {_(buf|inv)_} $master]} {
                 break
             }
+            set inverted [expr {$inverted ^ [string match *_inv_* $master]}]
             set candidate [[$driver findITerm A] getNet]
+            incr level
+        }
+        if {$inverted} {
+            error "no net of the leaf's polarity above [$leaf getName] for the clock of $name"
         }
         if {[llength [$candidate getITerms]] - 1 < $cts_cluster_size} {
             set net $candidate
