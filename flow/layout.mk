@@ -53,7 +53,11 @@ $(OUT)/eco.gds: $(OUT)/eco.def flow/gds.py
 	    klayout -zz -r flow/gds.py > $(OUT)/gds.log 2>&1 || (tail -20 $(OUT)/gds.log; exit 1)
 
 layout-picture: $(OUT)/eco.png
-$(OUT)/eco.png: $(OUT)/eco.gds flow/picture.py
-	PICTURE_GDS=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1600 \
+
+# the whole block, with the clock gates in yellow
+$(OUT)/eco.png: $(OUT)/eco.gds $(OUT)/eco.def flow/picture.py
+	awk '$$3 == "sg13g2_slgcp_1" && /PLACED/ {for (i = 1; i <= NF; i++) if ($$i == "(") {print "gate", $$(i + 1) / 1000 + 3, $$(i + 2) / 1000 + 1.9; break}}' \
+	    $(OUT)/eco.def > $(OUT)/gates.txt
+	PICTURE_GDS=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1600 PICTURE_MARKS=$(abspath $(OUT)/gates.txt) \
 	    LAYER_PROPERTIES=$(IHP_PLATFORM)/sg13g2.lyp PICTURE_LAYERS="189/4 10/0 30/0 50/0 67/0 126/0" \
 	    klayout -zz -r flow/picture.py > $(OUT)/picture.log 2>&1 || (tail -20 $(OUT)/picture.log; exit 1)

@@ -15,10 +15,11 @@ while not layer.at_end():
     view.set_layer_properties(layer, properties)
     layer.next()
 
-# Marked cells, such as those of an ECO, are drawn as squares of 12 um on layers of their own.
+# Marked cells, such as those of an ECO or the clock gates, are drawn as squares of 12 um on layers
+# of their own.
 marks = os.environ.get("PICTURE_MARKS")
 if marks:
-    colours = {"new": 0xff2020, "spare": 0x20e0ff}
+    colours = {"new": 0xff2020, "spare": 0x20e0ff, "gate": 0xffe020}
     layout = view.active_cellview().layout()
     top = view.active_cellview().cell
     for number, kind in enumerate(colours):
