@@ -64,7 +64,7 @@ $(OUT)/synth.v: $(RTL_IHP) $(SDC_FUNC) $(SYNTH_SCRIPT) $(IHP_LIBS) Makefile tool
 	$(IHP_ENV) SYNTH_DIR=$(OUT) RTL_FILES="$(RTL_IHP)" DONT_USE="$(IHP_SYNTH_DONT_USE)" \
 	    TIE_LOW="sg13g2_tielo L_LO" TIE_HIGH="sg13g2_tiehi L_HI" $(call synth_run,$(OUT))
 
-$(OUT)/floorplan.odb $(OUT)/floorplan.def &: $(OUT)/synth.v flow/floorplan.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(IHP_LEFS)
+$(OUT)/floorplan.odb $(OUT)/floorplan.def &: $(OUT)/synth.v flow/floorplan.tcl flow/pins.txt $(FLOW_SETTINGS) $(SDC_FUNC) $(IHP_LEFS)
 	$(IHP_ENV) $(call pnr_run,flow/floorplan.tcl,$(OUT)/floorplan.log)
 
 $(OUT)/scan.odb $(OUT)/scan.def &: $(OUT)/floorplan.odb flow/scan_swap.tcl $(FLOW_SETTINGS)

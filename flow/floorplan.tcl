@@ -120,15 +120,19 @@ foreach left $boxes {
 
 cut_rows -halo_width_x $halo_other -halo_width_y $halo_other
 
-# pins by edge, with the report and AXI4-Lite pins east of the south row and the forwarded clock
-# beside the AXI4-Lite pins
-set ingress_end [expr {$core_x0 + $west_width - $halo_other}]
-set_io_pin_constraint -region "top:$core_x0-$ingress_end" -pin_names [get_ports $ingress_pins]
-set_io_pin_constraint -region "bottom:$south_end-$core_x1" \
-    -pin_names [concat [get_ports $report_pins] [get_ports $axil_pins] [get_ports axil_clk_out]]
-set_io_pin_constraint -group -order -pin_names [concat [get_ports $axil_pins] [get_ports axil_clk_out]]
-set_io_pin_constraint -region "left:*" -pin_names [get_ports $west_pins]
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+# Every signal pin stands where release 1.2 put it, because the chip is wired to that footprint.
+# The table holds release 1.2's pins, which its floorplan placed by edge: ingress on the north edge
+# west of the band's end, reports and AXI4-Lite east of the south row with the forwarded clock beside
+# them, and clocks, resets and scan on the west edge.
+set pin_table [open [file join [file dirname [info script]] pins.txt]]
+while {[gets $pin_table line] >= 0} {
+    if {[string match #* $line]} {
+        continue
+    }
+    lassign $line name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+}
+close $pin_table
 
 write_db $out/floorplan.odb
 write_def $out/floorplan.def

@@ -19,3 +19,8 @@ footprint: $(FOOTPRINT_DEF)
 
 $(FOOTPRINT_DEF): | $(RELEASE_1_2_DIR)/Makefile
 	$(release_1_2_make) build/prach/pdn.def
+
+# The floorplan places the signal pins from a table of release 1.2's pins, which this writes.
+.PHONY: pin-table
+pin-table: $(FOOTPRINT_DEF)
+	python3 flow/pin_table.py $(FOOTPRINT_DEF) > flow/pins.txt
