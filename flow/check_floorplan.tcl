@@ -62,8 +62,13 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
-check [expr {abs($utilization - $target_utilization) <= 1.0}] \
-    [format "utilization %.1f%% of %.0f um2 (target %.0f%% within one point)" $utilization $core_area $target_utilization]
+# The outline was sized for 52% at the RTL freeze and is now the chip's footprint, so a netlist with
+# fewer cells places below that. Only the upper bound, which routing needs, still binds.
+check [expr {$utilization <= $target_utilization + 1.0}] \
+    [format "utilization %.1f%% of %.0f um2 (sized for %.0f%%, at most one point above)" $utilization $core_area $target_utilization]
+if {$utilization < $target_utilization - 1.0} {
+    puts [format "note: utilization %.1f%% is below the %.0f%% that sized the frozen outline" $utilization $target_utilization]
+}
 
 # macro rows, orientation and pin edges
 set middle [expr {($core_y0 + $core_y1) / 2}]

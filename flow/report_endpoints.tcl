@@ -328,6 +328,29 @@ foreach line $port_lines {
     puts $report $line
 }
 
+# the clock gates' enable paths, setup at slow and hold at fast
+set gate_enables {}
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name == $clock_gate"] {
+    lappend gate_enables [get_pins -of_objects $gate -filter "lib_pin_name == GATE"]
+}
+if {![llength $gate_enables]} {
+    error "no clock gate enable pins"
+}
+puts $report ""
+puts $report "The worst enable paths into the [llength $gate_enables] clock gates:"
+puts $report ""
+puts $report $header
+puts $report $units
+foreach {scene delay} {func_slow max shift_slow max func_fast min shift_fast min} {
+    set_mode [lindex [split $scene _] 0]
+    foreach end [find_timing_paths -scenes $scene -path_delay $delay -to $gate_enables -group_path_count 3 \
+        -endpoint_path_count 1 -sort_by_slack] {
+        set text [path_text $scene $delay $end]
+        puts $report [describe_path $scene $delay $end reg-gate [get_property $end slack] 0.0 $text]
+    }
+}
+set_mode func
+
 # usage and overflow by layer, from the congestion table in the global route log
 set log_file $out/global_route.log
 if {![file exists $log_file]} {
