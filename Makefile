@@ -186,7 +186,8 @@ signoff: gds eco footprint ref handoff
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-own-checks: check-floorplan check-scan port-check x-check scan-check target-check saturate-check spare-check
+own-checks: check-floorplan check-scan port-check x-check scan-check target-check saturate-check spare-check gate-equiv \
+    power-report control-unit
 
 # the IR feed points follow the power grid's TopMetal1 straps
 power-sources: $(OUT)/pdn.def signoff/power_sources.py

@@ -14,7 +14,8 @@ SKY130_PERIOD := 11.765
 
 .PHONY: port-check port-reports port-names x-check scan-check target-check update-latency forward-loop ir-share \
     sdc-check view-check checks-bad port-reports-bad port-names-bad x-check-bad scan-check-bad target-check-bad \
-    sdc-check-bad view-check-bad saturate-check saturate-rtl saturate-netlist saturate-check-bad
+    sdc-check-bad view-check-bad saturate-check saturate-rtl saturate-netlist saturate-check-bad \
+    control-unit control-unit-bad
 
 # port checks
 
@@ -78,6 +79,20 @@ saturate-netlist: $(SATURATE_NETLIST)
 	$(call sim_ihp,prach_tb,$(SATURATE_NETLIST) +define+GATE_NETLIST $(SATURATE_BENCH),$(SATURATE_OUT)/netlist.log)
 	grep -q '^BENCH PASS' $(SATURATE_OUT)/netlist.log || (grep -m 10 'BENCH FAIL' $(SATURATE_OUT)/netlist.log; exit 1)
 	tail -n 1 $(SATURATE_OUT)/nets.log $(SATURATE_OUT)/netlist.log
+
+# control unit testbench
+
+CONTROL_OUT ?= $(CHECKS_OUT)/control
+CONTROL_RTL ?= rtl/prach_ingress.sv rtl/prach_axil.sv rtl/prach_report_queue.sv rtl/prach_core_reset.sv \
+    rtl/ihp/prach_sync.sv rtl/ihp/prach_reset_sync.sv rtl/ihp/prach_clock_div.sv rtl/ihp/prach_clock_gate.sv \
+    rtl/ihp/prach_sram_64x64.sv rtl/ihp/prach_sram_2p_256x32.sv
+
+control-unit:
+	mkdir -p $(CONTROL_OUT)
+	$(call sim_ihp,prach_control_tb,tests/unit/prach_control_tb.sv $(CONTROL_RTL),$(CONTROL_OUT)/control.log) \
+	    || (grep -m 10 '^FAIL' $(CONTROL_OUT)/control.log; exit 1)
+	grep -q '^PASS prach_control_tb' $(CONTROL_OUT)/control.log
+	tail -n 1 $(CONTROL_OUT)/control.log
 
 # scan chains
 
@@ -194,7 +209,7 @@ expect_failure = echo "$(firstword $(1)) on a bad input, log in $(2)"; \
 changed = ! cmp -s $(1) $(2) || (echo "$(2) is unchanged, the edit no longer matches $(1)"; exit 1)
 
 checks-bad: port-reports-bad port-names-bad x-check-bad scan-check-bad target-check-bad sdc-check-bad view-check-bad \
-    saturate-check-bad spare-check-bad metal-check-bad power-report-bad gate-equiv-bad
+    saturate-check-bad spare-check-bad metal-check-bad power-report-bad gate-equiv-bad control-unit-bad
 
 # two report bits swapped at the outputs of the IHP netlist
 port-reports-bad: $(PORT_NETLIST_IHP)
@@ -289,6 +304,14 @@ saturate-check-bad: $(SATURATE_BAD_NETLIST)
 	sed 's|\.Q(\\u_axil/wait_count\[7\] )|.Q(wait_spare )|' $(SATURATE_BAD_NETLIST) > $(BAD_OUT)/saturate_nets.v
 	$(call changed,$(SATURATE_BAD_NETLIST),$(BAD_OUT)/saturate_nets.v)
 	@$(call expect_failure,saturate-netlist SATURATE_OUT=$(BAD_OUT)/saturate SATURATE_NETLIST=$(BAD_OUT)/saturate_nets.v,$(BAD_OUT)/saturate_nets.log,COUNTER NETS FAIL)
+
+# the configuration memory's read enable held high, so that every write also returns its word
+control-unit-bad:
+	rm -rf $(BAD_OUT)/control_rtl && mkdir -p $(BAD_OUT)/control_rtl
+	cp $(CONTROL_RTL) $(BAD_OUT)/control_rtl/
+	sed -i "s/assign read_enable = ce & ~we;/assign read_enable = 1'b1;/" $(BAD_OUT)/control_rtl/prach_sram_64x64.sv
+	$(call changed,rtl/ihp/prach_sram_64x64.sv,$(BAD_OUT)/control_rtl/prach_sram_64x64.sv)
+	@$(call expect_failure,control-unit CONTROL_OUT=$(BAD_OUT)/control CONTROL_RTL="$(addprefix $(BAD_OUT)/control_rtl/,$(notdir $(CONTROL_RTL)))",$(BAD_OUT)/control.log,without a read)
 
 # a clock gate enable one term short of its registers' load condition
 gate-equiv-bad:

@@ -1334,6 +1334,101 @@ module prach_control_tb;
         end
     endtask
 
+    // configuration memory output between reads
+
+    bit hold_check = 1'b0;
+    bit read_presented = 1'b0;
+    logic [63:0] held_dout;
+
+    // The output may change only after an edge that took a read. A macro whose read enable is also
+    // high in a write cycle returns the written word there, and no consumer takes the word late
+    // enough for the block's ports to show it.
+    always @(posedge clk) begin
+        if (hold_check && !read_presented && config_dout !== held_dout) begin
+            fail($sformatf("configuration memory output changed from %h to %h without a read", held_dout, config_dout));
+        end
+        held_dout = config_dout;
+        read_presented = config_ce !== 1'b0 && config_we !== 1'b1;
+    end
+
+    // the word is taken at the edge that sees ctx_ack, as the sequencer takes it
+    task automatic context_load(input int cell_id, output logic [63:0] word);
+        @(posedge clk);
+        #1;
+        ctx_req = 1'b1;
+        ctx_cell = 3'(cell_id);
+        do @(posedge clk); while (!ctx_ack);
+        word = ctx_word;
+        #1;
+        ctx_req = 1'b0;
+    endtask
+
+    task automatic expect_held(input string step, input logic [63:0] want);
+        repeat (4) @(posedge clk);
+        if (config_dout !== want) begin
+            fail($sformatf("configuration memory output %h after %s, expected the last read word %h", config_dout, step, want));
+        end
+    endtask
+
+    task automatic test_read_hold();
+        logic [63:0] word;
+        logic [63:0] old_word;
+        logic [63:0] new_word;
+        logic [31:0] data;
+        logic [1:0] resp;
+
+        config_write(2, 0, 32'h0202_A0A0, 4'hF);
+        config_write(2, 1, 32'h0202_B0B0, 4'hF);
+        config_write(5, 0, 32'h0505_A0A0, 4'hF);
+        config_write(5, 1, 32'h0505_B0B0, 4'hF);
+        hold_check = 1'b1;
+
+        // writes after a context load, to its own word and to others
+        context_load(2, word);
+        if (word !== config_model[2]) begin
+            fail($sformatf("context load of cell 2 gave %h, expected %h", word, config_model[2]));
+        end
+        config_write(2, 0, 32'h1111_2222, 4'hF);
+        config_write(2, 1, 32'h3333_4444, 4'b0110);
+        config_write(5, 0, 32'h5555_6666, 4'b0001);
+        config_write(63, 1, 32'hFFFF_FFFF, 4'b0000);
+        expect_held("writes after a context load", word);
+
+        // writes after a bus read
+        @(posedge axil_clk);
+        axil_read(12'h404 + 12'(8 * 2), data, resp);
+        if (resp != 2'b00 || data !== config_model[2][63:32]) begin
+            fail($sformatf("read of word 2 gave %h response %b, expected %h", data, resp, config_model[2][63:32]));
+        end
+        word = config_model[2];
+        config_write(2, 1, 32'h7777_8888, 4'hF);
+        config_write(2, 0, 32'h9999_AAAA, 4'b1000);
+        expect_held("writes after a bus read", word);
+
+        // a write to the loaded word taken before, during and after its context load
+        for (int offset = 0; offset < 16; offset++) begin
+            old_word = config_model[5];
+            new_word = {old_word[63:32], 32'h5A00_0000 + 32'(offset)};
+            fork
+                config_write(5, 0, new_word[31:0], 4'hF);
+                begin
+                    repeat (offset) @(posedge clk);
+                    context_load(5, word);
+                end
+            join
+            if (word !== old_word && word !== new_word) begin
+                fail($sformatf("context load of cell 5 at offset %0d gave %h, expected %h or %h", offset, word, old_word,
+                               new_word));
+            end
+        end
+        expect_held("writes against context loads", word);
+        hold_check = 1'b0;
+
+        config_check(2);
+        config_check(5);
+        config_check(63);
+    endtask
+
     // A read taken just before the ports close is answered as usual, a transaction offered while
     // they are closed waits for the release, and the first access after it is taken.
     task automatic test_core_reset_axil();
@@ -1930,6 +2025,8 @@ module prach_control_tb;
         test_config_window();
         $display("%0t test_context_loads", $time);
         test_context_loads();
+        $display("%0t test_read_hold", $time);
+        test_read_hold();
         $display("%0t test_report_queue", $time);
         test_report_queue();
         $display("%0t test_queue_window_clash", $time);
