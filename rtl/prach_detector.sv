@@ -189,9 +189,13 @@ module prach_detector (
 
   // profile writes and the noise sums of both halves
   logic [38:0] noise_sum [2];
+  logic [38:0] noise_sum_read [2];
   logic [1:0]  job_written;
   logic        search_issue;
   logic [8:0]  search_address;
+
+  // read through a whole copy, which keeps each element a register of its own gated clock
+  assign noise_sum_read = noise_sum;
 
   for (genvar half = 0; half < 2; half++) begin : noise_halves
     logic sum_load;
@@ -301,7 +305,7 @@ module prach_detector (
     if (engine == ENGINE_WAIT) begin
       zone_size <= token_size;
       factor <= token_threshold;
-      noise_quotient <= noise_sum[token_half];
+      noise_quotient <= noise_sum_read[token_half];
       noise_remainder <= '0;
       scaled_floor <= '0;
       zone_quotient <= 8'd139;
@@ -485,13 +489,21 @@ module prach_detector (
 
   // detections waiting for the report writer
   logic [7:0]  fifo_zone [FIFO_DEPTH];
+  logic [7:0]  fifo_zone_read [FIFO_DEPTH];
   logic [7:0]  fifo_advance [FIFO_DEPTH];
+  logic [7:0]  fifo_advance_read [FIFO_DEPTH];
   logic [30:0] fifo_power [FIFO_DEPTH];
+  logic [30:0] fifo_power_read [FIFO_DEPTH];
   logic [1:0]  fifo_head;
   logic [1:0]  fifo_tail;
   logic        fifo_push;
   logic        fifo_pop;
   logic [7:0]  detections;
+
+  // the arrays are read through whole copies, which keep each element a register of its own gated clock
+  assign fifo_zone_read = fifo_zone;
+  assign fifo_advance_read = fifo_advance;
+  assign fifo_power_read = fifo_power;
 
   assign fifo_push = peak_done && {3'b000, peak_power} > threshold;
 
@@ -638,7 +650,7 @@ module prach_detector (
   assign fifo_pop = out_free && !second_pending && fifo_count != 3'd0;
   assign summary_load = out_free && !second_pending && fifo_count == 3'd0 && summary_request;
 
-  assign detection_word = {2'b01, token_cell, token_slot, preamble_base + 9'(fifo_zone[fifo_head]), fifo_advance[fifo_head], fifo_zone[fifo_head]};
+  assign detection_word = {2'b01, token_cell, token_slot, preamble_base + 9'(fifo_zone_read[fifo_head]), fifo_advance_read[fifo_head], fifo_zone_read[fifo_head]};
   assign summary_word = summary_invalid ? {2'b10, token_cell, 2'b00, 1'b1, 8'd0, token_occasion, 8'd0}
                                         : {2'b10, token_cell, token_slot, 1'b0, detections, token_occasion, zone_count};
 
@@ -681,7 +693,7 @@ module prach_detector (
       word_invalid <= summary_invalid;
     end else if (fifo_pop) begin
       rep_wr_data <= detection_word;
-      second_word <= {1'b0, fifo_power[fifo_head]};
+      second_word <= {1'b0, fifo_power_read[fifo_head]};
       second_summary <= 1'b0;
     end else begin
       rep_wr_data <= summary_word;

@@ -44,6 +44,7 @@ module prach_ingress (
     logic        input_valid;
     logic [40:0] input_word;
     logic [40:0] fifo_word [DEPTH];
+    logic [40:0] fifo_word_read [DEPTH];
     logic [4:0]  write_count;
     logic [4:0]  write_next;
     logic [4:0]  write_gray;
@@ -56,6 +57,9 @@ module prach_ingress (
     logic        core_up_ing;
     logic [1:0]  ing_start;
     logic        ing_hold;
+
+    // read through a whole copy, which keeps each element a register of its own gated clock
+    assign fifo_word_read = fifo_word;
 
     prach_sync #(.WIDTH(5)) u_read_pointer_sync (
         .clk(ing_clk),
@@ -272,7 +276,7 @@ module prach_ingress (
     );
 
     always_ff @(posedge beat_clock) begin
-        {beat_last, beat_user, beat_data} <= fifo_word[read_count[3:0]];
+        {beat_last, beat_user, beat_data} <= fifo_word_read[read_count[3:0]];
     end
 
     // per-cell state
@@ -281,13 +285,21 @@ module prach_ingress (
     logic [3:0]  last_rep [CELLS];
     logic [CELLS-1:0] pend_valid;
     logic [7:0]  pend_index [CELLS];
+    logic [7:0]  pend_index_read [CELLS];
     logic [3:0]  pend_rep [CELLS];
+    logic [3:0]  pend_rep_read [CELLS];
     logic [31:0] pend_data [CELLS];
+    logic [31:0] pend_data_read [CELLS];
     logic [CELLS-1:0] occasion_ok;
     logic [CELLS-1:0] rep0_done;
     logic [CELLS-1:0] started;
     logic        closed_valid [CLOSING];
     logic [2:0]  closed_cell [CLOSING];
+
+    // the arrays are read through whole copies, which keep each element a register of its own gated clock
+    assign pend_index_read = pend_index;
+    assign pend_rep_read = pend_rep;
+    assign pend_data_read = pend_data;
 
     // beat decision
 
@@ -329,7 +341,7 @@ module prach_ingress (
     assign rep_change = beat_rep != last_rep[beat_cell];
     assign index = rep_change ? 8'd0 : sample_count[beat_cell][beat_antenna];
     assign counted = beat_rep < REP_LIMIT && index != INDEX_LIMIT;
-    assign partner = pend_valid[beat_cell] && pend_index[beat_cell] == index && pend_rep[beat_cell] == beat_rep;
+    assign partner = pend_valid[beat_cell] && pend_index_read[beat_cell] == index && pend_rep_read[beat_cell] == beat_rep;
     assign store = counted && !beat_antenna;
     assign pair = counted && beat_antenna && partner;
     assign drop = beat_antenna ? !pair : (!counted || pend_valid[beat_cell]);
@@ -362,7 +374,7 @@ module prach_ingress (
         upd_cell <= beat_cell;
         upd_rep <= beat_rep;
         upd_index <= index;
-        upd_data <= {beat_data, pend_data[beat_cell]};
+        upd_data <= {beat_data, pend_data_read[beat_cell]};
         upd_write <= pair && !locked;
         upd_last <= beat_last;
         upd_invalid <= locked || !end_valid;

@@ -259,12 +259,16 @@ module prach_report_queue (
     // output buffer
 
     logic [32:0] slot_word [SLOTS];
+    logic [32:0] slot_word_read [SLOTS];
     logic [1:0]  slot_head;
     logic [1:0]  slot_tail;
     logic        second_word;
     logic        summary;
     logic        push;
     logic        push_last;
+
+    // read through a whole copy, which keeps each element a register of its own gated clock
+    assign slot_word_read = slot_word;
 
     assign push = capture_valid && !capture_window;
     assign push_last = second_word && summary;
@@ -329,7 +333,7 @@ module prach_report_queue (
     logic slot_last;
 
     assign m_axis_rep_tvalid = stream_open && buffered != 3'd0;
-    assign {slot_last, m_axis_rep_tdata} = slot_word[slot_head];
+    assign {slot_last, m_axis_rep_tdata} = slot_word_read[slot_head];
     assign m_axis_rep_tlast = m_axis_rep_tvalid && slot_last;
 
 endmodule

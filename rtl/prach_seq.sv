@@ -96,8 +96,11 @@ module prach_seq #(
 
   // job queue
   logic [2:0]  queue_cell [QUEUE_DEPTH];
+  logic [2:0]  queue_cell_read [QUEUE_DEPTH];
   logic [7:0]  queue_occasion [QUEUE_DEPTH];
+  logic [7:0]  queue_occasion_read [QUEUE_DEPTH];
   logic        queue_invalid [QUEUE_DEPTH];
+  logic        queue_invalid_read [QUEUE_DEPTH];
   logic [3:0]  queue_head;
   logic [3:0]  queue_tail;
   logic [4:0]  queue_level;
@@ -105,6 +108,11 @@ module prach_seq #(
   logic        queue_full;
   logic        queue_push;
   logic        queue_pop;
+
+  // the arrays are read through whole copies, which keep each element a register of its own gated clock
+  assign queue_cell_read = queue_cell;
+  assign queue_occasion_read = queue_occasion;
+  assign queue_invalid_read = queue_invalid;
 
   assign queue_full = queue_level == 5'(QUEUE_DEPTH);
   assign queue_push = occasion_end && !queue_full;
@@ -178,10 +186,15 @@ module prach_seq #(
 
   // token queue towards the detector, one entry per summary in report order
   logic [2:0]  token_cell_mem [TOKEN_DEPTH];
+  logic [2:0]  token_cell_read [TOKEN_DEPTH];
   logic [1:0]  token_slot_mem [TOKEN_DEPTH];
+  logic [1:0]  token_slot_read [TOKEN_DEPTH];
   logic [7:0]  token_occasion_mem [TOKEN_DEPTH];
+  logic [7:0]  token_occasion_read [TOKEN_DEPTH];
   logic        token_invalid_mem [TOKEN_DEPTH];
+  logic        token_invalid_read [TOKEN_DEPTH];
   logic        token_half_mem [TOKEN_DEPTH];
+  logic        token_half_read [TOKEN_DEPTH];
   logic [2:0]  token_head;
   logic [2:0]  token_tail;
   logic [3:0]  token_count;
@@ -193,17 +206,28 @@ module prach_seq #(
   logic [7:0]  token_push_occasion;
   logic        token_push_half;
   logic [7:0]  zone_size [2];
+  logic [7:0]  zone_size_read [2];
   logic [7:0]  zone_threshold [2];
+  logic [7:0]  zone_threshold_read [2];
+
+  // the arrays are read through whole copies, which keep each element a register of its own gated clock
+  assign token_cell_read = token_cell_mem;
+  assign token_slot_read = token_slot_mem;
+  assign token_occasion_read = token_occasion_mem;
+  assign token_invalid_read = token_invalid_mem;
+  assign token_half_read = token_half_mem;
+  assign zone_size_read = zone_size;
+  assign zone_threshold_read = zone_threshold;
 
   assign token_room = token_count != 4'(TOKEN_DEPTH);
   assign token_valid = token_count != 4'd0;
-  assign token_invalid = token_invalid_mem[token_head];
-  assign token_cell = token_cell_mem[token_head];
-  assign token_slot = token_slot_mem[token_head];
-  assign token_occasion = token_occasion_mem[token_head];
-  assign token_half = token_half_mem[token_head];
-  assign token_size = zone_size[token_half];
-  assign token_threshold = zone_threshold[token_half];
+  assign token_invalid = token_invalid_read[token_head];
+  assign token_cell = token_cell_read[token_head];
+  assign token_slot = token_slot_read[token_head];
+  assign token_occasion = token_occasion_read[token_head];
+  assign token_half = token_half_read[token_head];
+  assign token_size = zone_size_read[token_half];
+  assign token_threshold = zone_threshold_read[token_half];
 
   logic [TOKEN_DEPTH-1:0] token_write;
 
@@ -290,7 +314,7 @@ module prach_seq #(
   logic        word_end;
   logic        pass_end;
 
-  assign head_invalid = queue_invalid[queue_head];
+  assign head_invalid = queue_invalid_read[queue_head];
   assign take_head = !entry_active && queue_level != 5'd0 && (!head_invalid || token_room);
   assign queue_pop = take_head;
 
@@ -316,9 +340,9 @@ module prach_seq #(
   always_comb begin
     token_push = commit || (take_head && head_invalid);
     token_push_invalid = !commit;
-    token_push_cell = commit ? entry_cell : queue_cell[queue_head];
+    token_push_cell = commit ? entry_cell : queue_cell_read[queue_head];
     token_push_slot = commit ? entry_slot : 2'd0;
-    token_push_occasion = commit ? entry_occasion : queue_occasion[queue_head];
+    token_push_occasion = commit ? entry_occasion : queue_occasion_read[queue_head];
     token_push_half = commit && job_half;
   end
 
