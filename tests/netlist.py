@@ -393,7 +393,7 @@ def read_source_module(items, index, path):
         kind, value, line = items[index]
         if value == 'endmodule':
             return module, index + 1
-        if value == 'parameter' and items[index + 1][1] == 'int':
+        if value in ('parameter', 'localparam') and items[index + 1][1] == 'int':
             module.parameters[items[index + 2][1]] = items[index + 4][1]
         if value == 'for' and items[index + 2][1] == 'genvar':
             # for (genvar i = 0; i < BOUND; i++) begin : label
