@@ -85,6 +85,30 @@ if {[llength $chains] != $scan_chains
     error "chains of $lengths registers are not balanced"
 }
 
+# clock net of a register ahead of its clock gates, which scan shift keeps open
+proc clock_root {inst} {
+    global clock_gate
+    set net [[$inst findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $clock_gate} {
+        set net [[[$driver getInst] findITerm CLK] getNet]
+        set driver [$net getFirstOutput]
+    }
+    return $net
+}
+
+# The scan inputs are timed against clk in functional mode, so a chain that would start on a
+# register of the ingress clock starts instead on its first register of clk outside a synchronizer.
+set core_clock [[$block findBTerm clk] getNet]
+set chains [lmap chain $chains {
+    set first [lsearch -exact [lmap inst $chain {expr {[clock_root $inst] eq $core_clock
+        && ![string match *u_stage* [$inst getName]]}}] 1]
+    if {$first < 0} {
+        error "a scan chain holds no register of clk"
+    }
+    list [lindex $chain $first] {*}[lreplace $chain $first $first]
+}]
+
 # Placement keeps the nets between synchronizer stages untouchable, which also refuses the
 # scan connections, so they are opened for the stitch alone.
 foreach net $stage_nets {
@@ -155,13 +179,7 @@ foreach chain $chains {
     set changes 0
     set last ""
     foreach inst $chain {
-        set net [[$inst findITerm CLK] getNet]
-        set driver [$net getFirstOutput]
-        while {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $clock_gate} {
-            set net [[[$driver getInst] findITerm CLK] getNet]
-            set driver [$net getFirstOutput]
-        }
-        set clock [$net getName]
+        set clock [[clock_root $inst] getName]
         if {$last ne "" && $clock ne $last} {
             incr changes
         }
