@@ -99,8 +99,7 @@ module prach_seq #(
   logic [2:0]  queue_cell_read [QUEUE_DEPTH];
   logic [7:0]  queue_occasion [QUEUE_DEPTH];
   logic [7:0]  queue_occasion_read [QUEUE_DEPTH];
-  logic        queue_invalid [QUEUE_DEPTH];
-  logic        queue_invalid_read [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_invalid;
   logic [3:0]  queue_head;
   logic [3:0]  queue_tail;
   logic [4:0]  queue_level;
@@ -112,7 +111,6 @@ module prach_seq #(
   // the arrays are read through whole copies, which keep each element a register of its own gated clock
   assign queue_cell_read = queue_cell;
   assign queue_occasion_read = queue_occasion;
-  assign queue_invalid_read = queue_invalid;
 
   assign queue_full = queue_level == 5'(QUEUE_DEPTH);
   assign queue_push = occasion_end && !queue_full;
@@ -191,10 +189,8 @@ module prach_seq #(
   logic [1:0]  token_slot_read [TOKEN_DEPTH];
   logic [7:0]  token_occasion_mem [TOKEN_DEPTH];
   logic [7:0]  token_occasion_read [TOKEN_DEPTH];
-  logic        token_invalid_mem [TOKEN_DEPTH];
-  logic        token_invalid_read [TOKEN_DEPTH];
-  logic        token_half_mem [TOKEN_DEPTH];
-  logic        token_half_read [TOKEN_DEPTH];
+  logic [TOKEN_DEPTH-1:0] token_invalid_mem;
+  logic [TOKEN_DEPTH-1:0] token_half_mem;
   logic [2:0]  token_head;
   logic [2:0]  token_tail;
   logic [3:0]  token_count;
@@ -214,18 +210,16 @@ module prach_seq #(
   assign token_cell_read = token_cell_mem;
   assign token_slot_read = token_slot_mem;
   assign token_occasion_read = token_occasion_mem;
-  assign token_invalid_read = token_invalid_mem;
-  assign token_half_read = token_half_mem;
   assign zone_size_read = zone_size;
   assign zone_threshold_read = zone_threshold;
 
   assign token_room = token_count != 4'(TOKEN_DEPTH);
   assign token_valid = token_count != 4'd0;
-  assign token_invalid = token_invalid_read[token_head];
+  assign token_invalid = token_invalid_mem[token_head];
   assign token_cell = token_cell_read[token_head];
   assign token_slot = token_slot_read[token_head];
   assign token_occasion = token_occasion_read[token_head];
-  assign token_half = token_half_read[token_head];
+  assign token_half = token_half_mem[token_head];
   assign token_size = zone_size_read[token_half];
   assign token_threshold = zone_threshold_read[token_half];
 
@@ -314,7 +308,7 @@ module prach_seq #(
   logic        word_end;
   logic        pass_end;
 
-  assign head_invalid = queue_invalid_read[queue_head];
+  assign head_invalid = queue_invalid[queue_head];
   assign take_head = !entry_active && queue_level != 5'd0 && (!head_invalid || token_room);
   assign queue_pop = take_head;
 
