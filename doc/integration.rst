@@ -3,23 +3,21 @@ Kelantan-PRACH integration notes
 
 Kelantan-PRACH is delivered as one flat hard block for IHP SG13G2. It is placed as a strip between the front end on its north edge and the uplink processor on its south edge, with its clocks entering at the west end. The ports and the register map are given in the Kelantan-PRACH interface description.
 
-Release 1.2 is release 1.1's routed layout with a metal-only ECO (STATUS bit ``SATURATED`` and ID version 3). It keeps every base layer of release 1.1, every cell in its place, and the masks from Via4 up, so a chip that takes release 1.1 takes release 1.2 with the masks below changed, and with new netlist, timing and GDS views:
+Release 2.0 has the function, ports and register map of release 1.2, and its ID still reads 0x5052_4133. Its layout is new, made by the main flow, and clocks the registers that hold most of the time through 120 clock gates. Its footprint is that of release 1.2, so a chip floorplan made for release 1.0, 1.1 or 1.2 takes release 2.0 unchanged:
 
-============  ===================================================
-Masks         Release 1.2 against release 1.1
-============  ===================================================
-Metal1        changed
-Via1          changed
-Metal2        changed
-Via2          changed
-Metal3        changed
-Via3          changed
-Metal4        changed
-Via4 and up   unchanged (Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2)
-base layers   unchanged (every layer below Metal1, and the cells)
-============  ===================================================
+================================  ==========================================================
+Item                              Release 2.0 against release 1.2
+================================  ==========================================================
+Outline, pins, pin order, edges   unchanged
+Routing layers                    unchanged (Metal1 to TopMetal1)
+Supply straps and feed points     unchanged (``signoff/power_sources.toml``)
+Masks                             all made again (new placement and routing)
+Power                             lower, through the clock gates (see Power)
+Views                             all written again from release 2.0's layout
+Scan                              ``scan_en`` also opens the register clock gates (see Scan)
+================================  ==========================================================
 
-Release 1.1 is release 1.0's routed layout with a functional ECO (saturating event counters and ID version 2) and spare cells. Its outline, pins, pin order, supply straps and clock tree sinks are those of release 1.0, apart from one clock sink added by each spare flip-flop, so a chip floorplan made for release 1.0 takes release 1.1 and release 1.2 unchanged. The views below are those of release 1.2.
+Release 1.2 was a metal-only ECO on release 1.1's layout, and release 1.1 a functional ECO with spare cells on release 1.0's layout. Both kept release 1.0's footprint, which release 2.0 keeps too.
 
 Outline and pins
 ----------------
@@ -48,12 +46,12 @@ Power
 
 The block's supply pins are pairs of TopMetal1 straps, 4.0 um wide, running north to south over the whole core. The VDD strap of the first pair is centred at x = 131.60 um from the die's lower left corner and the others follow every 255.36 um (14 pairs), with each VSS strap 6.84 um east of its VDD strap. Three shorter pairs stand in channels between macros (x = 1,052.72, 1,875.80 and 2,334.08 um for VDD). The LEF abstract gives every strap as a pin shape.
 
-The specification's 3% of static drop per rail is shared: the block takes 1% (12 mV) from its TopMetal1 straps to any cell, and the chip's grid and package keep 2% (24 mV). The block was signed off with the chip's TopMetal2 straps taken every 200 um per net from east to west (VDD at y = 50 um and VSS at y = 150 um, each plus multiples of 200 um), which cross its straps at 74 points on VDD and 60 on VSS (signoff/power_sources.py). Its drop was then 1.99 mV (0.17%) on VDD at 64.4 mW of the sustained workload (runs r09 and r10), and the project's own check holds it to the 1% share. The largest current into one crossing was 2.2 mA on the layout of release 1.0 (run r07), which the change does not move. The chip's grid must reach every pair at least every 200 um along it, with at least two TopVia2 cuts at each crossing, and a chip grid with fewer crossings must be checked again with its own feed points.
+The specification's 3% of static drop per rail is shared: the block takes 1% (12 mV) from its TopMetal1 straps to any cell, and the chip's grid and package keep 2% (24 mV). The block was signed off with the chip's TopMetal2 straps taken every 200 um per net from east to west (VDD at y = 50 um and VSS at y = 150 um, each plus multiples of 200 um), which cross its straps at 74 points on VDD and 60 on VSS (signoff/power_sources.py). Release 2.0 draws 39.3 mW on the sign-off workload at the typical corner (run r11), against 64.4 mW for release 1.2. Its drop was then 2.34 mV (0.19%) on VSS, and the project's own check holds it to the 1% share. The largest current into one crossing was about 2.1 mA. The chip's grid must reach every pair at least every 200 um along it, with at least two TopVia2 cuts at each crossing, and a chip grid with fewer crossings must be checked again with its own feed points.
 
 Clocks and timing
 -----------------
 
-clk and ing_clk are asynchronous to each other. The block forwards its AXI4-Lite clock at axil_clk_out, and the AXI4-Lite budgets of 8.3 ns in and out count from that pin, so the AXI4-Lite master must be clocked from axil_clk_out as it leaves the block. The ingress budget of 3.7 ns in and out counts from the mean arrival of ing_clk at the ingress registers, and the report budget of 3.3 ns from the mean arrival of clk. The hand-off SDC files give every clock, budget and exception, by mode (func, shift). The block's clock arrives at its port registers at the slow corner 1.92 ns after clk on average, and 1.13 ns after ing_clk (sign-off's port skew check, runs r09 and r10), and the port budgets already allow for it.
+clk and ing_clk are asynchronous to each other. The block forwards its AXI4-Lite clock at axil_clk_out, and the AXI4-Lite budgets of 8.3 ns in and out count from that pin, so the AXI4-Lite master must be clocked from axil_clk_out as it leaves the block. The ingress budget of 3.7 ns in and out counts from the mean arrival of ing_clk at the ingress registers, and the report budget of 3.3 ns from the mean arrival of clk. The hand-off SDC files give every clock, budget and exception, by mode (func, shift). The block's clock arrives at its port registers at the slow corner 1.87 ns after clk on average, and 0.99 ns after ing_clk (sign-off's port skew check, run r11), and the port budgets already allow for it.
 
 Scan
 ----
@@ -64,11 +62,13 @@ Item                Value
 Chains              eight, scan_in[i] to scan_out[i], 970 registers each (7,760 in all)
 Shift               test_mode = 1, scan_en = 1, clk at 25 MHz, 40% of the period outside the block on every port
 Capture             test_mode = 1, scan_en = 0
-Clocks in test      every register on clk, through the ingress clock mux and the divider's open gate
+Clocks in test      every register on clk, through the ingress clock mux, the divider's open gate and the clock gates
 Resets in test      the reset ports act directly, without their synchronizers, and must be held released during shift
 ==================  ===================================================================
 
 The chains are ordered by location from west to east, and none ends on a synchronizer's first stage. In functional mode scan_out shows the last register of each chain.
+
+scan_en is the test enable of u_core_gate and of the 120 register gates. It opens them all, so the tester must hold scan_en high through the whole shift, as before, or the chains stop at the gated registers. In capture scan_en is low and each gate follows its enable, so a gated register captures only in a cycle in which its enable is high. test_mode does not act on the register gates.
 
 Resets
 ------
@@ -86,12 +86,12 @@ After power-up rst_n needs no minimum width. A pulse shorter than a clk cycle st
 Spare cells
 -----------
 
-The block holds 872 spare cells in 81 clusters for metal-only fixes, one cluster beside the pin edge of each macro and the others spread so that every standard cell lies within 150 um of a cluster. Each cluster has two two-input NAND gates, one two-input NOR gate, two inverters, an and-or-invert gate, a two-to-one multiplexer, a buffer, a tie-low and a tie-high cell, and 62 clusters also hold a scan flip-flop. The cells are named ``spare_<cluster>_<kind>_<index>``, with the kinds nand2, nor2, inv, aoi21, mux2, buf, tielo, tiehi and flop, and their nets ``spare_<cluster>_low`` and ``spare_<cluster>_high``. Gate inputs are tied low. The flip-flops have their data, scan input and scan enable tied low and their reset high, are clocked from a leaf of the tree of clk, and are not in a scan chain. The spare cells appear in the routed netlist and the GDS, and are marked dont_touch in the block's database. ``make change`` lists every spare cell with its position in its change report (``build/prach/r1_1/change.txt``). A fix that uses them changes Metal1 and above only, and must be timed again with the chip.
+The block holds 881 spare cells in 83 clusters for metal-only fixes, one cluster beside the pin edge of each macro and the others spread so that every standard cell lies within 150 um of a cluster. Each cluster has two two-input NAND gates, one two-input NOR gate, two inverters, an and-or-invert gate, a two-to-one multiplexer, a buffer, a tie-low and a tie-high cell, and 51 clusters also hold a scan flip-flop. The cells are named ``spare_<cluster>_<kind>_<index>``, with the kinds nand2, nor2, inv, aoi21, mux2, buf, tielo, tiehi and flop, and their nets ``spare_<cluster>_low`` and ``spare_<cluster>_high``. Gate inputs are tied low. The flip-flops have their data, scan input and scan enable tied low and their reset high, are clocked from a leaf of the tree of clk, and are not in a scan chain. The spare cells appear in the routed netlist, the DEF and the GDS, and the gates and ties are marked dont_touch in the block's database. All of them are free in release 2.0. A fix that uses them changes Metal1 and above only, and must be timed again with the chip.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views below into build/handoff from the final database of release 1.2, after the metal-only ECO, and then reads each of them back. Each Liberty view is written in a session with only its own corner loaded, from the functional constraints without the driving cell, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses above the block.
+``make handoff`` writes the views below into build/handoff from the final database of release 2.0, after the post-route timing stage, and then reads each of them back. Each Liberty view is written in a session with only its own corner loaded, from the functional constraints without the driving cell, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses above the block.
 
 =================================  ===================================================================
 View                               Content
@@ -107,17 +107,17 @@ prach_top_CORNER.spef              the extracted parasitics of each corner, with
 
 The SDC files need no other file. They hold every clock, the generated and forwarded AXI4-Lite clocks, the port budgets, the case settings and the exceptions, each exception and case setting with its reason as a comment. The port budgets count from a named register's clock pin (-reference_pin), the register nearest the mean clock arrival of its clock at the slow corner. The read-back check reads each file alone into a new session on the final database and fails on a warning or error of the SDC reader, on an unconstrained endpoint, and on a clock, case setting or exception that the committed constraints have and the file lacks. The forwarded clock's port axil_clk_out is the only endpoint without an output delay, because it carries a clock.
 
-The platform's extraction rules are nominal only. The views are extracted once, with the vias at the kit's resistance (20 ohms on Via1 to Via4) rather than the tenth of it that the platform's RC settings give. Sign-off times the slow corner with the capacitance of that extraction times 1.12 and the fast corner with 0.88, so each corner's SPEF carries its own capacitance: ground and coupling capacitance are scaled by 1.12 (slow), 1.00 (typical) and 0.88 (fast), and resistance is the same in all three. The flow's own post-route timing and hold repair read the same extraction with the same factors. Each Liberty view is written with its own corner's SPEF. The scaling step reads its output back and fails unless the total capacitance is the stated multiple of the nominal 368.61 pF over 45,655 nets (run r10).
+The platform's extraction rules are nominal only. The views are extracted once, with the vias at the kit's resistance (20 ohms on Via1 to Via4) rather than the tenth of it that the platform's RC settings give. Sign-off times the slow corner with the capacitance of that extraction times 1.12 and the fast corner with 0.88, so each corner's SPEF carries its own capacitance: ground and coupling capacitance are scaled by 1.12 (slow), 1.00 (typical) and 0.88 (fast), and resistance is the same in all three. The flow's own post-route timing and hold repair read the same extraction with the same factors. Each Liberty view is written with its own corner's SPEF. The scaling step reads its output back and fails unless the total capacitance is the stated multiple of the nominal 306.81 pF over 39,597 nets (run r11).
 
 The timing views leave out two things. The crossing exceptions between clk and ing_clk are not in them, which is safe because those exceptions cover only paths between registers inside the block, and every port is timed against exactly one of the two clocks. The views therefore have no path that an exception would change. s_axil_bresp[0] and s_axil_rresp[0] are constant and have no arcs. The setup and hold checks at the inputs include the block's 5% derates, while the clock-to-output arcs are written without them, so the chip's own cell derate must be applied to the block as to any other cell.
 
-Every view was checked against the block's own timing of its ports on the final database, at the same corner and with the same constraints without the driving cell. The check takes the view's arcs at zero input and clock transition and at the 20 fF output load, applies the 5% derate to the clock-to-output arcs, and fails on any arc that differs by more than 20 ps or 2%, whichever is larger, or that exists on one side only. On the layout of run r10 it compared 227 setup, 224 hold and 328 clock-to-output arcs at each corner, and the largest differences were 45.4 ps (slow), 25.9 ps (typical) and 15.0 ps (fast), all on s_axil_rdata[6] with a 2.7 ns clock-to-output delay. The setup and hold arcs agreed within 10 ps. The reset ports have setup arcs only, against the recovery of their synchronizers.
+Every view was checked against the block's own timing of its ports on the final database, at the same corner and with the same constraints without the driving cell. The check takes the view's arcs at zero input and clock transition and at the 20 fF output load, applies the 5% derate to the clock-to-output arcs, and fails on any arc that differs by more than 20 ps or 2%, whichever is larger, or that exists on one side only. On the layout of run r11 it compared 227 setup, 224 hold and 164 clock-to-output arcs at each corner, and the largest differences were 36.9 ps (slow), 21.1 ps (typical) and 12.5 ps (fast), on s_axil_rdata[24], clock-to-output, rising, late. The reset ports have setup arcs only, against the recovery of their synchronizers.
 
 Known open items
 ----------------
 
 * The chip's TopMetal2 grid was assumed for the IR sign-off (see Power). A grid with fewer crossings must be checked again.
-* The kit's extra DRC rules were not run, because the block has over 10,000 cells. The main rules and LVS are clean.
+* The kit's extra DRC rules were not run, because the block has over 10,000 cells. Sign-off runs the main rules and LVS, which gave 0 DRC markers and a clean LVS on release 2.0 (run r11).
 * The SPEF views scale the nominal extraction for each corner, as sign-off does, rather than extracting each corner with its own rules.
 * The clock-to-output arcs of the Liberty views carry no derate (see Hand-off views).
 * The core reset needs clk running, and rst_n must be held low for at least 40 clk cycles with clk running at power-up (see Resets).

@@ -64,7 +64,7 @@ On sky130 a 64-bit word is held in two 32-bit macros side by side, ``u_sram_lo``
 Wrapper instances
 -----------------
 
-The design holds 21 wrapper instances. The paths are hierarchical instance names from ``prach_top``.
+The design holds 141 wrapper instances. The paths are hierarchical instance names from ``prach_top``.
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +94,10 @@ The design holds 21 wrapper instances. The paths are hierarchical instance names
      - ``u_core_gate`` (lanes, chirp generator, detector and profile buffer)
      - ``clk``
      - 1
+   * - ``prach_clock_gate``
+     - the register gates of the units, listed in Clock gates
+     - as listed
+     - 120
    * - ``prach_clock_div``
      - ``u_clock_div``
      - ``clk``
@@ -112,6 +116,92 @@ The design holds 21 wrapper instances. The paths are hierarchical instance names
      - 6
 
 The IHP block therefore holds 7 macros and the sky130 reference 12. The synchronizers hold 14 bits in 28 flip-flops and the reset synchronizers 10 flip-flops and 5 bypass muxes, in both kits. A synchronizer without a reset has its ``rst_n`` tied high in the common RTL.
+
+Clock gates
+-----------
+
+Release 2.0 holds 122 integrated clock gates, with the same instance names in both kits. Each instance of ``prach_clock_gate`` holds one kit cell ``u_gate``, and the divider holds one more, so the path of a gate cell is the wrapper instance's path followed by ``/u_gate``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20 22 8
+
+   * - Wrapper
+     - Cell instance
+     - IHP SG13G2
+     - sky130
+     - Count
+   * - ``prach_clock_gate``
+     - ``u_gate`` in each instance below
+     - ``sg13g2_slgcp_1``
+     - ``sky130_fd_sc_hd__sdlclkp_1``
+     - 121
+   * - ``prach_clock_div``
+     - ``u_clock_div/u_gate``
+     - ``sg13g2_slgcp_1``
+     - ``sky130_fd_sc_hd__sdlclkp_1``
+     - 1
+
+The gates by unit are listed below. A name with an index stands for every value of the index in the range given, and names after the first of a row are in the same unit instance. The clock is the one at the gate's ``clk_in``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 16 10
+
+   * - Unit
+     - Wrapper instances
+     - Clock
+     - Count
+   * - Top level
+     - ``u_core_gate``
+     - ``clk``
+     - 1
+   * - Clock divider
+     - ``u_clock_div`` (the divider's own gate, not a ``prach_clock_gate``)
+     - ``clk``
+     - 1
+   * - Ingress unit
+     - ``u_ingress/words[i].u_gate`` (i = 0 to 15)
+     - ingress clock after ``u_ing_clock_mux``
+     - 16
+   * - Ingress unit
+     - ``u_ingress/u_beat_gate``, ``u_update_gate``, ``u_cell_state_gate``, ``pending[c].u_gate`` (c = 0 to 7)
+     - ``clk``
+     - 11
+   * - Bank ports
+     - ``u_bank_port<b>/u_dispatch_gate``, ``u_bank_port<b>/u_bank_din_gate`` (b = 0 to 3)
+     - ``clk``
+     - 8
+   * - Sequencer
+     - ``u_seq/queue_entries[i].u_gate`` (i = 0 to 15), ``occasion_numbers[i].u_gate`` (i = 0 to 7), ``token_entries[i].u_gate`` (i = 0 to 7), ``zones[h].u_gate`` (h = 0, 1), ``u_entry_gate``, ``u_staged_gate``, ``u_commit_gate``, ``u_pass_gate``, ``u_cell_locked_gate``
+     - ``clk``
+     - 39
+   * - Report queue
+     - ``u_report_queue/u_write_gate``, ``u_rep_level_gate``, ``u_unread_gate``, ``u_read_pointer_gate``, ``u_mem_b_addr_gate``, ``u_qrd_data_gate``, ``slots[i].u_gate`` (i = 0 to 3)
+     - ``clk``
+     - 10
+   * - AXI4-Lite slave
+     - ``u_axil/u_request_gate``, ``u_read_answer_gate``
+     - ``axil_clk``
+     - 2
+   * - AXI4-Lite slave
+     - ``u_axil/u_response_gate``, ``u_overrun_count_gate``, ``u_drop_count_gate``, ``u_invalid_count_gate``, ``u_wait_count_gate``, ``u_job_count_gate``, ``u_lost_count_gate``
+     - ``clk``
+     - 7
+   * - Correlator lanes
+     - ``lanes[l].u_lane/u_shadow_out_gate``, ``lanes[l].u_lane/u_result_out_gate`` (l = 0 to 2)
+     - ``clk_gated``
+     - 6
+   * - Chirp generator
+     - ``u_chirp_gen/u_main_root_gate``, ``u_mark_gate``, ``u_next_gate``, ``u_next_sample_gate``
+     - ``clk_gated``
+     - 4
+   * - Detector
+     - ``u_detector/u_write_delay_gate``, ``u_result_gate``, ``u_power_gate``, ``noise_halves[h].u_gate`` (h = 0, 1), ``u_profile_gate``, ``u_preamble_base_gate``, ``u_zone_gate``, ``u_capture_zone_gate``, ``u_peak_gate``, ``u_peak_zone_gate``, ``fifo_entries[i].u_gate`` (i = 0 to 3), ``u_detections_gate``, ``u_report_gate``
+     - ``clk_gated``
+     - 17
+
+``clk_gated`` is the output of ``u_core_gate``. The 120 register gates are those of the Kelantan-PRACH specification, section Power, where their registers and enables are given.
 
 Memories
 --------
@@ -273,7 +363,7 @@ The clock and synchronizer cells have the same pin names in both kits, so the tw
    * - Clock gate (``sg13g2_slgcp_1``, ``sky130_fd_sc_hd__sdlclkp_1``)
      - ``CLK``, ``GATE``, ``SCE``, ``GCLK``
      - latch-based, positive edge, test enable ORed with ``GATE`` ahead of the latch
-     - ``GATE`` = ``busy`` and ``SCE`` = ``scan_en`` in ``u_core_gate``, ``GATE`` = toggle register and ``SCE`` = ``test_mode`` in ``u_clock_div``
+     - ``GATE`` = the load condition of the registers behind the gate (``busy`` in ``u_core_gate``) and ``SCE`` = ``scan_en`` in every ``prach_clock_gate``, ``GATE`` = toggle register and ``SCE`` = ``test_mode`` in ``u_clock_div``
    * - Divider buffer (``sg13g2_buf_4``, ``sky130_fd_sc_hd__clkbuf_4``)
      - ``A``, ``X``
      - buffer
@@ -291,9 +381,9 @@ The clock and synchronizer cells have the same pin names in both kits, so the tw
      - 2-to-1 multiplexer
      - ``A0`` = second stage, ``A1`` = the reset input, ``S`` = ``test_mode``
 
-The divider's buffer is a plain buffer on IHP and a clock buffer on sky130. It stays a cell of its own in both kits because ``axil_clk`` is defined on ``u_clock_div/u_buf/X`` in the functional and the reference constraints. In scan shift ``test_mode`` opens the divider gate, switches the ingress domain to ``clk`` and makes each reset port act directly through its bypass mux, so every chain runs on ``clk``. ``scan_en`` opens the core clock gate during shift. The reference constraints hold ``test_mode`` and ``scan_en`` at 0.
+The divider's buffer is a plain buffer on IHP and a clock buffer on sky130. It stays a cell of its own in both kits because ``axil_clk`` is defined on ``u_clock_div/u_buf/X`` in the functional and the reference constraints. In scan shift ``test_mode`` opens the divider gate, switches the ingress domain to ``clk`` and makes each reset port act directly through its bypass mux, so every chain runs on ``clk``. ``scan_en`` opens ``u_core_gate`` and the 120 register gates during shift, and in capture every gate follows its enable. The reference constraints hold ``test_mode`` and ``scan_en`` at 0.
 
-The netlists do not always keep the wrapper's cell. The port-name check of run r10 found these changes, each under the wrapper's own instance name:
+The netlists do not always keep the wrapper's cell. The port-name check of run r11 found these changes, each under the wrapper's own instance name:
 
 .. list-table::
    :header-rows: 1
@@ -303,10 +393,12 @@ The netlists do not always keep the wrapper's cell. The port-name check of run r
      - Changes to the wrappers' cells
    * - IHP synthesis
      - none
-   * - IHP routed netlist of release 1.2 (after the metal-only ECO)
-     - all 38 ``sg13g2_dfrbpq_1`` are scan registers (37 ``sg13g2_sdfrbpq_1``, 1 ``sg13g2_sdfrbpq_2``), swapped after the floorplan. 4 of the 6 ``sg13g2_mux2_2`` are ``sg13g2_mux2_1`` (the reset bypass of ``u_core_reset/u_core_reset_sync``, for example).
+   * - IHP routed netlist of release 2.0
+     - 38 sg13g2_dfrbpq_1 of the synchronizers swapped for their scan twin sg13g2_sdfrbpq_1 (such as u_axil/u_server_up_sync/bits[0].u_stage1), and 4 sg13g2_mux2_2 resized to sg13g2_mux2_1 (such as u_axil_reset_sync/u_bypass)
    * - sky130 reference synthesis
-     - 4 ``sky130_fd_sc_hd__dfrtp_1`` sized up to ``sky130_fd_sc_hd__dfrtp_2`` (``u_ingress/u_read_pointer_sync/bits[0].u_stage2``, for example). Release 1.1's reference had none, and release 1.0's had 3.
+     - 3 sky130_fd_sc_hd__dfrtp_1 resized to sky130_fd_sc_hd__dfrtp_2 (such as u_ingress/u_core_up_sync/bits[0].u_stage2)
+
+In release 1.2's routed netlist (run r10) all 38 ``sg13g2_dfrbpq_1`` were scan registers and 4 of the 6 ``sg13g2_mux2_2`` were ``sg13g2_mux2_1``, and its sky130 reference had 4 ``sky130_fd_sc_hd__dfrtp_1`` sized up to ``sky130_fd_sc_hd__dfrtp_2``.
 
 The synchronizer stages are in the scan chains on IHP. The sky130 reference has no scan insertion.
 
@@ -332,7 +424,7 @@ The IHP macros' fast views are characterized at -55 C, while the standard cells'
 Reference area and timing
 -------------------------
 
-The reference is the common RTL with the sky130 wrappers, synthesized at 85 MHz on ``clk``, 122.88 MHz on ``ing_clk`` and 42.5 MHz on ``axil_clk`` and timed by static timing after the buffering of wide nets, with ideal clocks and no wires (``make ref``, written to ``build/sky130/ref_timing.txt``). The figures below are from the build of run r10, on the RTL of release 1.2. Release 1.1's reference (run r09) had 24,809 cells, 324,070 um2 of cells and +1.546 ns on ``clk`` and +1.066 ns on ``ing_clk``, and release 1.0's (run r08) 24,616 cells, 321,176 um2 of cells, +1.520 ns and +1.269 ns. The changes of the AXI4-Lite slave moved the other paths through synthesis alone. Every figure is an estimate, because the SRAMs have typical views only and the netlist has no wires.
+The reference is the common RTL with the sky130 wrappers, synthesized at 85 MHz on ``clk``, 122.88 MHz on ``ing_clk`` and 42.5 MHz on ``axil_clk`` and timed by static timing after the buffering of wide nets, with ideal clocks and no wires (``make ref``, written to ``build/sky130/ref_timing.txt``). The figures below are from the release run of run r11, on the RTL of release 2.0, whose 122 clock gates are sky130_fd_sc_hd__sdlclkp_1 cells of the sky130 wrapper. Release 1.2's reference (run r10) had 24,833 cells, 323,475 um2 of cells and +1.715 ns on ``clk`` and +1.222 ns on ``ing_clk``, release 1.1's (run r09) 24,809 cells, 324,070 um2, +1.546 ns and +1.066 ns, and release 1.0's (run r08) 24,616 cells, 321,176 um2, +1.520 ns and +1.269 ns. The gates replace the load enable multiplexers of the registers behind them, which accounts for the smaller area of release 2.0. Every figure is an estimate, because the SRAMs have typical views only and the netlist has no wires.
 
 .. list-table::
    :header-rows: 1
@@ -342,14 +434,14 @@ The reference is the common RTL with the sky130 wrappers, synthesized at 85 MHz 
      - sky130 reference (estimate)
      - IHP, for comparison
    * - Standard cells
-     - 24,833
-     - 36,663 (synthesis)
+     - 24,018
+     - 29,683 (synthesis)
    * - Registers
      - 8,151
      - 7,760 (synthesis)
    * - Cell area
-     - 323,475 um2
-     - 846,240 um2 (routed, sign-off's cell area without fill, run r10)
+     - 290,210 um2
+     - 799,309 um2 (routed, sign-off's cell area without fill, run r11)
    * - Macros
      - 12
      - 7
@@ -357,19 +449,19 @@ The reference is the common RTL with the sky130 wrappers, synthesized at 85 MHz 
      - 3,132,984 um2
      - 826,885 um2
    * - Setup slack, ``clk``
-     - +1.715 ns at 85 MHz
-     - +0.848 ns at 120 MHz (sign-off, run r10)
+     - +1.420 ns at 85 MHz
+     - +0.889 ns at 120 MHz (sign-off, run r11)
    * - Setup slack, ``ing_clk``
-     - +1.222 ns
+     - +1.567 ns
      -
    * - Setup slack, ``axil_clk``
-     - +9.576 ns
+     - +9.621 ns
      -
    * - Setup slack, ``axil_clk_out``
      - +13.598 ns
      -
 
-The reference's macro area is nine 512-word macros at 284,538 um2 and three 256-word macros at 190,713 um2. The IHP figure is the sum of the seven macros' outlines in their LEF views. The reference's cell count includes the buffers added to wide nets before timing (24,641 cells from synthesis). Its worst path on ``clk`` runs from the sequencer's job-start register into the chirp generator's increment, and on ``ing_clk`` from the read-pointer synchronizer to ``s_axis_ing_tready`` under its output budget, not through the memories. In release 1.0's reference the worst ``clk`` path ran from ``m_axis_rep_tready`` into the report queue, and a query of the paths through the macros' read outputs, under the same constraints, gave +4.45 ns on the banks and the profile buffer and +4.50 ns on the configuration memory and the queue, for the half cycle from the falling edge. That query was not repeated on release 1.1 or 1.2, and the worst paths of release 1.2's reference were not traced.
+The reference's macro area is nine 512-word macros at 284,538 um2 and three 256-word macros at 190,713 um2. The IHP figure is the sum of the seven macros' outlines in their LEF views. The reference's cell count includes the buffers added to wide nets before timing (23,913 cells from synthesis). In release 1.2's reference the worst path on ``clk`` ran from the sequencer's job-start register into the chirp generator's increment, and on ``ing_clk`` from the read-pointer synchronizer to ``s_axis_ing_tready`` under its output budget, not through the memories. In release 1.0's reference the worst ``clk`` path ran from ``m_axis_rep_tready`` into the report queue, and a query of the paths through the macros' read outputs, under the same constraints, gave +4.45 ns on the banks and the profile buffer and +4.50 ns on the configuration memory and the queue, for the half cycle from the falling edge. That query was not repeated on later releases, and the worst paths of release 2.0's reference were not traced.
 
 Port checks
 -----------
@@ -382,13 +474,15 @@ Both port checks are make targets of the project checks (``make port-check``, wh
 
    * - Check
      - What it runs
-     - Last result (run r10)
+     - Last result (run r11)
    * - Port reports
      - The testbench's port run (``+test=port``, cells 0 and 1 with one root each) in the simulator, in four states with the kits' cell and macro models and without delays, on the RTL with the IHP wrappers, the RTL with the sky130 wrappers, the IHP netlist of synthesis and the sky130 reference netlist. The sky130 runs clock the core at 85 MHz. Every run must pass and print the same report words in the same order.
      - PASS, the 4 runs give the same 12 words
    * - Port names
      - No kit cell or macro name appears in ``rtl/*.sv``. In the IHP and sky130 netlists of synthesis and the routed IHP netlist, each cell that a wrapper instantiates stands under its wrapper instance with the wrapper's cell, resized or swapped for its scan twin at most, and no macro or integrated clock gate stands anywhere else.
-     - PASS, 21 wrapper instances, 54 hand-placed cells on IHP and 59 on sky130, 2 clock gates in each netlist
+     - PASS, 141 wrapper instances, 174 hand-placed cells on IHP and 179 on sky130, 122 clock gates in the IHP synthesis, 122 in the routed IHP netlist and 122 in the sky130 reference
+
+The name check fails on a hand-placed cell that is missing from a netlist and on a clock gate outside the wrappers. A netlist that passes therefore holds exactly the 122 clock gates of Clock gates, among 174 hand-placed cells on IHP and 179 on sky130.
 
 What the checks leave out
 -------------------------

@@ -394,7 +394,7 @@ The lanes did not move into the 400 um channel, because they stay beside the chi
 Spare cells
 ~~~~~~~~~~~
 
-Release 1.1 places spare cells, so that a later fix of a few gates can be made in metal only. They stand in 81 clusters of 10 gates and tie cells, 62 of which also hold a flip-flop, 872 cells in all (2.4% of the 36,627 cells of synthesis). One cluster stands beside the pin edge of each macro, 12 um into the band, and the others on a hexagonal grid of 242 um pitch over the standard cells, clear of the macros, which puts every standard cell within 140 um of a cluster's nominal place. Legalization moves a cluster's cells by a few microns, and a few by up to 70 um where the rows are full. The project's spare check measures every standard cell of the routed layout against the centre of the nearest cluster and holds it to 150 um.
+Spare cells are placed so that a later fix of a few gates can be made in metal only. Release 1.1 added them to release 1.0's layout by its ECO. From release 2.0 on, the main flow places them right after global placement, with release 1.1's mix, names, ties and reach (``flow/place.tcl``). They stand in clusters of 10 gates and tie cells, most of which also hold a flip-flop. One cluster stands beside the pin edge of each macro, 12 um into the band. The others stand on a hexagonal grid of 242 um pitch over the standard cells, at the grid points that lie clear of the macros' 10 um halos and have at least 20 cells within 140 um. A cluster is then added at the farthest standard cell until every cell lies within 140 um of a cluster's nominal place. The ports and the channels between macros count as cells here, because the scan input buffers and the repair buffers of long nets are added there after the spares. Detailed placement then legalizes the clusters with the other cells. Release 2.0 has 881 spare cells in 83 clusters, 51 of them flip-flops (run r11), against 872 cells in 81 clusters with 62 flip-flops in release 1.1. The project's spare check measures every standard cell of the routed layout against the centre of the nearest cluster and holds it to 150 um.
 
 =====================  ================  ======  ==========================================================
 Kind                   Cell              Count   Use
@@ -409,7 +409,7 @@ tielo, tiehi           sg13g2_tielo/hi   1, 1    constants, which also tie the c
 flop                   sg13g2_sdfrbpq_1  0 or 1  a new state bit
 =====================  ================  ======  ==========================================================
 
-The mix follows what the logic of this design is made of: counters, flags and read multiplexers of two-input gates, and-or-invert gates and multiplexers. Every cell is named ``spare_<cluster>_<kind>_<index>`` (for example ``spare_07_mux2_0``), and scripts find the spares by the pattern ``spare_*``. Every gate input is tied low by the cluster's tie-low cell, and the gates are marked dont_touch, so that no later repair removes or resizes them. The flip-flop's data, scan input and scan enable are tied low and its reset input high, and its clock comes from the nearest leaf of the tree of clk that has fewer than eight sinks and no other spare, so a fix that uses it leaves the clock tree alone. Each such leaf gains one sink. A cluster gets no flip-flop where no such leaf lies within 150 um, because a longer clock wire would slow the leaf's own registers and the flip-flop would be clocked late. That happens in 19 clusters: nine along the die's west and north edges, and ten between 1,900 and 2,600 um from the west edge, where the lanes' registers are clocked through a clock gate and 186 of the 199 clock leaves in the band belong to the gated clock (run r09). The spare flip-flops are not in a scan chain. Stitching them in would change release 1.0's chains, which the test program follows, and a flip-flop with its data tied low observes nothing. A fix that puts one to use joins it to a chain in the same metal change, or lists it as unscanned. Release 1.2 uses 17 of the spare gates and no flip-flop (section Metal-only ECO).
+The mix follows what the logic of this design is made of: counters, flags and read multiplexers of two-input gates, and-or-invert gates and multiplexers. Every cell is named ``spare_<cluster>_<kind>_<index>`` (for example ``spare_07_mux2_0``), and scripts find the spares by the pattern ``spare_*``. Every gate input is tied low by the cluster's tie-low cell, and the gates and ties are marked dont_touch, so that no later repair removes or resizes them. The flip-flop's data, scan input and scan enable are tied low and its reset input high. Its clock pin is joined to the net of the clk port before the clock tree is built, so the tree builder clocks it from a leaf of the ungated tree of clk like any other register, and a fix that uses it leaves the tree alone. The flip-flop is not marked dont_touch, because the tree builder cannot connect a dont_touch register. A cluster gets no flip-flop where no register on that net lies within 150 um of it, and the tree stage removes a spare flip-flop whose leaf driver stands more than 150 um away, because a longer clock wire would slow the leaf's own registers and the flip-flop would be clocked late. The spare flip-flops are not in a scan chain, since a flip-flop with its data tied low observes nothing. A fix that puts one to use joins it to a chain in the same metal change, or lists it as unscanned. Release 1.2 used 17 of release 1.1's spare gates and no flip-flop (section Metal-only ECO). Every spare cell of release 2.0 is free.
 
 Power grid
 ~~~~~~~~~~
@@ -451,7 +451,13 @@ The rail comes nearest its limit where cells draw more than the average that the
 Clocking
 --------
 
-clk enters at the west edge and drives one tree within the fanout limit of 8. The divider stands near the root, and axil_clk drives the AXI4-Lite slave and, through a buffer, the axil_clk_out pin. The lanes, the chirp generator and the detector hang behind the clock gate u_core_gate. Each SRAM clock pin has a buffer of its own, taken from the tree two levels above the leaf that clocks most of its read-capture registers, so the macro is clocked slightly ahead of the registers that capture its read word. ing_clk drives the ingress side of the FIFO only. In shift mode test_mode selects clk for the ingress domain and opens the divider's gate, and eight scan chains of 970 registers run from scan_in to scan_out along the core from west to east.
+clk enters at the west edge and drives one tree within the fanout limit of 8. The divider stands near the root, and axil_clk drives the AXI4-Lite slave and, through a buffer, the axil_clk_out pin. The lanes, the chirp generator, the detector and the profile buffer hang behind the clock gate u_core_gate (clk_gated). ing_clk drives the ingress side of the FIFO only.
+
+Below these clocks stand the 120 register gates of section Power: 16 on the ingress clock, 75 on clk, 2 on axil_clk and 27 on clk_gated. After global placement each gate is moved to the centre of the registers that it clocks, and legalization follows. The tree builder gives every gate a subtree of its own and balances the gated leaves against the free ones within a skew bound of 0.15 ns. While the tree is built every net may drive at most seven loads, so that one load is left for an SRAM clock pin. Once the tree is built, the stage follows every clock net from the clock sources through buffers, inverters, multiplexers and gates, and stops the flow if one drives more than eight loads.
+
+The SRAM clock pins are taken off their nets while the tree is built. Each macro is then clocked through a buffer of its own, placed beside the driver of a tree net two levels above the leaf that clocks most of its read-capture registers, so the macro is clocked slightly ahead of the registers that capture its read word. That net must lie on the buffer tree of the macro's own clock, which is clk for the banks, the configuration memory and the report queue, and clk_gated for the profile buffer. A macro is never clocked from below a register gate, because the gate would stop its clock in cycles in which it is read or written. Where the capture leaf is behind a register gate, the search therefore passes up through that gate into the macro's own tree. The net must also have the leaf's polarity, since the tree can hold inverter pairs, and a free load. Otherwise the leaf with the next most capture registers is tried. The clock report after the tree (``flow/clock_report.tcl``) gives the insertion delay and skew of the free and the gated leaves of each clock apart, the registers and loads of the widest gate, the worst slew in the tree and the margin of each SRAM clock pin against its earliest capture register.
+
+In shift mode test_mode selects clk for the ingress domain and opens the divider's gate, and scan_en opens u_core_gate and every register gate, so eight scan chains run on clk from scan_in to scan_out along the core from west to east.
 
 Timing closure
 --------------
@@ -461,14 +467,18 @@ Timing repair keeps 0.1 ns of hold slack in hand at every stage, because the SRA
 Functional ECO
 --------------
 
-Release 1.1 changes the function of release 1.0 (section Control registers) as an ECO on release 1.0's routed database, not by a new layout. The base is rebuilt from the committed files by the main flow with its stages and settings of release 1.0. Each release is built from its own sources: its RTL differs from the current RTL only in the AXI4-Lite slave, and each release's copy of that file is kept in ``base/r1_0/rtl/`` and ``base/r1_1/rtl/``, written by ``base/copy_release_rtl.sh`` from the release's commit. Synthesis gives the same netlist from release 1.0's copy, byte for byte, as at release 1.0, and the flow the same layout (run r09).
+Release 1.1 changes the function of release 1.0 (section Control registers) as an ECO on release 1.0's routed database, not by a new layout. The base is rebuilt from the committed files by the main flow with its stages and settings of release 1.0. Synthesis gives the same netlist from release 1.0's RTL, byte for byte, as at release 1.0, and the flow the same layout (run r09).
+
+Releases 1.0 to 1.2 are now built from release 1.2's own commit, which make extracts into ``build/release_1_2`` (``flow/release.mk``). That commit holds the earlier releases' copies of the AXI4-Lite slave in its ``base/`` folder, the change stage and ``flow/eco_registers.txt``. The current tree has none of them, and its main flow builds release 2.0.
 
 Release 1.1's RTL is synthesized with the same script. The registers whose next state changes are named in ``flow/eco_registers.txt``: the 192 bits of the six event counters and the 32 bits of the read data register that carries the ID. A script reads both syntheses, copies the fan-in cones of those registers from the new one, back to registers, macro outputs and ports, and joins their inputs to the same drivers in the base, which it finds by register name. It also compares both syntheses over 512 random patterns at every register, macro input and output port, and stops if a register outside the list changes, although so few patterns cannot show the saturation, which needs a counter at 0xFFFF_FFFF. The layout stage then cuts the data inputs of the changed registers from their old cones, removes every gate that no longer drives anything, back to the registers, macros and ports, adds the copied cells, places them in free sites with every base cell locked, and gives a buffer to each base driver that the new loads would take over the fanout limit of 8. The spare cells go in with them. Only the nets whose pins changed are rerouted, antennas are repaired on them, and fill goes in again. The post-route timing stage of the main flow then runs on the result and repairs setup or hold only where a scene misses its margin. Sign-off compares the final netlist with the new synthesis (equiv), and holds the pins, their order, the outline, the placement of every base cell and the clock tree to the base, with the removed cells and the spare flip-flops as the listed exceptions (frozen).
 
 Metal-only ECO
 --------------
 
-Release 1.2 adds the ``SATURATED`` bit to STATUS and raises the ID's version to 3 (section Control registers). It is made on release 1.1's routed database in metal only, from the spare cells that release 1.1 placed, so that the base layers of release 1.1 stay as they are and only the masks of the lower routing layers are made again. This is possible because the change needs no new state: the bit is the OR of six conditions that the saturation logic of release 1.1 already computes, and it enters the read data register through the read multiplexer, as the ID's new version bit does. Release 1.1's layout is rebuilt first, by the flow of section Functional ECO from ``base/r1_1/rtl/``.
+Release 1.2 adds the ``SATURATED`` bit to STATUS and raises the ID's version to 3 (section Control registers). It is made on release 1.1's routed database in metal only, from the spare cells that release 1.1 placed, so that the base layers of release 1.1 stay as they are and only the masks of the lower routing layers are made again. This is possible because the change needs no new state: the bit is the OR of six conditions that the saturation logic of release 1.1 already computes, and it enters the read data register through the read multiplexer, as the ID's new version bit does. Release 1.1's layout is rebuilt first, by the flow of section Functional ECO.
+
+Release 1.2 is built from its own commit in ``build/release_1_2`` (``flow/release.mk``), as in section Functional ECO. The metal scripts named below stay in the current tree, and make runs them on the databases of that build with release 1.2's constraints (``flow/metal.mk``).
 
 A script reads release 1.1's routed netlist and the synthesis of the current RTL (``flow/metal_patch.py``). It finds every net by its function over simulated patterns, never by its name. Each counter's all-ones condition is taken from a net of the saturation logic, or from the two inputs of the gate whose AND it is. A net that has wire on Metal5 or above is taken back to its driver's inputs, because a new branch of it could reach a held layer. Each source is checked alone over the 8,192 values of its counter nearest the top, every value with one or two bits clear, and random values, and must equal the condition at every one. The script then compares both netlists at every register, macro input and output port, finds the two bits of the read data register that differ (bit 1, the new STATUS bit, and bit 4, the ID's version), and mends each by a spare multiplexer on one input pin of its cone, selected by the decode of the word address that the cone already has. The patched netlist must equal the new synthesis at all 25,239 endpoints over 16,384 fresh patterns. Each gate is given the free spare of its kind nearest to its nets, within 200 um. A NOR gate can also be an AND-OR-invert gate with one AND input tied high.
 
@@ -498,27 +508,27 @@ Every gate is an instance of the wrapper prach_clock_gate, a latch-based integra
 
 A gate is given to a group of eight or more register bits that share a load condition and load in fewer than 5% of the cycles. The grain follows the load condition: one gate for each FIFO word, queue entry, pending antenna half and event counter (fine), and one gate for the state of a whole unit where one condition loads it all (coarse, such as the ingress unit's per-cell counters and flags while the link is down or a beat advances). u_core_gate, which stops the lanes, the chirp generator and the detector while the core is idle, stays, and their gates sit behind it.
 
-=========================  =====  ======  ========  ============================================================  ==========
-Unit                       Gates  Bits    Clock     Gated groups                                                  Saving
-=========================  =====  ======  ========  ============================================================  ==========
-Ingress                    27     1,323   ing_clk,  FIFO words (16 gates on ing_clk), beat and update registers,  6.4 mW
-                                          clk       pending halves (8), per-cell state (1)
-Bank ports (four)          8      552     clk       dispatch register, write data at the macro pins               2.7 mW
-Report queue               10     246     clk       write port, level and unread counts, read pointer and         1.2 mW
-                                                    address, window answer, stream slots (4)
-Sequencer                  39     492     clk       job queue entries (16), occasion numbers (8), token entries   2.2 mW
-                                                    (8), zone settings (2), entry, staged context, commit, pass,
-                                                    lock flags
-AXI4-Lite slave            9      305     axil_clk, request and read answer (axil_clk), response, six event   1.2 mW
-                                          clk       counters
-Lanes (three)              6      303     clk_gated shadow line and result chain of each lane                1.5 mW
-Chirp generator            4      89      clk_gated root, pass mark, next root's recursion and sample         0.4 mW
-Detector                   17     612     clk_gated result and power, noise sums (2), profile port, zone       2.8 mW
-                                                    search, peak, detection FIFO entries (4), reports
-Total                      120    3,922                                                                   18.4 mW
-=========================  =====  ======  ========  ============================================================  ==========
+=========================  =====  ======  ==========  ============================================================  ==========
+Unit                       Gates  Bits    Clock       Gated groups                                                  Saving
+=========================  =====  ======  ==========  ============================================================  ==========
+Ingress                    27     1,323   ing_clk,    FIFO words (16 gates on ing_clk), beat and update registers,  6.4 mW
+                                          clk         pending halves (8), per-cell state (1)
+Bank ports (four)          8      552     clk         dispatch register, write data at the macro pins               2.7 mW
+Report queue               10     246     clk         write port, level and unread counts, read pointer and         1.2 mW
+                                                      address, window answer, stream slots (4)
+Sequencer                  39     492     clk         job queue entries (16), occasion numbers (8), token entries   2.2 mW
+                                                      (8), zone settings (2), entry, staged context, commit, pass,
+                                                      lock flags
+AXI4-Lite slave            9      305     axil_clk,   request and read answer (axil_clk), response, six event       1.2 mW
+                                          clk         counters
+Lanes (three)              6      303     clk_gated   shadow line and result chain of each lane                     1.5 mW
+Chirp generator            4      89      clk_gated   root, pass mark, next root's recursion and sample             0.4 mW
+Detector                   17     612     clk_gated   result and power, noise sums (2), profile port, zone          2.8 mW
+                                                      search, peak, detection FIFO entries (4), reports
+Total                      120    3,922                                                                             18.4 mW
+=========================  =====  ======  ==========  ============================================================  ==========
 
-The saving of a group is its bits times 5.0 uW times the share of cycles in which it holds, less 8 uW for the gate, from release 1.2's load rates. On axil_clk a flip-flop costs half as much, and those two gates are counted at half. The clock tree adds to it, because the tree below a closed gate stops too. Release 1.2's tree has 1,092 leaf buffers for 7,760 registers, about half of the registers move behind gates, and the leaf level's 11 mW should fall by about 5.6 mW. Part of the saving was already made by u_core_gate, which stops the lanes, the chirp generator and the detector whenever the core is idle, at least 30% of the cycles at the specified load, so their 27 gates add about 1.9 mW less than the table gives. The expected total is then about 64.4 - 18.4 - 5.6 + 1.9 = 42.3 mW, at the target with no margin, so the layout is judged by its sign-off power first.
+The saving of a group is its bits times 5.0 uW times the share of cycles in which it holds, less 8 uW for the gate, from release 1.2's load rates. On axil_clk a flip-flop costs half as much, and those two gates are counted at half. The clock tree adds to it, because the tree below a closed gate stops too. Release 1.2's tree has 1,092 leaf buffers for 7,760 registers, about half of the registers move behind gates, and the leaf level's 11 mW should fall by about 5.6 mW. Part of the saving was already made by u_core_gate, which stops the lanes, the chirp generator and the detector whenever the core is idle, at least 30% of the cycles at the specified load, so their 27 gates add about 1.9 mW less than the table gives. The expected total is then about 64.4 - 18.4 - 5.6 + 1.9 = 42.3 mW, at the target with no margin, so the layout is judged by its sign-off power first. Sign-off measured 39.3 mW on the layout of run r11, 2.7 mW below the target: the registers drew 23.0 mW and the clock tree 9.5 mW, so the tree fell by 6.3 mW, more than the leaf level alone that the estimate counted.
 
 Registers left on their clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
