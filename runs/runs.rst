@@ -105,3 +105,12 @@ Each row is one run of the flow on the full design (eight cells, NUM_LANES = 3, 
      - 0 (the base's)
      - 0
      - 1,673,125
+   * - r11_release_2_0.rst
+     - 7bb935d
+     - release 2.0: 120 register clock gates on a new layout of release 1.2's footprint, sign-off with the release bars (all checks pass, 39.3 mW)
+     - +0.889
+     - 0.00
+     - +0.123
+     - 1 (global route)
+     - 0
+     - 1,626,194
