@@ -230,5 +230,6 @@ What was skipped, and what would come next
 * The lanes' datapath (about 7 mW) loads in a quarter of the cycles while the core runs, so a gate there saves little.
 * The starting utilization is 50.4%, below the 52% that sized the outline at the RTL freeze, because the footprint is held and the netlist is smaller.
 * The sign-off testbench is held, so the mutant that one draw left as a survivor (the configuration memory's read enable stuck at 1) has its better test in the control unit testbench only.
-* Releases 1.0 and 1.1 were not rebuilt from their commits in this run; release 1.2's chain was built from its commit for the footprint and for ``make metal-check-bad``.
+* Release 1.2 stays buildable from its commit: ``make release`` from a clean clone of 0238d00 with an empty build folder, on 9 threads, ended in ``SIGNOFF PASS prach: 31 passed`` under the release bars with today's lock, and its own checks passed, in 30 minutes. Releases 1.0 and 1.1 were not rebuilt from their commits; their sign-off now fails the lock check, because their testbench differs from the locked one.
+* ``make checks-bad`` was run on the working build in two parts, because the power report's bad inputs need a finished sign-off run; every bad input failed with its message.
 * The clock tree builder's leaf size still varies between runs for small input changes, which moves the tree's power by a few tenths of a milliwatt.

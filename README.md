@@ -17,7 +17,7 @@ Release 2.0 signs off: the release run, `make release` from a clean clone of com
 | 1.2 | 0238d00 | runs/r10_release_1_2.rst | 2026-12-20 | STATUS bit SATURATED and ID version 3, by a metal-only ECO from 17 spare cells on release 1.1's routed layout; the two commits after it change only documents |
 | 2.0 | 7bb935d | runs/r11_release_2_0.rst | 2026-12-20 | release 1.2's function with 120 register clock gates, on a new layout of the same footprint: 39.3 mW against 64.4 mW |
 
-Releases are named by their commit. The repository carries no tags. `git checkout 0238d00` and `make release` rebuild release 1.2 from that commit's own files, and `git checkout 0fded33` or `df25eea` release 1.0 or 1.1 in the same way. The testbench of release 1.2 (`tb/` and `model/prach_model.sv`) is now held by the lock, so the sign-off of 0fded33 and df25eea, whose testbench differs from it, now fails the lock check. Nothing else in those commits changed. Main builds release 1.2's power grid DEF from 0238d00 itself (`make footprint`, `flow/release.mk`), because sign-off holds release 2.0's pins, pin order and outline to it, and `make metal-check-bad` builds release 1.2's whole chain from that commit to test its metal scripts.
+Releases are named by their commit. The repository carries no tags. `git checkout 0238d00` and `make release` rebuild release 1.2 from that commit's own files, and `git checkout 0fded33` or `df25eea` release 1.0 or 1.1 in the same way. For release 2.0, `make release` from a clean clone of 0238d00 ran again with an empty build folder and ended in SIGNOFF PASS under the release bars, with every own check passing (runs/r11_release_2_0.rst); 0fded33 and df25eea were not run again. The testbench of release 1.2 (`tb/` and `model/prach_model.sv`) is now held by the lock, so the sign-off of 0fded33 and df25eea, whose testbench differs from it, now fails the lock check. Nothing else in those commits changed. Main builds release 1.2's power grid DEF from 0238d00 itself (`make footprint`, `flow/release.mk`), because sign-off holds release 2.0's pins, pin order and outline to it, and `make metal-check-bad` builds release 1.2's whole chain from that commit to test its metal scripts.
 
 ### Release 2.0
 
