@@ -67,7 +67,7 @@ RTL
 
 The RTL has 120 register gates besides ``u_core_gate`` and the divider's gate, all instances of ``prach_clock_gate`` with ``scan_en`` as the test enable: 27 in the ingress unit (16 of them on ing_clk), 8 in the bank ports, 10 in the report queue, 39 in the sequencer, 9 in the AXI4-Lite slave (2 on axil_clk), 6 in the lanes, 4 in the chirp generator and 17 in the detector. They clock 3,922 register bits. Arrays that were written by index (the FIFO words, pending halves, queue and token entries, occasion numbers, zone settings, noise sums, detection FIFO and report slots) are written element by element in generate loops, and every register keeps its name. Registers that loaded a sum on every cycle (the AXI4-Lite event counters, the report queue's level and unread counts, the chirp generator's main root) load it only in the cycles in which it can change, with the same next value.
 
-``make gate-equiv`` proves the RTL equal to release 1.2's at every register and output port, with scan_en and test_mode at 0 and each gate taken as its registers' load enable (eqcheck's ``clock_gates: as_enables``, registers paired by name):
+``make gate-equiv`` proves the RTL equal to release 1.2's at every register and output port, with scan_en and test_mode at 0 and each gate taken as its registers' load enable (registers paired by name; tools/README.rst gives the checker's settings):
 
 ::
 
