@@ -76,7 +76,7 @@ The RTL has 120 register gates besides ``u_core_gate`` and the divider's gate, a
    register bits: 7761 golden, 7761 new, 7761 of the same name on both sides
    registers proved: 7762 (kit clock gates of both releases among them), unproved: 1 of the golden,
        which the checker leaves unpaired because nothing reads them
-   GATE EQUIV PASS in 6.0 s: EQUIVALENT (exit 0)
+   GATE EQUIV PASS in 6.0 s
 
 The bit left unpaired is ``u_detector.zone_start[8]``, which nothing reads in either release. The check fails on a copy of the RTL whose first OR-enable lacks its last term (``make checks-bad``).
 
