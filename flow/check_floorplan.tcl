@@ -281,6 +281,44 @@ foreach side {left top bottom} {
 }
 check [expr {![dict exists $placed right] && ![dict exists $placed inside]}] "no pins on the east edge or inside the die"
 
+# pins of one edge on one layer stand on its tracks, at least pin_layer_tracks tracks apart
+set by_layer {}
+set off_track {}
+foreach pin [pin_edges *] {
+    lassign $pin name side x y layer
+    if {$side in {top bottom left}} {
+        set along [expr {$side in {top bottom} ? $x : $y}]
+        set pitch [expr {$side in {top bottom} ? $track_x_pitch : $track_y_pitch}]
+        dict lappend by_layer "$side $layer" [list $name $along]
+        if {abs($along / $pitch - round($along / $pitch)) > 0.001} {
+            lappend off_track $name
+        }
+    }
+}
+check [expr {[llength $off_track] == 0}] "[llength $off_track] pins off their layer's tracks[expr {[llength $off_track] ? ": [lrange $off_track 0 4]" : ""}]"
+dict for {key pins} $by_layer {
+    lassign $key side layer
+    set pitch [expr {$pin_layer_tracks * ($side in {top bottom} ? $track_x_pitch : $track_y_pitch)}]
+    set pins [lsort -real -index 1 $pins]
+    set closest ""
+    set close 0
+    foreach left [lrange $pins 0 end-1] right [lrange $pins 1 end] {
+        set gap [expr {[lindex $right 1] - [lindex $left 1]}]
+        if {$closest eq "" || $gap < $closest} {
+            set closest $gap
+        }
+        if {$gap < $pitch - 0.001} {
+            incr close
+            if {$close <= 5} {
+                puts [format "  %s and %s on %s %.2f um apart" [lindex $left 0] [lindex $right 0] $layer $gap]
+            }
+        }
+    }
+    set closest [expr {$closest eq "" ? "no neighbour" : [format "closest %.2f um" $closest]}]
+    check [expr {$close == 0}] [format "%d pins on %s of the %s edge, %s, %d closer than %.2f um" \
+        [llength $pins] $layer $side $closest $close $pitch]
+}
+
 # packed south pins stay clear of the TopMetal1 straps' via stacks over the south rows
 if {$south_pin_strap_clearance ne ""} {
     set spans {}

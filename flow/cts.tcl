@@ -332,6 +332,89 @@ foreach inst [$block getInsts] {
 }
 puts "spare flip-flops on the tree: $kept"
 
+# Each synchronizer's two stages hang on one leaf, so that the skew between them, which hold repair
+# cannot mend on the untouchable net between them, is only that of one leaf. Where the tree builder
+# parted them, one stage moves to the other's leaf if that has a load free, or else trades leaves
+# with the register there that stands nearest to it, so that no leaf passes the fanout limit.
+proc leaf_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+proc leaf_partner {leaf inst} {
+    global clock_gate
+    lassign [$inst getLocation] x y
+    set partner ""
+    foreach iterm [$leaf getITerms] {
+        set other [$iterm getInst]
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK" || ![[$other getMaster] isSequential] ||
+            [[$other getMaster] getName] eq $clock_gate || [string match *u_stage? [$other getName]] ||
+            [string match spare_* [$other getName]]} {
+            continue
+        }
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$partner eq "" || $distance < [lindex $partner 0]} {
+            set partner [list $distance $iterm]
+        }
+    }
+    return [lindex $partner 1]
+}
+
+if {$synchronizer_one_leaf} {
+    set moved 0
+    set traded 0
+    foreach first [$block getInsts] {
+        if {![string match *u_stage1 [$first getName]]} {
+            continue
+        }
+        set second [$block findInst "[string range [$first getName] 0 end-1]2"]
+        set first_clock [$first findITerm CLK]
+        set second_clock [$second findITerm CLK]
+        set first_leaf [$first_clock getNet]
+        set second_leaf [$second_clock getNet]
+        if {$first_leaf eq $second_leaf} {
+            continue
+        }
+        if {[leaf_loads $second_leaf] < $cts_cluster_size} {
+            $first_clock disconnect
+            $first_clock connect $second_leaf
+            incr moved
+            continue
+        }
+        if {[leaf_loads $first_leaf] < $cts_cluster_size} {
+            $second_clock disconnect
+            $second_clock connect $first_leaf
+            incr moved
+            continue
+        }
+        set partner [leaf_partner $second_leaf $first]
+        set stage_clock $first_clock
+        set stage_leaf $first_leaf
+        set other_leaf $second_leaf
+        if {$partner eq ""} {
+            set partner [leaf_partner $first_leaf $second]
+            set stage_clock $second_clock
+            set stage_leaf $second_leaf
+            set other_leaf $first_leaf
+        }
+        if {$partner eq ""} {
+            error "no register to trade leaves with on [$first_leaf getName] or [$second_leaf getName] for [$first getName]"
+        }
+        $stage_clock disconnect
+        $partner disconnect
+        $stage_clock connect $other_leaf
+        $partner connect $stage_leaf
+        incr traded
+    }
+    puts "synchronizers put on one leaf: $moved by a move, $traded by a trade"
+}
+
 # Every net of the clock network, from the clock sources through buffers, inverters, muxes
 # and clock gates, may drive at most the library's fanout limit.
 set pending {}

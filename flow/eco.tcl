@@ -59,18 +59,6 @@ if {[llength $hold_failing]} {
     repair_timing -hold -hold_margin $hold_margin
 }
 
-# A footprint may move a few cells by a given offset (um), which the legalizer then settles, so
-# that their nets are routed anew (see the footprint's settings).
-set dbu [$block getDbUnitsPerMicron]
-dict for {name offset} $eco_moves {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "no cell $name to move"
-    }
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + round([lindex $offset 0] * $dbu)}] [expr {$y + round([lindex $offset 1] * $dbu)}]
-}
-
 # Cells that the repair left alone are locked, so that only new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {

@@ -159,6 +159,9 @@ if {$south_pin_pitch ne ""} {
     set index 0
     foreach pin $south {
         lassign $pin name layer x y width height
+        if {[llength $south_pin_layers]} {
+            set layer [lindex $south_pin_layers [expr {$index % [llength $south_pin_layers]}]]
+        }
         lappend pins [list $name $layer [format %.3f [expr {$start + $index * $south_pin_pitch}]] $y $width $height]
         incr index
     }

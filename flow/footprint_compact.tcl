@@ -12,10 +12,13 @@ set outline_max_area 2600000.0
 # The north row keeps the strip's places for bank 0 and bank 1, with the ingress pins west of
 # bank 0, and the configuration memory at the new east end. The south row needs 2,688.4 um of
 # macros, so its west end and its channels keep only the 10 um halos and 10 um of wiring room
-# at the west edge. The south edge's pins stand east of the report memory at every track.
+# at the west edge. The south edge's pins stand east of the report memory, one on each track,
+# Metal2 and Metal4 in turn, so that each layer has a pin on every second track (0.96 um) as in the
+# strip.
 set row_west_width [dict create north 240.0 south 20.0]
 set row_channel [dict create north 40.0 south 20.0]
 set south_pin_pitch 0.48
+set south_pin_layers {Metal2 Metal4}
 set south_pin_strap_clearance 2.0
 
 # TopMetal1 pairs at the strip's pitch, centred on the core: the first VDD strap stands about
@@ -43,8 +46,16 @@ set macro_clock_tap_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # 0.6 ns of advance, so it gets a copy of that gate with the same enables in front of its clock pin.
 set macro_clock_own_gate {u_profile}
 
-# Sign-off's extraction reads the routed wire of this cluster's tie-low net as two parts, split
-# where a Metal2 segment ends on the Via1 of the tie cell's pin, while the flow's extraction and LVS
-# find it whole, and the router draws the same wire again from the same place. The post-route stage
-# moves the tie cell two sites west, so that the net is routed anew.
-set eco_moves {spare_08_tielo_0 {-0.96 0}}
+# The sequencer's job side (its queue, entry, tokens and passes) and the logic that only it reads
+# are placed under the configuration memory, in a box sized for their 37,000 um2 at the placement
+# density. Placed freely, the unit parted at both ends of the lanes, and its check of the cells in
+# flight ran from the entry registers to the bank ports and back over about 3 mm of wire. The bank
+# side (correlation reads, lane words, unlocks) stays free beside the bank ports.
+set placement_regions {{sequencer {u_seq/* !u_seq/cell_locked* !u_seq/corr_* !u_seq/cur_cell* !u_seq/cur_last*
+    !u_seq/cur_valid* !u_seq/cur_word* !u_seq/cycle_parity* !u_seq/event_bank* !u_seq/event_fill* !u_seq/event_valid*
+    !u_seq/lane_word* !u_seq/next_cell* !u_seq/next_last* !u_seq/occasion_number* !u_seq/u_cell_locked_gate*
+    !u_seq/unlock*} {2100 400 2450 690}}}
+
+# The tree builder parts some synchronizers' stages over two leaves, and the skew between them is
+# then hold that no repair can mend, so each pair is put on one leaf.
+set synchronizer_one_leaf 1

@@ -76,3 +76,9 @@ $(OUT)/eco.png: $(OUT)/eco.gds $(OUT)/eco.def flow/picture.py
 	PICTURE_GDS=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1600 PICTURE_MARKS=$(abspath $(OUT)/gates.txt) \
 	    LAYER_PROPERTIES=$(IHP_PLATFORM)/sg13g2.lyp PICTURE_LAYERS="189/4 10/0 30/0 50/0 67/0 126/0" \
 	    klayout -zz -r flow/picture.py > $(OUT)/picture.log 2>&1 || (tail -20 $(OUT)/picture.log; exit 1)
+
+# the compact footprint's pins for the integration notes, from its final DEF: make compact-pin-list
+.PHONY: pin-list
+pin-list: $(OUT)/eco.def flow/pin_list.py flow/pin_table.py
+	test "$(FOOTPRINT)" = compact || (echo "pin-list is written for the compact footprint: make compact-pin-list"; exit 1)
+	python3 flow/pin_list.py "Compact footprint pins" $< > doc/compact_pins.rst

@@ -102,8 +102,13 @@ if {$south_pin_pitch ne ""} {
             set first $index
         }
     }
+    set index 0
     foreach pin $south x [lrange $tracks $first [expr {$first + $count - 1}]] {
         lassign $pin name old_x layer width height y
+        if {[llength $south_pin_layers]} {
+            set layer [lindex $south_pin_layers [expr {$index % [llength $south_pin_layers]}]]
+        }
+        incr index
         place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
     }
     puts [format "%d south pins on free tracks from %.2f to %.2f um, clear of %d strap spans" $count \

@@ -112,7 +112,97 @@ foreach first [$block getInsts] {
 }
 global_connect
 
+# Placement regions of the footprint. A region holds the registers whose names match one of its
+# patterns and none of those that begin with !, and the gates whose outputs reach only those
+# registers and such gates, because the flat netlist gives the gates no unit name. Global placement
+# keeps every other cell out of it.
+foreach region $placement_regions {
+    lassign $region region_name patterns box
+    set core [$block getCoreArea]
+    set core_dbu [$block getDbUnitsPerMicron]
+    lassign [lmap value $box {expr {round($value * $core_dbu)}}] x0 y0 x1 y1
+    if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax] || $x0 >= $x1 || $y0 >= $y1} {
+        error "placement region $region_name $box lies outside the core"
+    }
+    set members [dict create]
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        set member 0
+        foreach pattern $patterns {
+            if {[string index $pattern 0] eq "!"} {
+                if {[string match [string range $pattern 1 end] $name]} {
+                    set member 0
+                    break
+                }
+            } elseif {[string match $pattern $name]} {
+                set member 1
+            }
+        }
+        if {$member} {
+            dict set members [$inst getName] $inst
+        }
+    }
+    set registers [dict size $members]
+    if {$registers == 0} {
+        error "placement region $region_name has no member"
+    }
+
+    # gates of the members' logic, added from the registers backwards
+    set added 1
+    while {$added} {
+        set added 0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[dict exists $members [$inst getName]] || [$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]} {
+                continue
+            }
+            set loads 0
+            set outside 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        incr loads
+                        if {![dict exists $members [[$load getInst] getName]]} {
+                            incr outside
+                        }
+                    }
+                }
+                if {[llength [[$iterm getNet] getBTerms]] > 0} {
+                    incr outside
+                }
+            }
+            if {$loads > 0 && $outside == 0} {
+                dict set members [$inst getName] $inst
+                set added 1
+            }
+        }
+    }
+
+    set db_region [odb::dbRegion_create $block $region_name]
+    $db_region setRegionType INCLUSIVE
+    odb::dbBox_create $db_region $x0 $y0 $x1 $y1
+    dict for {name inst} $members {
+        $db_region addInst $inst
+    }
+    set area 0.0
+    dict for {name inst} $members {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($core_dbu * $core_dbu)}]
+    }
+    puts [format "placement region %s: %d registers and %d gates, %.0f um2, in %s um" $region_name $registers \
+        [expr {[dict size $members] - $registers}] $area $box]
+}
+
 global_placement -timing_driven -density $place_density
+
+# The regions guide global placement alone. Taken away again, they leave room in them for the clock
+# tree's and the repairs' buffers, which join no region.
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 
 # Each clock gate moves to the centre of the registers that it clocks, so that the tree under
 # it stays short.

@@ -50,9 +50,14 @@ set west_pins {clk rst_n ing_clk ing_rst_n test_mode scan_en scan_in* scan_out*}
 set pin_hor_layer Metal3
 set pin_ver_layer Metal2
 # Every pin stands where release 1.2 put it (flow/pins.txt). A footprint may instead pack the
-# south edge's pins, in the table's order, at this pitch east of the south row.
+# south edge's pins, in the table's order, at this pitch east of the south row, taking the layers
+# of the list in turn from the west (an empty list keeps the table's layer).
 set south_pin_pitch {}
+set south_pin_layers {}
 set south_pin_strap_clearance {}
+# Pins of one edge on one layer stand at least this many tracks apart, so that the chip's router
+# has a free track beside each of them.
+set pin_layer_tracks 2
 
 # tracks on the cells' grid
 set track_x_pitch 0.48
@@ -85,6 +90,8 @@ set macro_metal5_pitch 15.0
 set dont_use {sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_antennanp
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set place_density 0.60
+# placement regions, each {name {name patterns, ! to leave out} {x0 y0 x1 y1}} in um; the strip has none
+set placement_regions {}
 set tie_cells {sg13g2_tiehi sg13g2_tielo}
 
 # Spare clusters on release 1.1's grid: one beside the pin edge of each macro, then a hexagonal
@@ -106,6 +113,8 @@ set clock_gate sg13g2_slgcp_1
 
 # clock tree, within the fanout limit of 8 that the cells' library sets
 set cts_cluster_size 8
+# The strip keeps release 3.0's tree, whose synchronizer stages may stand on two leaves.
+set synchronizer_one_leaf 0
 set cts_max_skew 0.15
 set macro_clock_pins {A_CLK B_CLK}
 set macro_clock_buffer sg13g2_buf_4
@@ -123,7 +132,6 @@ set grade_periods {8.333 7.143}
 # hold slack between the placement estimate and the global routes.
 set setup_margin 0.0
 set hold_margin 0.1
-set eco_moves {}
 
 # Routing. Global routing leaves most of Metal2 and half of Metal3 free for pin access.
 set min_signal_layer Metal2

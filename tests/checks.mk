@@ -258,13 +258,17 @@ expect_failure = echo "$(firstword $(1)) on a bad input, log in $(2)"; \
 # $(1) original, $(2) bad copy
 changed = ! cmp -s $(1) $(2) || (echo "$(2) is unchanged, the edit no longer matches $(1)"; exit 1)
 
-# the placed layout with two south pins exchanged, and with its die made 40 um longer
+# the placed layout with two south pins exchanged, with one south pin moved 0.24 um towards its
+# neighbour on the same layer, and with its die made 40 um longer
 .PHONY: check-floorplan-bad
 check-floorplan-bad: $(OUT)/place.def
 	mkdir -p $(BAD_OUT)
 	$(PYTHON) tests/cases/swap_pins.py $(OUT)/place.def 's_axil_rdata[3]' 's_axil_rdata[4]' > $(BAD_OUT)/pin_order.def
 	$(call changed,$(OUT)/place.def,$(BAD_OUT)/pin_order.def)
-	@$(call expect_failure,check-floorplan CHECK_DEF=$(BAD_OUT)/pin_order.def,$(BAD_OUT)/pin_order.log,FAIL: 143 pins on the bottom edge in the table)
+	@$(call expect_failure,check-floorplan CHECK_DEF=$(BAD_OUT)/pin_order.def,$(BAD_OUT)/pin_order.log,failed: 143 pins on the bottom edge in the table)
+	$(PYTHON) tests/cases/move_pin.py $(OUT)/place.def 's_axil_rdata[3]' 0.24 > $(BAD_OUT)/pin_pitch.def
+	$(call changed,$(OUT)/place.def,$(BAD_OUT)/pin_pitch.def)
+	@$(call expect_failure,check-floorplan CHECK_DEF=$(BAD_OUT)/pin_pitch.def,$(BAD_OUT)/pin_pitch.log,failed: .* pins on Metal. of the bottom edge, closest 0.72 um, 1 closer than 0.96 um)
 	awk '/^DIEAREA/ {$$(NF - 3) += 40000} {print}' $(OUT)/place.def > $(BAD_OUT)/outline.def
 	$(call changed,$(OUT)/place.def,$(BAD_OUT)/outline.def)
 	@$(call expect_failure,check-floorplan CHECK_DEF=$(BAD_OUT)/outline.def,$(BAD_OUT)/outline.log,failed: die)
