@@ -194,6 +194,7 @@ include flow/metal.mk
 # the checks name the hand-off views in their prerequisites
 include flow/handoff.mk
 include tests/checks.mk
+include tests/gate_sim.mk
 
 # whole sign-off from the committed files: both footprints' layouts through their timing ECO, release 1.2's
 # footprint from its own commit, the reference netlist, the hand-off views of both grades on both
@@ -233,7 +234,7 @@ release:
 layout-checks: check-floorplan check-scan port-check scan-check target-check saturate-netlist spare-check \
     power-report current-density
 
-own-checks: layout-checks x-check saturate-rtl gate-equiv control-unit grade-check retime-units
+own-checks: layout-checks x-check saturate-rtl gate-equiv control-unit grade-check retime-units discard-check
 
 # The 140 MHz grade's design description is written from design.json with the grade's period,
 # and committed, because sign-off reads it as it reads design.json.

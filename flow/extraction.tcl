@@ -53,6 +53,26 @@ proc extract_kit_vias {spef_file} {
     }
 }
 
+# a copy of an extraction with its capacitance unit scaled
+proc scale_spef {spef_file scaled factor} {
+    set source [open $spef_file]
+    set target [open $scaled w]
+    set found 0
+    while {!$found && [gets $source line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)$} $line -> value unit]} {
+            set line "*C_UNIT [expr {$value * $factor}] $unit"
+            set found 1
+        }
+        puts $target $line
+    }
+    fcopy $source $target
+    close $source
+    close $target
+    if {!$found} {
+        error "no capacitance unit in $spef_file"
+    }
+}
+
 # Each scene reads the extraction with its capacitance unit scaled for the corner that ends
 # its name.
 proc annotate_corners {spef_file} {
@@ -61,22 +81,7 @@ proc annotate_corners {spef_file} {
     set annotated {}
     dict for {corner factor} $corner_capacitance {
         set scaled [file rootname $spef_file]_$corner.spef
-        set source [open $spef_file]
-        set target [open $scaled w]
-        set found 0
-        while {!$found && [gets $source line] >= 0} {
-            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)$} $line -> value unit]} {
-                set line "*C_UNIT [expr {$value * $factor}] $unit"
-                set found 1
-            }
-            puts $target $line
-        }
-        fcopy $source $target
-        close $source
-        close $target
-        if {!$found} {
-            error "no capacitance unit in $spef_file"
-        }
+        scale_spef $spef_file $scaled $factor
 
         foreach scene [get_scenes] {
             set name [get_name $scene]

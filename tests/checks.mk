@@ -104,6 +104,28 @@ control-unit:
 	grep -q '^PASS prach_control_tb' $(CONTROL_OUT)/control.log
 	tail -n 1 $(CONTROL_OUT)/control.log
 
+# ingress FIFO discard after rst_n falls, swept over the phases of clk against ing_clk at each grade
+
+DISCARD_OUT ?= $(CHECKS_OUT)/discard
+DISCARD_RTL ?= $(RTL_IHP)
+discard_period_120 := 8.333
+discard_period_140 := 7.143
+
+# first and last clk edge of the discard, counted from the fall of rst_n, as the interface description gives them
+DISCARD_CYCLES_120 ?= 4 6
+DISCARD_CYCLES_140 ?= 5 7
+
+.PHONY: discard-check discard-check-bad discard-120 discard-140
+discard-check: discard-120 discard-140
+
+discard-120 discard-140: discard-%:
+	mkdir -p $(DISCARD_OUT)
+	$(call sim_ihp,prach_discard_tb,$(DISCARD_RTL) tests/prach_discard_tb.sv +grade=$* +period_ns=$(discard_period_$*) \
+	    +discard_min=$(word 1,$(DISCARD_CYCLES_$*)) +discard_max=$(word 2,$(DISCARD_CYCLES_$*)),$(DISCARD_OUT)/$*.log) \
+	    || (grep -m 10 'DISCARD FAIL' $(DISCARD_OUT)/$*.log; exit 1)
+	grep -q '^DISCARD PASS' $(DISCARD_OUT)/$*.log
+	grep -h '^FIGURE\|phases with' $(DISCARD_OUT)/$*.log
+
 # retimed units beside release 2.0's, every output compared in every cycle
 
 RETIME_OUT ?= $(CHECKS_OUT)/retime
@@ -275,7 +297,7 @@ check-floorplan-bad: $(OUT)/place.def
 
 checks-bad: check-floorplan-bad port-reports-bad port-names-bad port-names-copy-bad x-check-bad scan-check-bad target-check-bad sdc-check-bad view-check-bad \
     saturate-check-bad spare-check-bad metal-check-bad power-report-bad gate-equiv-bad control-unit-bad grade-check-bad \
-    current-density-bad retime-units-bad
+    current-density-bad retime-units-bad discard-check-bad
 
 # a grade description whose core clock is left at 120 MHz
 grade-check-bad:
@@ -391,6 +413,18 @@ control-unit-bad:
 	sed -i "s/assign read_enable = ce & ~we;/assign read_enable = 1'b1;/" $(BAD_OUT)/control_rtl/prach_sram_64x64.sv
 	$(call changed,rtl/ihp/prach_sram_64x64.sv,$(BAD_OUT)/control_rtl/prach_sram_64x64.sv)
 	@$(call expect_failure,control-unit CONTROL_OUT=$(BAD_OUT)/control CONTROL_RTL="$(addprefix $(BAD_OUT)/control_rtl/,$(notdir $(CONTROL_RTL)))",$(BAD_OUT)/control.log,without a read)
+
+# the 140 MHz bound one cycle shorter, and a read side that drops the link only once the cleared write
+# pointer has passed its synchronizer, one cycle late
+discard-check-bad:
+	mkdir -p $(BAD_OUT)
+	@$(call expect_failure,discard-140 DISCARD_OUT=$(BAD_OUT)/discard_bound DISCARD_CYCLES_140="5 6",$(BAD_OUT)/discard_bound.log,DISCARD FAIL at .*link down at edge 7. outside 5 to 6)
+	rm -rf $(BAD_OUT)/discard_rtl && mkdir -p $(BAD_OUT)/discard_rtl
+	cp $(RTL_IHP) $(BAD_OUT)/discard_rtl/
+	sed -i "/default: begin/,/endcase/s/if (ing_down) begin/if (ing_down \&\& write_gray_core == 5'd0) begin/" \
+	    $(BAD_OUT)/discard_rtl/prach_ingress.sv
+	$(call changed,rtl/prach_ingress.sv,$(BAD_OUT)/discard_rtl/prach_ingress.sv)
+	@$(call expect_failure,discard-120 DISCARD_OUT=$(BAD_OUT)/discard_late DISCARD_RTL="$(addprefix $(BAD_OUT)/discard_rtl/,$(notdir $(RTL_IHP)))",$(BAD_OUT)/discard_late.log,DISCARD FAIL at .*link down at edge 7. outside 4 to 6)
 
 retime-units-bad: retime-lane-bad retime-detector-bad retime-queue-bad
 

@@ -133,6 +133,22 @@ class Netlist:
     aliases: list
 
 
+def alias_roots(netlist):
+    """The net that stands for each net of the module, once its assignments are joined."""
+    parent = {}
+
+    def root(net):
+        while parent.get(net, net) != net:
+            parent[net] = parent.get(parent[net], parent[net])
+            net = parent[net]
+        return net
+
+    for left, right in netlist.aliases:
+        for a, b in zip(left, right):
+            parent[root(a)] = root(b)
+    return root
+
+
 def tokens(text, path):
     position = 0
     result = []

@@ -2,7 +2,7 @@ import argparse
 import re
 import sys
 
-from netlist import ParseError, follower, plain_name, read_liberty, read_verilog
+from netlist import ParseError, alias_roots, follower, plain_name, read_liberty, read_verilog
 
 parser = argparse.ArgumentParser()
 parser.add_argument('--liberty', nargs='+', required=True)
@@ -22,19 +22,7 @@ except (OSError, ParseError) as error:
     sys.exit(1)
 
 # nets joined by assignments
-parent = {}
-
-
-def root(net):
-    while parent.get(net, net) != net:
-        parent[net] = parent.get(parent[net], parent[net])
-        net = parent[net]
-    return net
-
-
-for left, right in netlist.aliases:
-    for a, b in zip(left, right):
-        parent[root(a)] = root(b)
+root = alias_roots(netlist)
 
 failures = []
 unknown = sorted({instance.master for instance in netlist.instances.values() if instance.master not in cells})
