@@ -15,6 +15,8 @@ The 140 MHz grade of release 3.0 (specification, section Speed grade) changes th
 
 The compact outline of release 4.0 (specification, section Compact outline) puts release 3.0's netlist on a die 709 um shorter, so its plan was reviewed from the requirements and that section alone, R58 to R70, before the flow changed. The review worked through the area and pin counts against the outline, the routing demand in the band, the worst read path of each grade with the macros' new places and clock advance, hold into and out of each macro, IR drop and current density at the 140 MHz workload, and the clock tree across the new rows. Two of its cases did not fail. R58, the departure from the strip's 4:1 outline and 52% utilization, was of high severity, and it stands as the chip's choice of a second outline, signed off under its own limits beside the strip.
 
+The respin of the compact outline in release 4.1 (specification, section Compact outline) moves the south pins onto Metal2 and Metal4 in turn and places the sequencer in a region, so its plan was reviewed from the requirements and that section alone, R71 to R88, after the first layout trials and before the release layout. The review worked through the pin counts against the edge, the pin layers against the straps and the macros' blockages, and the sequencer's paths through the region. R71 and R72, the region's effect on the in-flight check and on the sequencer's bank-side paths, were of high severity, and they changed the region to hold the gates of the sequencer's job side with its registers and to leave its bank side beside the bank ports. R81 repeats R58. R89 came from the gate-level simulation with delays of the same release.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 7 35 30 24
@@ -207,8 +209,8 @@ The compact outline of release 4.0 (specification, section Compact outline) puts
    * - R37
      - low
      - Core reset alone in mid-traffic. The sequence is counted in core cycles (core reset 34 or 35 cycles after rst_n falls, release 38 or 39 cycles after it rises), and the ingress and AXI4-Lite sides have closed long before the core reset at 140 MHz too. The stated FIFO clear of 5 or 6 core cycles after rst_n falls is a 120 MHz figure, because part of it runs on ing_clk, and one ing_clk cycle is 1.14 core cycles at 140 MHz against 0.98 at 120 MHz. The clear can then come one core cycle later than the specification says. The first access after the release is unchanged in cycles.
-     - The interface description gives the discard for each grade. It was not measured at 140 MHz.
-     - Not covered: the locked bench's core reset runs pass at 140 MHz, but no testbench measures the discard cycle.
+     - The interface description gives the discard for each grade, as measured: 4 to 6 core cycles after rst_n falls at 120 MHz and 5 to 7 at 140 MHz.
+     - make discard-check, a sweep of 1,024 phases of rst_n against clk and ing_clk at each grade on the RTL (run r14). Open: the RTL has no delays, and at 120 MHz a discard 7 cycles after the fall is missed by 0.585 ns at the least, a margin that the delays on the path and in the clock trees can use up. The discard was not measured in the gate-level simulation with delays. The specification, section Resets, gives the same figures.
    * - R38
      - none
      - Ingress reset alone in mid-traffic, and a beat in the first ing_clk cycle after it ends. The ingress side is counted in ing_clk cycles, which do not change. The core side sees the reset through its synchronizer in 2 to 3 core cycles, which take 14.3 to 21.4 ns at 140 MHz against 16.7 to 25.0 ns at 120 MHz, and it clears its end of the FIFO sooner than before. tready stays low while either side is in reset.
@@ -374,3 +376,98 @@ The compact outline of release 4.0 (specification, section Compact outline) puts
      - The five scan inputs of the south-west corner run in the 10 um column west of bank 2, beside the corner's TopMetal1 pair, which leaves about six Metal2 and six Metal4 tracks for them. The ingress pins and bank 0 keep their places from the strip.
      - None.
      - Detailed routing with no violation (run r13).
+   * - R71
+     - high
+     - The in-flight check and the region. The region held only the sequencer's registers, and its job and token registers stood inside it already when placed freely, so the check's round trip from the entry registers to the bank ports' flags and back stays 2.5 to 2.9 mm long, and nothing acts on the weak buffer at its head. The section's figures (a region nearer the bank ports at -0.91 ns, farther ones within 0.18 ns) contradict its distance argument.
+     - The region also holds the gates whose outputs reach only the registers in it, so the check's gates stand beside the entry and token registers and only the flags' wires cross the band. The section gives the check's path before and after (3.1 mm and -0.96 ns, 714 um and +1.64 ns at placement) and the other forms of region that were judged.
+     - The check's path report at placement, the grades on the global routes (make compact-route-grades) and sign-off at both grades (run r14).
+   * - R72
+     - high
+     - The bank-side registers (correlation reads, lane words) move about 1 mm east of the bank ports, and the section gives no slack for their paths to the bank ports or into the banks, whose clock runs 0.6 to 0.9 ns early.
+     - The bank-side registers are left out of the region and stay beside the bank ports. The section gives their paths at placement: into the bank ports' address registers +2.88 ns, from the lane words into the lanes +0.92 ns, and from the bank ports into the job side +1.07 ns. No path from a sequencer register ends at a macro input, because the bank ports' registers stand between.
+     - Placement timing of those paths, and the worst paths of each group at both grades after routing (run r14).
+   * - R73
+     - medium
+     - The region's size is argued from the band's average density, while east of bank 1 the band is denser, and the sequencer's area is not given. Over the band's whole height the region leaves about seven rows south of it for the detector and the report queue above the profile buffer and the report memory.
+     - Global placement keeps every other cell out of a region, so the region is sized for its members, 37,200 um2 in 101,500 um2 of rows, in the band's north half, which leaves y = 223 to 400 um to the detector and the report queue. It is taken away after global placement, so that the tree's and the repairs' buffers may stand in it.
+     - The region's fill at placement, the global route's congestion, and the detector's and report queue's worst paths after routing (run r14).
+   * - R74
+     - low
+     - The region's first box (y = 250 to 690 um) reaches past the band's south edge and past the north halo line of the band's west part.
+     - The region is now y = 400 to 690 um, under the configuration memory, whose halo starts at y = 800 um. The rows there run unbroken from x = 1,870 um to the core's east end.
+     - Legal placement of every member (make compact-place, run r14).
+   * - R75
+     - medium
+     - The check's slack is given at 7.143 ns, which is the 140 MHz grade's period, while the requirements name 120 MHz, and the section does not say at which grade its figures stand.
+     - The section states that the layout is closed at 7.143 ns and signed off at both grades, and gives the check's slack at 8.333 ns as well.
+     - Grades on the global routes at both periods, and sign-off of both configurations (run r14).
+   * - R76
+     - medium
+     - The section says the block draws nothing on Metal4 east of the report memory, although the TopMetal1 pair's via stacks and the block's own wires to the pins are there. The floorplan check held only the spacing of pins on one layer, not that each pin stands on a track.
+     - The section says what is drawn between the pins and the first row: the pins' own wires, the via stacks only from the rails up. The floorplan check also holds every pin on its layer's tracks. The strap clearance was already checked, and sign-off's DRC judges the shapes.
+     - make compact-check-floorplan and make check-floorplan-bad (one pin moved 0.24 um towards its neighbour), and sign-off's DRC of the compact GDS (run r14).
+   * - R77
+     - medium
+     - The chip must keep Metal2 and Metal4 free south of the pins, place the block on the 0.48 um grid, and see the Metal4 pins in the abstract, and the section does not say so.
+     - The section and the integration notes say so, and the document Compact footprint pins gives every pin's layer and place. The LEF abstract of each grade carries the same shapes.
+     - make handoff with each view read back (run r14). A trial route of the 143 nets at chip level was not run.
+   * - R78
+     - low
+     - The pin shape of 0.20 by 0.72 um is at exactly the minimum area of 0.144 um2, and the Metal4 rules are given without a source.
+     - The section takes the figures from the technology LEF. The strip's Metal2 pins have the same shape.
+     - Sign-off's DRC of the compact GDS (run r14).
+   * - R79
+     - low
+     - The span east of the report memory has three values (90.7 um in the text, 91.04 and 89.76 um from the section's own sums), and the rule that splits the pins around the TopMetal1 pair is not stated.
+     - The section gives the layout's 90.1 um from the report memory's halo to the core's east end, the first pin 10.4 um east of the macro's outline, the rule (the free tracks that lie closest together, in the table's order) and the names of the two pins on either side of the pair.
+     - make compact-check-floorplan, and the document Compact footprint pins written from the final DEF (run r14).
+   * - R80
+     - low
+     - The table of pins by edge does not name ing_clk.
+     - The west edge's row names clk and ing_clk.
+     - The floorplan check's west pin items (make compact-check-floorplan, run r14).
+   * - R81
+     - high
+     - The compact outline departs from the requirements' 4:1 outline at 52% utilization (3.21:1 at 63.1%).
+     - None. R58 stands: the compact footprint is the chip's second outline, signed off under its own limits beside the strip.
+     - Sign-off of both compact configurations under their own limits (run r14).
+   * - R82
+     - low
+     - The section says the outline allows a die of 2,890.04 um, which is the area limit's length and more than the stated 2,890 um.
+     - The text says that the area limit allows 2,890.04 um at this height and that a whole number of sites gives 2,889.60 um.
+     - None needed.
+   * - R83
+     - low
+     - The band's 740,000 um2 of cells at first placement does not match the 761,100 um2 of cells that the section's totals give.
+     - None. The figure is release 4.0's reading of its first placement and was not counted again.
+     - Not covered.
+   * - R84
+     - none
+     - Rows east of the configuration memory would cross no TopMetal1 pair.
+     - None. The configuration memory ends at x = 2,869.54 um, and its halo reaches the core's east end, so no rows stand there.
+     - The power grid check at placement (make compact-place, run r14).
+   * - R85
+     - medium
+     - Read per square micron of cut area, the rail via stacks would be 1.7 to 2.0 times their limit, and the section does not say which reading sign-off applies.
+     - None beyond R65. The project's check holds the limits per cut, as the kit's process specification gives them, and reports both readings.
+     - make compact-current-density on the 140 MHz run, both readings (run r14).
+   * - R86
+     - medium
+     - The profile buffer's copy of u_core_gate contradicts the section's statement that the clock gates are release 3.0's, and its port record, equivalence and scan are not given.
+     - None. The port record covers the copy since release 4.0, and sign-off's equivalence and RTL checks read the layout's netlist.
+     - Sign-off's equiv and rtl checks, and make port-check on the compact layout (run r14).
+   * - R87
+     - low
+     - The requirements name Metal5 and TopMetal1 for the long nets, and the section names Metal3 and Metal5.
+     - None. TopMetal1 runs north to south and carries the straps, so the nets along the block run on Metal5 and Metal3, as in the strip.
+     - Global route usage by layer (run r14).
+   * - R88
+     - low
+     - The spare cells follow release 3.0's rules, but their count (70 clusters against 83) is not release 3.0's.
+     - None. The section says that the flow places the spare cells on each footprint and that their number follows the outline.
+     - make compact-spare-check (run r14).
+   * - R89
+     - medium
+     - Core reset in mid-traffic on the routed netlist with delays. m_axis_rep_tvalid falls with rst_n through gates alone, from the west edge to the report pins at the east end, 6.0 ns (strip) and 5.4 ns (compact) at the slow corner. The bench's receiver keeps tready high, and where rst_n falls 4.4 ns before a clk edge it takes one more word after rst_n has fallen. The RTL and the netlists without delays never do, and no constraint bounds the path.
+     - The interface description gives the delay for each footprint and says that a receiver not reset by rst_n must take no word within it. The design is unchanged.
+     - make gate-sim, core_reset case at the slow corner, which fails on both footprints and stays in as a listed miss (run r14). Open: no constraint or sign-off check bounds the path.

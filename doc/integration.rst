@@ -60,7 +60,7 @@ The specification's 3% of static drop per rail is shared: the block takes 1% (12
 Compact footprint
 -----------------
 
-Release 4.0 is release 3.0 on a shorter die, for a chip that places the block along a shorter edge of its front end. Its function, ports, register map, clocks, budgets, scan chains and speed grades are release 3.0's, and so is everything in the other sections unless this one says otherwise. It is delivered as its own set of views for each grade (build/handoff/compact/120 and build/handoff/compact/140).
+Release 4.0 is release 3.0 on a shorter die, for a chip that places the block along a shorter edge of its front end. Its function, ports, register map, clocks, budgets, scan chains and speed grades are release 3.0's, and so is everything in the other sections unless this one says otherwise. Release 4.1 is a new layout of the same outline: the south edge's pins take Metal2 and Metal4 in turn, and the sequencer is placed in a region of its own. Its outline, pin places and order, grid and feed points are release 4.0's. It is delivered as its own set of views for each grade (build/handoff/compact/120 and build/handoff/compact/140).
 
 =================  ==========================================================
 Item               Value
@@ -79,10 +79,11 @@ Ports                                              Edge    Place (pin centres, f
 clk, rst_n, ing_clk, ing_rst_n, test_mode, scan_*  west    as in the strip, y = 2.10 to 897.54 um, Metal3
 s_axis_ing_*                                       north   as in the strip, x = 199.20 to 239.52 um, 0.96 um pitch, Metal2
 m_axis_rep_*, s_axil_*, axil_clk_out               south   x = 2,789.76 to 2,826.72 um and 2,842.08 to 2,872.80 um,
-                                                           0.48 um pitch, Metal2
+                                                           one pin on each 0.48 um track, Metal2 and Metal4 in turn,
+                                                           0.96 um pitch on each layer
 =================================================  ======  ==========================================================
 
-The south edge's 143 pins stand on every Metal2 track, in two runs on both sides of a TopMetal1 pair, so the chip must reach them on the 0.48 um grid with the block's origin on it, straight from the south. The LEF abstract gives every pin's shape. The macros stand in two rows along the long edges, and the abstract obstructs Metal1 to TopMetal1 over the whole block except the pins.
+The south edge's 143 pins stand one on each 0.48 um track, in two runs on both sides of a TopMetal1 pair, and take Metal2 and Metal4 in turn from the west (72 on Metal2, 71 on Metal4). On each layer a pin then has a free track on either side, as at the strip's 0.96 um pitch. The chip must place the block with its origin on a 0.48 um grid, reach each pin from the south on the pin's own layer, and keep its own Metal2 and Metal4 shapes south of the pins clear of those wires. The block draws nothing but the pins' wires between the pins and its first row (y = 0 to 11.34 um). Every pin shape is 0.20 by 0.72 um at the die's edge. Compact footprint pins lists each pin's layer and position, and the LEF abstract of each grade gives the same shapes. The macros stand in two rows along the long edges, and the abstract obstructs Metal1 to TopMetal1 over the whole block except the pins.
 
 The supply straps follow the strip's rules: pairs of 4.0 um TopMetal1 straps every 255.36 um, each VSS strap 6.84 um east of its VDD strap, here with the first VDD strap at x = 168.08 um and eleven pairs across the core, and three shorter pairs over rows that cross no pair (x = 13.04, 1,052.72 and 2,831.12 um for VDD). The chip's TopMetal2 straps, taken every 200 um per net as for the strip (VDD at y = 50 um and VSS at y = 150 um, each plus multiples of 200 um), cross them at 58 points on VDD and 47 on VSS (``signoff/power_sources_compact.toml``). On the sign-off workload at the typical corner the block draws 39.44 mW at 120 MHz and 45.86 mW at 140 MHz (run r13). The static drop at 140 MHz is 0.24% (2.87 mV), within the block's 1% share, and the largest current into one crossing is about 2.1 mA (the strip: 2.2 mA). The chip's grid must reach every pair at least every 200 um along it, with at least two TopVia2 cuts at each crossing, as for the strip.
 

@@ -123,12 +123,34 @@ A core reset is applied in two steps, so that no port takes a transfer while log
 ==================================  ==================================================================================
 Step                                Timing
 ==================================  ==================================================================================
-ports close                         ``m_axis_rep_tvalid`` falls with rst_n, ``s_axis_ing_tready`` is low from 3 ing_clk cycles after rst_n falls, and no AXI4-Lite ready rises from 7 axil_clk cycles after it
-core runs on                        a transaction already taken is answered with its normal response, and the beats left in the ingress FIFO are discarded unread 5 or 6 clk cycles after rst_n falls at 120 MHz, and up to one cycle later at 140 MHz, because part of the path runs on ing_clk
+ports close                         ``m_axis_rep_tvalid`` falls with rst_n without a clock edge (table below), ``s_axis_ing_tready`` is low from 3 ing_clk cycles after rst_n falls, and no AXI4-Lite ready rises from 7 axil_clk cycles after it
+core runs on                        a transaction already taken is answered with its normal response, and the beats left in the ingress FIFO are discarded unread 4 to 6 clk cycles after rst_n falls at 120 MHz and 5 to 7 at 140 MHz (table below)
 core reset                          34 or 35 clk cycles after rst_n falls, however short the pulse
 core released                       38 or 39 clk cycles after rst_n rises, so even the shortest pulse holds the core in reset for four cycles
 ports open                          through the start-up handshake of each port, within 16 clk cycles after the core is released
 ==================================  ==================================================================================
+
+The fall of ``m_axis_rep_tvalid`` runs from the rst_n pin on the west edge to the report pins at the east end without a register, so it takes time that the RTL does not show. In the routed blocks it comes at most this long after rst_n falls, at the slow corner in the flow's timing with its own extraction (run r14):
+
+=========  =========================
+Footprint  rst_n fall to tvalid low
+=========  =========================
+Strip      6.0 ns
+Compact    5.4 ns
+=========  =========================
+
+A receiver that is not reset by rst_n itself must take no word at a clk edge within that time after rst_n falls. The gate-level simulation with delays takes one word after the fall in the bench's core reset case at the slow corner, where rst_n falls 4.4 ns before a clk edge with tready high.
+
+The beats in the ingress FIFO are discarded at the clk edge at which its read side leaves the run state (``link_state`` in prach_ingress). No beat leaves the FIFO after the edge before it, and the read pointer is cleared at the edge after it. The ingress side has cleared its write pointer before, at the third ing_clk edge after rst_n falls. The edge depends on the phase of rst_n against both clocks, because the path passes the core-up flag's synchronizer on ing_clk and the hold flag's synchronizer on clk. The figures below come from a sweep of the fall of rst_n over 32 phases of clk by 32 phases of ing_clk at each grade, with the FIFO full, on the RTL without delays (``make discard-check``, run r14).
+
+=======  ===================  =====================================  ========================
+Grade    Discard, clk edge    Phases at each edge                    Time after rst_n falls
+=======  ===================  =====================================  ========================
+120 MHz  4 to 6               1 at edge 4, 570 at 5, 453 at 6        33.2 to 49.1 ns
+140 MHz  5 to 7               234 at edge 5, 711 at 6, 79 at 7       30.9 to 45.7 ns
+=======  ===================  =====================================  ========================
+
+At 120 MHz the two periods differ by only 0.195 ns, so the ends of the range rest on small phase differences. Edge 4 needs the clk edge before the fall and the ing_clk edge after it to lie less than 0.39 ns apart. Edge 7 does not occur in the RTL, but it is missed by only 0.585 ns plus the time from the last ing_clk edge to the fall and from the fall to the next clk edge. The delays on the path and in the two clock trees were not simulated and can be of that order, so at 120 MHz a block in silicon can also discard at edge 7. At 140 MHz the nearest such margin is about 2 ns, which such delays do not reach.
 
 The core reset needs clk running. At power-up rst_n must be held low for at least 40 clk cycles with clk running, because the delay that applies the core reset is a register line without a reset. Later pulses need no minimum width: a pulse shorter than a clk cycle closes the ports and resets the core. ``s_axis_ing_tready`` and ``m_axis_rep_tvalid`` are low while rst_n is asserted even before clk runs, and the AXI4-Lite readies and valids while s_axil_aresetn is asserted. Beats that the ingress side took before its tready fell are discarded unread and not counted, as with an ingress reset.
 

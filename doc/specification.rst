@@ -307,7 +307,7 @@ axil_clk_out        port axil_clk_out    16.667 ns    forwarded axil_clk
 
 The divider is a toggle register and a clock gate in prach_clock_div, followed by a buffer on which axil_clk is defined. It is reset only while both rst_n and s_axil_aresetn are asserted, so a core reset alone leaves axil_clk running. Paths between clk and axil_clk are ordinary synchronous paths of one core period. The AXI4-Lite slave registers its requests in axil_clk, and the core side serves them. An AXI4-Lite reset abandons the request in service. The core side finishes it and then passes through its down state, and the bus side takes no new request before that, so that a new request cannot overwrite the request registers and take the answer of the old one. The ingress FIFO is the only crossing between ing_clk and clk: Gray-coded pointers through two-stage synchronizers, and data words that are read only after their pointer has been synchronized.
 
-Each domain has its own reset, asserted asynchronously and released through prach_reset_sync on its own clock. The core reset is applied in two steps by prach_core_reset, so that no port takes a transfer into logic in reset. rst_n is caught on its falling edge, whatever its length, and first closes the ports. The report stream closes at once, because its receiver is reset by the same port: tvalid falls with the caught request, without a clock edge, and the words waiting in the queue are dropped by the core reset. The ingress unit drops tready through its synchronizer, and the AXI4-Lite slave stops taking transactions. The core runs on meanwhile, so a transaction already taken is answered with its normal response. The ingress link drops as soon as the ingress side has seen the core close, which clears the FIFO 5 or 6 core cycles after rst_n falls, so beats still in the FIFO are discarded unread and are not counted. The core reset itself follows 34 or 35 core cycles after rst_n falls, and is released 38 or 39 core cycles after rst_n rises, the spread being the synchronizers' resolution. The report stream opens again only after the core reset, so that after a pulse of any length the receiver sees no word from before it and every report whole. The ingress side's core-up flag and the stream's open flag are cleared by the caught request itself, so tready and tvalid are low while rst_n is asserted, even before clk runs. The delay line has no reset, so at power-up rst_n must be held low for at least 40 core cycles while clk runs. Where one domain's reset clears state that another domain reads, the reader sees that reset through its own synchronizer and ignores the state while it is set. Registers that carry request data across domains have no reset, so an asynchronous assertion cannot tear an address or data word that the other side is sampling. The FIFO and the pending antenna halves are cleared when either the ingress or the core side is reset, because the pointers are only consistent together. Every port holds its ready or valid signal low while the logic behind it, in any domain, is in reset. In test_mode the synchronizers of the resets are bypassed and the reset ports act directly, and test_mode switches the ingress domain to clk through prach_clock_mux and opens the divider's gate, so every register runs on clk.
+Each domain has its own reset, asserted asynchronously and released through prach_reset_sync on its own clock. The core reset is applied in two steps by prach_core_reset, so that no port takes a transfer into logic in reset. rst_n is caught on its falling edge, whatever its length, and first closes the ports. The report stream closes at once, because its receiver is reset by the same port: tvalid falls with the caught request, without a clock edge, and the words waiting in the queue are dropped by the core reset. The ingress unit drops tready through its synchronizer, and the AXI4-Lite slave stops taking transactions. The core runs on meanwhile, so a transaction already taken is answered with its normal response. The ingress link drops as soon as the ingress side has seen the core close, which clears the FIFO 4 to 6 core cycles after rst_n falls at 120 MHz and 5 to 7 at 140 MHz, so beats still in the FIFO are discarded unread and are not counted. The core reset itself follows 34 or 35 core cycles after rst_n falls, and is released 38 or 39 core cycles after rst_n rises, the spread being the synchronizers' resolution. The report stream opens again only after the core reset, so that after a pulse of any length the receiver sees no word from before it and every report whole. The ingress side's core-up flag and the stream's open flag are cleared by the caught request itself, so tready and tvalid are low while rst_n is asserted, even before clk runs. The delay line has no reset, so at power-up rst_n must be held low for at least 40 core cycles while clk runs. Where one domain's reset clears state that another domain reads, the reader sees that reset through its own synchronizer and ignores the state while it is set. Registers that carry request data across domains have no reset, so an asynchronous assertion cannot tear an address or data word that the other side is sampling. The FIFO and the pending antenna halves are cleared when either the ingress or the core side is reset, because the pointers are only consistent together. Every port holds its ready or valid signal low while the logic behind it, in any domain, is in reset. In test_mode the synchronizers of the resets are bypassed and the reset ports act directly, and test_mode switches the ingress domain to clk through prach_clock_mux and opens the divider's gate, so every register runs on clk.
 
 Memories
 --------
@@ -641,7 +641,7 @@ Macros                  826,900 um2, seven SRAMs, as in the strip
 Routing                 Metal1 to TopMetal1, TopMetal2 left to the chip
 ======================  =======================================================================
 
-The longest die that the outline allows is 2,890.04 um, and a whole number of sites with the strip's margins gives 2,889.60 um. The strip's first placement has 1,588,000 um2 of cells and macros (50.6% of its core), and the same netlist fills the compact core at 63.1%. The outline is not sized for a utilization, since the chip sets its length and the cell area is release 3.0's.
+The area limit allows a die of up to 2,890.04 um at this height, and the largest whole number of sites with the strip's margins gives 2,889.60 um. The strip's first placement has 1,588,000 um2 of cells and macros (50.6% of its core), and the same netlist fills the compact core at 63.1%. The outline is not sized for a utilization, since the chip sets its length and the cell area is release 3.0's.
 
 Macro rows
 ~~~~~~~~~~
@@ -655,7 +655,7 @@ North        bank 0, bank 1, configuration memory at the east end      2,353.4 u
 South        bank 2, bank 3, profile buffer, report memory             2,688.4 um  20 um     20 um
 ===========  ========================================================  ==========  ========  =============
 
-The south row sets the outline. Its four macros need 2,688.4 um of the core's 2,869.4 um, which leaves 181.0 um for the west end, three channels and the east end. Its channels carry no signal pins and no macro pins, because the macros' pins face the band and the south edge's pins stand east of the row, so each channel is just the two 10 um halos. Its west end carries only the five scan inputs of the south-west corner (scan_in[3] to scan_in[7], at y = 2.1 to 5.5 um), which run north beside bank 2 to the band. A west end of 20 um gives them 10 um outside the halo. The rest, 90.7 um between the report memory's halo and the east end of the core, takes the south edge's pins and the port buffers behind them.
+The south row sets the outline. Its four macros need 2,688.4 um of the core's 2,869.4 um, which leaves 181.0 um for the west end, three channels and the east end. Its channels carry no signal pins and no macro pins, because the macros' pins face the band and the south edge's pins stand east of the row, so each channel is just the two 10 um halos. Its west end carries only the five scan inputs of the south-west corner (scan_in[3] to scan_in[7], at y = 2.1 to 5.5 um), which run north beside bank 2 to the band. A west end of 20 um gives them 10 um outside the halo. The rest, 90.1 um between the report memory's halo and the east end of the core in the layout, takes the south edge's pins and the port buffers behind them.
 
 The north row's macros take 2,353.4 um, which leaves that row 516 um, so it keeps the strip's places for bank 0 and bank 1, so the ingress pins stay where release 3.0 put them (x = 199.2 to 239.5 um), west of bank 0. The configuration memory moves with the east end of the core, 205 um east of bank 1's halo. Moving a macro between the rows does not pay. Only the profile buffer (416.6 um) would fit into the north row, which would then be 2,770 um long and leave no room for the ingress pins or the logic under bank 1's east end, and the profile buffer is read by the detector in the band's east half.
 
@@ -666,20 +666,32 @@ The band runs between the rows' pin-edge halos, from y = 222.7 um to y = 675.5 u
 
 The wire length does not shrink with the outline, because the logic keeps its order along the strip and packs closer. At first placement the half-perimeter wire length is 2.79 m (strip 2.74 m), and 959 nets span more than 500 um along the strip (strip 961). These are the read words, the chirp broadcast, the lane results and the bank ports' write data. They run east to west on Metal3 and Metal5, which have 1,078 tracks each across the band's 452.8 um at a pitch of 0.42 um. The band has no Metal5 straps, but where a wire crosses a TopMetal1 pair the via stacks at every rail take about 2 of every 9 horizontal tracks, so a long wire jogs there. TopMetal1 runs north to south and carries no long net. The whole cut of 709 um falls east of bank 1, because bank 0 and bank 1 keep their places, so the band there shrinks from 1,729 um to 1,020 um (0.59 times) while it holds the lanes, the chirp generator, the detector, the sequencer, the report queue and the AXI4-Lite slave. Averaged over the block, the routing layers should fill about 1.4 times as much as the strip's (Metal2 26% and Metal3 23% at release 3.0's global route), and east of bank 1 up to 1.7 times, which is still under the capacity that the routing adjustments leave. The global route of each attempt is judged by its overflow and its usage by layer, and the run record gives them.
 
+Placement
+~~~~~~~~~
+
+Global placement puts the sequencer's job side, with the logic that only it reads, in a region of the band from x = 2,100 to 2,450 um and y = 400 to 690 um, under the configuration memory. The job side is every register named u_seq except the bank-side ones (cell locks and unlocks, correlation reads, the current pass's cell and word, the cycle parity, the event bank, fill and valid registers, the lane words, the next cell and the occasion numbers), 516 registers, and the region also takes the 570 gates whose outputs reach only those registers or such gates, because the flat netlist gives the gates no unit name. Together they have 37,200 um2 in 101,500 um2 of rows. Global placement keeps every other cell out of a region, so the region is taken away once global placement ends, and the tree stage's and the repairs' buffers, which join no region, may stand in it. The band's south half (y = 223 to 400 um) stays with the detector and the report queue above the profile buffer and the report memory.
+
+Placed freely, release 4.0's sequencer parted at both ends of the lanes: its bank-side registers at x = 1,000 to 1,500 um and its job and token registers at x = 2,250 to 2,550 um, 717 registers over x = 1,252 to 2,536 um (10th to 90th percentile). A job is ready only when no bank port holds a write of its cell in flight, and the check reads the flags of all four bank ports in one cycle. The gates of that check followed the flags, so its path left the entry registers at x = 2,411 um, ran through gates at x = 810 to 1,900 um and came back to the token registers at x = 2,504 um, about 3.1 mm of wire. Its head was a sg13g2_buf_1 that placement had inserted, driving 0.23 pF at 1.17 ns of slew into a gate 1,100 um away, and the path started 0.96 ns short at 7.143 ns, the 140 MHz grade's period at which the layout is closed (about +0.19 ns at 8.333 ns). A placement that far off hides the floorplan's effect on the unit, since only the tree stage's repair closed it.
+
+With the region the check's gates stand beside the entry and token registers, and each bank port's flag reaches them on one wire. The check's path is then 714 um long and keeps +1.64 ns at placement, and the sequencer's worst path +1.07 ns. The bank side stays beside the bank ports: its paths into the bank ports' address registers keep +2.88 ns and from the lane words into the lanes +0.92 ns. The worst path at placement is a bank read word (-0.17 ns), as in the strip. The half-perimeter wire length grows from 2.77 m to 2.88 m. Three other forms were judged. A region that held the registers alone left the check's gates near the bank ports, so the check stayed 3.2 mm long. A region that kept the whole sequencer with its gates through the tree stage, where the tree's buffers may not stand in it, raised the clock's insertion delay from 1.54 ns to 2.05 ns, with 0.40 ns of skew among the registers. The whole sequencer with its gates as a guide for global placement alone put the bank-side registers 1 mm from the bank ports, with 3.05 m of wire and 2.03 ns of insertion delay.
+
 Pins
 ~~~~
 
 Every pin keeps its edge and release 3.0's order along it. The west edge keeps its height and so every west pin keeps its place. The north edge keeps the ingress pins in place. The south edge's pins move with the east end of the core.
 
-=====  ======================================  =====  ===========================  =============
-Edge   Pins                                    Count  Place                        Pitch
-=====  ======================================  =====  ===========================  =============
-West   clk, resets, test_mode, scan_*          22     y = 2.1 to 897.5 um          unchanged
-North  s_axis_ing_*                            43     x = 199.2 to 239.5 um        0.96 um
-South  m_axis_rep_*, s_axil_*, axil_clk_out    143    east of the report memory    0.48 um
-=====  ======================================  =====  ===========================  =============
+=====  =========================================  =====  ===========================  ====================================
+Edge   Pins                                       Count  Place                        Pitch
+=====  =========================================  =====  ===========================  ====================================
+West   clk, ing_clk, resets, test_mode, scan_*    22     y = 2.1 to 897.5 um          unchanged, Metal3
+North  s_axis_ing_*                               43     x = 199.2 to 239.5 um        0.96 um, Metal2
+South  m_axis_rep_*, s_axil_*, axil_clk_out       143    east of the report memory    0.48 um, Metal2 and Metal4 in turn,
+                                                                                      0.96 um on each layer
+=====  =========================================  =====  ===========================  ====================================
 
-At the strip's pitch of 0.96 um the south edge's pins would need 136 um, more than the 90.7 um east of the report memory. They therefore stand on the Metal2 tracks (0.48 um), 142 pitches or 68.2 um if none is skipped. A Metal2 pin of 0.20 um on a 0.48 um pitch keeps the layer's spacing of 0.21 um. The rows east of the report memory get a TopMetal1 pair of their own (section Power grid below), whose via stacks at every rail block the Metal2 tracks beneath it, so no pin may stand within 2 um of those straps. Once the grid is built the south pins move, in their order, onto the free tracks east of the report memory that lie closest together, on both sides of that pair. The order along the edge is release 3.0's, so axil_clk_out stays beside the AXI4-Lite pins. Sign-off holds the port list and each edge's pin order of the compact layout against the strip's final DEF of the same build.
+At the strip's pitch of 0.96 um on one layer the south edge's pins would need 136 um, more than the 90.1 um between the report memory's halo and the east end of the core. They therefore stand one on each 0.48 um track, 142 pitches or 68.2 um if none is skipped, and take Metal2 and Metal4 in turn from the west. Each layer then has a pin on every second track, at the strip's 0.96 um, so the chip's router finds a free track of the same layer beside every pin. Metal2 and Metal4 both run north to south on the block's 0.48 um grid and have the same minimum width, spacing and area in the technology LEF (0.20 um, 0.21 um and 0.144 um2), so the strip's pin shape of 0.20 by 0.72 um, at exactly the minimum area, serves on both. Between the pins and the first row (y = 0 to 11.34 um) the block draws only the pins' own wires: the Metal5 straps and their Metal4 vias stand only over the SRAMs, the report memory's obstructions end at its outline, 10.4 um west of the first pin, and the via stacks of the TopMetal1 pair stand on the rails, from y = 11.34 um up. The chip must keep Metal2 and Metal4 south of the pins free for its own wires to them.
+
+The rows east of the report memory get a TopMetal1 pair of their own (section Power grid below), at x = 2,829.12 to 2,839.96 um with both straps, whose via stacks at every rail block Metal2 to Metal5 beneath it, so no pin may stand within 2 um of those straps. Once the grid is built the south pins move, in their order, onto the free tracks east of the report memory that lie closest together: 78 from x = 2,789.76 to 2,826.72 um and 65 from x = 2,842.08 to 2,872.80 um, 72 on Metal2 and 71 on Metal4, in the table's order from the west (s_axil_rdata[4] and s_axil_rdata[3], the 78th and 79th, stand on either side of the pair). The order along the edge is release 3.0's, so axil_clk_out stays beside the AXI4-Lite pins. The floorplan check holds every pin on its layer's tracks and every edge's pins on one layer at least two tracks apart. Sign-off holds the port list and each edge's pin order of the compact layout against the strip's final DEF of the same build.
 
 Power grid
 ~~~~~~~~~~
@@ -703,6 +715,8 @@ Configuration and report memories  0.1          0.2           over 0.4 ns to spa
 =================================  ===========  ============  ===========================================
 
 The profile buffer is clocked behind u_core_gate, whose subtree is too shallow on this footprint for 0.6 ns of advance once a tap buffer stands in the way. It gets a copy of that gate's cell (u_profile_clock_gate) with the same enable and test enable, in front of its clock pin, and the copy's clock input takes a tap above u_core_gate. The copy stops the profile buffer's clock exactly when u_core_gate stops the registers around it. The report memory's two clock pins (A_CLK and B_CLK) are both on clk with the same capture registers and share one buffer. Hold into the configuration and report memories, clocked only 0.1 to 0.2 ns ahead, falls short before repair at the fast corner, where their address and data inputs need up to 0.41 ns, and hold repair puts delay cells on those inputs, which have over 4 ns of setup to spare. In release 3.0 the search moved in whole tree levels, so bank 3 got 0.64 ns while the other banks got 0.85 to 0.86 ns, and bank 3's read word set the worst path at 140 MHz (+0.278 ns). The strength and the net together give finer steps, so every bank should come within about 0.05 ns of 0.9 ns. Bank 1's clock pin saw 0.293 ns of slew in release 3.0 from a buffer at its tree net's driver with a long wire to the macro, and a buffer in front of the pin should keep every macro's clock slew near that of a leaf (about 0.12 ns at the slow corner). The longer wire then lies between the tree net and the buffer's input, where it adds a little delay to that net's other loads.
+
+Each synchronizer's two stages hang on one clock leaf. The net between them may not be buffered, so hold repair cannot mend skew between the stages, and the tree builder put some pairs on two leaves, where one first stage of the core reset saw 0.135 ns of skew and 0.067 ns of hold at the fast corner. After the tree is built, a stage on another leaf moves to its partner's leaf where that has a load free, or else trades leaves with the nearest register there, so no leaf passes the fanout limit. The strip keeps release 3.0's tree.
 
 Spare cells
 ~~~~~~~~~~~

@@ -77,6 +77,13 @@ $(OUT)/eco.png: $(OUT)/eco.gds $(OUT)/eco.def flow/picture.py
 	    LAYER_PROPERTIES=$(IHP_PLATFORM)/sg13g2.lyp PICTURE_LAYERS="189/4 10/0 30/0 50/0 67/0 126/0" \
 	    klayout -zz -r flow/picture.py > $(OUT)/picture.log 2>&1 || (tail -20 $(OUT)/picture.log; exit 1)
 
+# the README's picture, both footprints at one scale, from the committed full-size pictures alone
+.PHONY: readme-picture
+readme-picture: doc/layout_small.png
+
+doc/layout_small.png: doc/layout.png doc/layout_compact.png flow/readme_picture.py
+	klayout -zz -r flow/readme_picture.py
+
 # the compact footprint's pins for the integration notes, from its final DEF: make compact-pin-list
 .PHONY: pin-list
 pin-list: $(OUT)/eco.def flow/pin_list.py flow/pin_table.py

@@ -165,7 +165,7 @@ The clock report of the post-route stage (``build/prach/clock_eco.txt``, flow ex
    ing_clk   func_slow     16                        41                 1            0.143
    axil_clk  func_slow      2                        47                 1            0.138
 
-The layout picture of the README (doc/layout.png, from the release run's GDS) marks the 122 clock gates in yellow. The gated leaves arrive 9 ps later than the free ones on average at the slow corner and 7 ps at the fast corner, well inside the tree's own skew. Every gate drives one or two buffers of its own subtree, and the tree stage's check found no clock net above the fanout limit of 8. The 1,194 registers of one gate are those of u_core_gate that have no gate of their own. Sign-off gave a port skew of 0.099 ns (clk, slow corner, against 0.072 ns at release 1.2), a clock slew of 61 ps at the typical corner, and a mean clock arrival of 1.874 ns on clk at the slow corner.
+The layout picture of release 2.0 (doc/layout.png as committed with this record, from the release run's GDS) marks the 122 clock gates in yellow. The gated leaves arrive 9 ps later than the free ones on average at the slow corner and 7 ps at the fast corner, well inside the tree's own skew. Every gate drives one or two buffers of its own subtree, and the tree stage's check found no clock net above the fanout limit of 8. The 1,194 registers of one gate are those of u_core_gate that have no gate of their own. Sign-off gave a port skew of 0.099 ns (clk, slow corner, against 0.072 ns at release 1.2), a clock slew of 61 ps at the typical corner, and a mean clock arrival of 1.874 ns on clk at the slow corner.
 
 Worst paths
 -----------

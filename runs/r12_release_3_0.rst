@@ -145,7 +145,7 @@ The clock report of the post-route stage (``build/prach/clock_eco.txt``, flow ex
    axil       func_slow         92     2.001     2.088      0.087
    axil       func_fast         92     0.879     0.913      0.035
 
-The banks and the profile buffer run 0.63 to 0.86 ns ahead of the mean of their capture registers at the slow corner (0.27 to 0.38 ns at the fast corner), and the configuration and report memories 0.19 and 0.23 ns. The tap search moved in discrete tree levels, so bank 0, 1 and 2 took more than the 0.6 ns target. Bank 1's buffer drives a long wire from a high tree net, and its clock pin sees 0.293 ns of slew at the slow corner, within the macro's own limit of 0.595 ns. The layout picture of the README (doc/layout.png, from the final GDS) marks the 122 clock gates in yellow and the seven macros' clock buffers in cyan. The insertion delay rose from about 1.78 ns (r11) to 2.15 ns at sign-off, since the tree now also feeds the macros' taps high up and synthesis at 7.143 ns gives a larger netlist.
+The banks and the profile buffer run 0.63 to 0.86 ns ahead of the mean of their capture registers at the slow corner (0.27 to 0.38 ns at the fast corner), and the configuration and report memories 0.19 and 0.23 ns. The tap search moved in discrete tree levels, so bank 0, 1 and 2 took more than the 0.6 ns target. Bank 1's buffer drives a long wire from a high tree net, and its clock pin sees 0.293 ns of slew at the slow corner, within the macro's own limit of 0.595 ns. The strip's layout picture in Kelantan-PRACH releases and footprints, section Footprints (doc/layout.png, from the final GDS), marks the 122 clock gates in yellow and the seven macros' clock buffers in cyan. The insertion delay rose from about 1.78 ns (r11) to 2.15 ns at sign-off, since the tree now also feeds the macros' taps high up and synthesis at 7.143 ns gives a larger netlist.
 
 Worst paths
 -----------

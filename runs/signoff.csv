@@ -31,31 +31,31 @@ prach_140,timed_endpoints,42273
 prach_140,wire_length_um,2.19075e+06
 prach_compact,bench_occasion_cycles,422774
 prach_compact,bench_root_cycles,13066
-prach_compact,cell_area_um2,791218
+prach_compact,cell_area_um2,797877
 prach_compact,core_area_um2,2.51638e+06
 prach_compact,die_area_um2,2.5996e+06
-prach_compact,excepted_endpoints,176
+prach_compact,excepted_endpoints,160
 prach_compact,exceptions,9
-prach_compact,hold_slack_ns,0.124604
+prach_compact,hold_slack_ns,0.132029
 prach_compact,max_delays_ns,8.138
 prach_compact,period_ns,8.333
-prach_compact,power_mw,39.4436
-prach_compact,setup_slack_ns,1.45775
+prach_compact,power_mw,39.7605
+prach_compact,setup_slack_ns,1.50801
 prach_compact,synth_cells,30007
 prach_compact,timed_endpoints,42276
-prach_compact,wire_length_um,2.14779e+06
+prach_compact,wire_length_um,2.25816e+06
 prach_compact_140,bench_occasion_cycles,423377
 prach_compact_140,bench_root_cycles,13066
-prach_compact_140,cell_area_um2,791218
+prach_compact_140,cell_area_um2,797877
 prach_compact_140,core_area_um2,2.51638e+06
 prach_compact_140,die_area_um2,2.5996e+06
-prach_compact_140,excepted_endpoints,176
+prach_compact_140,excepted_endpoints,160
 prach_compact_140,exceptions,9
-prach_compact_140,hold_slack_ns,0.124604
+prach_compact_140,hold_slack_ns,0.132029
 prach_compact_140,max_delays_ns,7.143
 prach_compact_140,period_ns,7.143
-prach_compact_140,power_mw,45.8649
-prach_compact_140,setup_slack_ns,0.508367
+prach_compact_140,power_mw,46.2417
+prach_compact_140,setup_slack_ns,0.526295
 prach_compact_140,synth_cells,30007
 prach_compact_140,timed_endpoints,42276
-prach_compact_140,wire_length_um,2.14779e+06
+prach_compact_140,wire_length_um,2.25816e+06
