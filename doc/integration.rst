@@ -85,9 +85,9 @@ m_axis_rep_*, s_axil_*, axil_clk_out               south   x = 2,789.76 to 2,826
 
 The south edge's 143 pins stand one on each 0.48 um track, in two runs on both sides of a TopMetal1 pair, and take Metal2 and Metal4 in turn from the west (72 on Metal2, 71 on Metal4). On each layer a pin then has a free track on either side, as at the strip's 0.96 um pitch. The chip must place the block with its origin on a 0.48 um grid, reach each pin from the south on the pin's own layer, and keep its own Metal2 and Metal4 shapes south of the pins clear of those wires. The block draws nothing but the pins' wires between the pins and its first row (y = 0 to 11.34 um). Every pin shape is 0.20 by 0.72 um at the die's edge. Compact footprint pins lists each pin's layer and position, and the LEF abstract of each grade gives the same shapes. The macros stand in two rows along the long edges, and the abstract obstructs Metal1 to TopMetal1 over the whole block except the pins.
 
-The supply straps follow the strip's rules: pairs of 4.0 um TopMetal1 straps every 255.36 um, each VSS strap 6.84 um east of its VDD strap, here with the first VDD strap at x = 168.08 um and eleven pairs across the core, and three shorter pairs over rows that cross no pair (x = 13.04, 1,052.72 and 2,831.12 um for VDD). The chip's TopMetal2 straps, taken every 200 um per net as for the strip (VDD at y = 50 um and VSS at y = 150 um, each plus multiples of 200 um), cross them at 58 points on VDD and 47 on VSS (``signoff/power_sources_compact.toml``). On the sign-off workload at the typical corner the block draws 39.44 mW at 120 MHz and 45.86 mW at 140 MHz (run r13). The static drop at 140 MHz is 0.24% (2.87 mV), within the block's 1% share, and the largest current into one crossing is about 2.1 mA (the strip: 2.2 mA). The chip's grid must reach every pair at least every 200 um along it, with at least two TopVia2 cuts at each crossing, as for the strip.
+The supply straps follow the strip's rules: pairs of 4.0 um TopMetal1 straps every 255.36 um, each VSS strap 6.84 um east of its VDD strap, here with the first VDD strap at x = 168.08 um and eleven pairs across the core, and three shorter pairs over rows that cross no pair (x = 13.04, 1,052.72 and 2,831.12 um for VDD). The chip's TopMetal2 straps, taken every 200 um per net as for the strip (VDD at y = 50 um and VSS at y = 150 um, each plus multiples of 200 um), cross them at 58 points on VDD and 47 on VSS (``signoff/power_sources_compact.toml``). On the sign-off workload at the typical corner the block draws 39.76 mW at 120 MHz and 46.24 mW at 140 MHz (run r14). The static drop at 140 MHz is 0.22% (2.64 mV), within the block's 1% share. The largest current into one crossing was about 2.1 mA in release 4.0 (run r13; the strip: 2.2 mA), and was not computed again for release 4.1. The chip's grid must reach every pair at least every 200 um along it, with at least two TopVia2 cuts at each crossing, as for the strip.
 
-The ports sit nearer the clock entry than in the strip, and the block's tree is shorter, so the clock arrives at the port registers earlier: 1.64 ns after clk on average at the slow corner, against 2.15 ns in the strip, and 0.93 ns after ing_clk, against 1.08 ns (sign-off figures of runs r13 and r12). The port budgets are unchanged and already allow for it, and the Liberty views of each grade give the compact block's own arcs.
+The ports sit nearer the clock entry than in the strip, and the block's tree is shorter, so the clock arrives at the port registers earlier: 1.73 ns after clk on average at the slow corner, against 2.15 ns in the strip, and 0.97 ns after ing_clk, against 1.08 ns (sign-off figures of runs r14 and r12). The port budgets are unchanged and already allow for it, and the Liberty views of each grade give the compact block's own arcs.
 
 Clocks and timing
 -----------------
@@ -163,5 +163,6 @@ Known open items
 * The SPEF views scale the nominal extraction for each corner, as sign-off does, rather than extracting each corner with its own rules.
 * The clock-to-output arcs of the Liberty views carry no derate (see Hand-off views).
 * The core reset needs clk running, and rst_n must be held low for at least 40 clk cycles with clk running at power-up (see Resets).
+* m_axis_rep_tvalid falls after rst_n falls without a clock edge, up to 6.0 ns later on the strip and 5.4 ns on the compact footprint at the slow corner, and no constraint bounds that path. A report receiver that is not reset by rst_n must take no word within that time (Kelantan-PRACH interface description, section Resets).
 * TopMetal1 covers about 3% of the block's area, under the kit's 25% density minimum, so the chip's fill must cover it.
 

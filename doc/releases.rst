@@ -3,7 +3,7 @@ Kelantan-PRACH releases and footprints
 
 Kelantan-PRACH is one flat hard block on IHP SG13G2 with seven SRAM macros, built in two footprints, the strip and a compact outline. Each footprint is laid out once and signed off in two speed grades, 120 MHz and 140 MHz, and main builds and signs off both footprints from the same sources. Synthesis gives 30,007 cells at NUM_LANES = 3, near the requirements' estimate of about 30,000. Every release is one commit of this repository, from which ``make release`` rebuilds the block and signs it off.
 
-Release 4.0 signs off on both footprints at both grades. Its release run is ``make release`` from a clean clone of commit f0296f7 with an empty build folder on 8 threads. It took 81 minutes and ended in ``SIGNOFF PASS prach: 31 passed``, ``SIGNOFF PASS prach_140: 31 passed``, ``SIGNOFF PASS prach_compact: 31 passed`` and ``SIGNOFF PASS prach_compact_140: 31 passed`` under the release bars, with lock, goals, record and frozen passing. The project's own checks passed on both layouts of the same build (run r13), and in that run the strip's final DEF is release 3.0's byte for byte. Nothing is pending. Release 3.0's own release run, from commit c5cc42f, took 57 minutes (run r12).
+Release 4.1 signs off on both footprints at both grades. Its release run is ``make release`` from a clean clone of commit b83a4a1 with an empty build folder on 8 threads, which took 78 minutes and ended in ``SIGNOFF PASS`` with 31 checks for each of the four configurations under the release bars, every own check passing on both layouts, and the strip's final DEF equal to release 3.0's (run r14). Release 4.0 signs off on both footprints at both grades. Its release run is ``make release`` from a clean clone of commit f0296f7 with an empty build folder on 8 threads. It took 81 minutes and ended in ``SIGNOFF PASS prach: 31 passed``, ``SIGNOFF PASS prach_140: 31 passed``, ``SIGNOFF PASS prach_compact: 31 passed`` and ``SIGNOFF PASS prach_compact_140: 31 passed`` under the release bars, with lock, goals, record and frozen passing. The project's own checks passed on both layouts of the same build (run r13), and in that run the strip's final DEF is release 3.0's byte for byte. Nothing is pending. Release 3.0's own release run, from commit c5cc42f, took 57 minutes (run r12).
 
 The specification's limits stand in one file for each footprint and grade. The power goals of 42.0 mW (120 MHz) and 47.0 mW (140 MHz) stand in the project's own configurations.
 
@@ -56,6 +56,11 @@ Releases
      - r13
      - 2026-12-21
      - Release 3.0's design on a second, compact footprint of 2,889.60 by 899.64 um (20% less area), signed off at 120 MHz and 140 MHz beside the strip, whose layout stays release 3.0's byte for byte. The commit after it and those that record it change only documents.
+   * - 4.1
+     - b83a4a1
+     - r14
+     - 2026-12-21
+     - A new layout of the compact footprint, with its south pins on Metal2 and Metal4 in turn at the strip's pitch on each layer and its sequencer's job side placed in a region, a gate-level simulation with delays, and the ingress discard measured at both grades. The strip's layout stays release 3.0's. The commits after it change only documents.
 
 The repository carries no tags. ``git checkout 7bb935d`` and ``make release`` rebuild release 2.0 from that commit's own files, and a checkout of 0238d00, 0fded33 or df25eea rebuilds release 1.2, 1.0 or 1.1 in the same way. The lock now also holds the 140 MHz grade's limits and the compact footprint's, which no commit before release 4.0 has, so the sign-off of every earlier release, release 3.0 included, now fails the lock check. ``signoff lock`` in a checkout of c5cc42f reports the two compact files missing (``LOCK FAIL``), and in checkouts of 7bb935d and 0238d00 the 140 MHz file as well.
 
@@ -74,11 +79,11 @@ Footprints
    Release 3.0 on the strip, with the 122 clock gates in yellow and the macros' clock buffers in cyan
 
 .. figure:: layout_compact.png
-   :alt: Layout of release 4.0, the compact footprint
+   :alt: Layout of release 4.1, the compact footprint
 
-   Release 4.0 on the compact footprint, with its 123 clock gates in yellow and the macros' clock and tap buffers in cyan
+   Release 4.1 on the compact footprint, with its 123 clock gates in yellow and the macros' clock and tap buffers in cyan
 
-The north row holds banks 0 and 1 from the west and the configuration memory at the east end. The south row holds banks 2 and 3, the profile buffer and the report queue. Every macro's pins face the central band of logic. The first picture shows release 3.0 on the strip (3,598.56 by 899.64 um) and the second release 4.0 on the compact footprint (2,889.60 by 899.64 um), each drawn 1,600 pixels wide from its layout's GDS (``make layout-picture``, ``make compact-layout-picture``). Clock gates are marked yellow, each at the centre of the registers that it clocks, and the buffers that clock the macros ahead of their registers are marked cyan. The README shows both pictures at one scale in doc/layout_small.png, which ``make readme-picture`` generates from these two files alone.
+The north row holds banks 0 and 1 from the west and the configuration memory at the east end. The south row holds banks 2 and 3, the profile buffer and the report queue. Every macro's pins face the central band of logic. The first picture shows release 3.0 on the strip (3,598.56 by 899.64 um) and the second release 4.1 on the compact footprint (2,889.60 by 899.64 um), each drawn 1,600 pixels wide from its layout's GDS (``make layout-picture``, ``make compact-layout-picture``). Clock gates are marked yellow, each at the centre of the registers that it clocks, and the buffers that clock the macros ahead of their registers are marked cyan. The README shows both pictures at one scale in doc/layout_small.png, which ``make readme-picture`` generates from these two files alone.
 
 .. list-table::
    :header-rows: 1
@@ -95,6 +100,13 @@ The north row holds banks 0 and 1 from the west and the configuration memory at 
      - 2,889.60 by 899.64 um
      - ``signoff/prach_compact.toml``, ``signoff/prach_compact_140.toml``
      - ``build/handoff/compact/120/``, ``build/handoff/compact/140/``
+
+Release 4.1, the compact footprint's pins and placement
+-------------------------------------------------------
+
+Release 4.1 is release 4.0 on a new layout of the same compact outline (specification, section Compact outline; run r14). The south edge's 143 pins keep their places and release 3.0's order and take Metal2 and Metal4 in turn, so that each layer has a pin on every second track, the strip's 0.96 um, and the chip's router finds a free track beside each pin. The document Compact footprint pins lists every pin's layer and place. Global placement puts the sequencer's job side and the gates that only it reads in a region under the configuration memory, and takes the region away again before the tree is built. The sequencer's check of the cells in flight, which ran over 3.1 mm of wire and started 0.96 ns short at placement, is now 714 um long with +1.64 ns, and the placement's worst path is a bank read word at -0.17 ns, as in the strip. After the tree is built each synchronizer's two stages hang on one leaf. The tie cell that release 4.0 moved after routing stays in place, because sign-off's extraction now reads every net whole.
+
+Both compact configurations sign off with +1.508 ns and 39.76 mW at 120 MHz and +0.526 ns and 46.24 mW at 140 MHz, hold +0.132 ns, against release 4.0's +1.458 ns, 39.44 mW, +0.508 ns and 45.86 mW. The release also adds a gate-level simulation of each routed netlist with its delays (``make gate-sim``, outside CI), whose core reset case fails at the slow corner on both footprints (design review, R89), and the discard of the ingress FIFO after rst_n measured at both grades (``make discard-check``).
 
 Release 4.0, the compact footprint
 ----------------------------------
@@ -150,17 +162,17 @@ The README gives the targets against the results of each configuration's sign-of
    * - Hold
      - +0.131 ns (func, fast corner), +0.132 ns in shift
      - the same layout
-     - +0.125 ns (func, fast corner), +0.135 ns in shift
+     - +0.133 ns (func, fast corner), +0.132 ns in shift (run r14)
      - the same layout
    * - Power by kind
      - clock 10.18 mW, registers 22.94 mW
      - clock 11.82 mW, registers 26.68 mW
-     - clock 9.75 mW, registers 22.85 mW
-     - clock 11.32 mW, registers 26.57 mW
+     - clock 9.87 mW, registers 22.86 mW
+     - clock 11.47 mW, registers 26.59 mW
    * - Port budgets
      - sdc and clocks checks pass, port skew 0.144 ns
      - the same
-     - sdc and clocks checks pass, port skew 0.070 ns
+     - sdc and clocks checks pass, port skew 0.108 ns in shift mode and at most 0.049 ns in functional mode
      - the same
    * - Outline and pins
      - pins, their order and the outline equal to release 1.2's (frozen check)
@@ -170,7 +182,7 @@ The README gives the targets against the results of each configuration's sign-of
    * - Utilization
      - first placement measured by ``flow/check_floorplan.tcl``, 52.1% after routing
      - the same layout
-     - 64.3% after routing
+     - 64.6% after routing
      - the same layout
    * - Layers
      - routing check
@@ -221,7 +233,7 @@ The README gives the targets against the results of each configuration's sign-of
      - main rules
      - the same GDS, and 0 markers in the kit's extra rules, run once (run r12)
      - main rules
-     - the same GDS, and 0 markers in the kit's extra rules, run once (run r13)
+     - the same GDS; the kit's extra rules gave 0 markers on release 4.0's GDS (run r13) and were not run on release 4.1's
    * - Bench
      - 12 runs pass, 99.92% of lines and 99.53% of branches, 30 of 30 mutants caught (control 20 of 20)
      - 12 runs pass at 7.143 ns
@@ -235,7 +247,7 @@ The README gives the targets against the results of each configuration's sign-of
    * - Spare cells, release 1.1's rules, within about 150 um of every cell
      - 907 cells in 84 clusters, 67 of them with a flip-flop, farthest standard cell 139.0 um from a cluster (``make spare-check``)
      - the same layout
-     - 750 cells in 70 clusters, 50 of them with a flip-flop, farthest standard cell 136.6 um from a cluster (``make compact-spare-check``)
+     - 772 cells in 72 clusters, farthest standard cell 136.8 um from a cluster (``make compact-spare-check``, run r14)
      - the same layout
 
 Open items
@@ -282,7 +294,7 @@ Commands
    * - ``make model``
      - The Murphi model of the update pipeline (needs the Debian package rumur).
    * - ``make own-checks``, ``make compact-layout-checks``
-     - The project's own checks: floorplan, scan, port, unknown outputs, scan shift, latency and loop, saturation, spare cells, gate equivalence of release 2.0 with release 1.2, the power report, the control unit testbench, the 140 MHz design description, current density in the power grid and the retimed units beside release 2.0's. ``make layout-checks`` is the part that reads a layout and its sign-off runs, which ``compact-layout-checks`` runs on the compact footprint. ``make checks-bad`` shows each of them failing on its bad input.
+     - The project's own checks: floorplan, scan, port, unknown outputs, scan shift, latency and loop, saturation, spare cells, gate equivalence of release 2.0 with release 1.2, the power report, the control unit testbench, the 140 MHz design description, current density in the power grid, the retimed units beside release 2.0's and the ingress discard at both grades. ``make layout-checks`` is the part that reads a layout and its sign-off runs, which ``compact-layout-checks`` runs on the compact footprint. ``make checks-bad`` shows each of them failing on its bad input.
    * - ``make gate-equiv``
      - Release 2.0's RTL, from its commit, against release 1.2's at every register and output port, each clock gate taken as its registers' load enable.
    * - ``make retime-units``
@@ -303,6 +315,12 @@ Commands
      - ``make signoff`` under the release bars, with nothing pending.
    * - ``make readme-picture``
      - The README's picture (doc/layout_small.png), both footprints at one scale and 800 pixels wide, generated from doc/layout.png and doc/layout_compact.png by ``flow/readme_picture.py``.
+   * - ``make gate-sim``
+     - The routed netlist of each footprint with the timer's SDF delays at the slow and the fast corner, on the bench's two-cell workload and reset cases, with the models' timing checks on (tests/README.rst, section Gate-level simulation). It runs outside CI. ``make gate-sim-bad`` and ``make gate-sim-probe-bad`` show it failing.
+   * - ``make discard-check``
+     - The discard of the ingress FIFO after rst_n falls, swept over the phases of both clocks at 120 and 140 MHz on the RTL, against the interface description's bounds. It is one of the own checks.
+   * - ``make compact-pin-list``
+     - doc/compact_pins.rst, each pin's layer and place on the compact footprint, written from its final DEF.
 
 Repository
 ----------

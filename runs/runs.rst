@@ -132,3 +132,12 @@ Each row is one run of the flow on the full design (eight cells, NUM_LANES = 3, 
      - 0 (global route)
      - 0
      - 1,618,103
+   * - r14_release_4_1.rst
+     - b83a4a1
+     - release 4.1: a new compact layout, south pins on Metal2 and Metal4 in turn and the sequencer's job side placed in a region, signed off at 140 MHz and 120 MHz (all checks pass at both, 46.2 and 39.8 mW)
+     - +0.526 (140 MHz), +1.508 (120 MHz)
+     - 0.00
+     - +0.132
+     - 0 (global route)
+     - 0
+     - 1,624,762

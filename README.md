@@ -2,7 +2,7 @@
 
 Kelantan-PRACH is a short-format PRACH preamble detector for eight cells (four sectors of two carriers) with two receive antennas each. It accumulates the repeated symbols of each occasion in four SRAM banks, correlates the sum against up to four Zadoff-Chu roots per cell at all 139 cyclic delays in three correlator lanes, and reports each detected preamble with its timing advance and power on an AXI4-Stream. It is implemented on IHP SG13G2 as one flat hard block with seven SRAM macros, in two footprints, the strip and a compact outline, each laid out once and signed off in two speed grades, 120 MHz and 140 MHz. The same SystemVerilog is synthesized on sky130 at 85 MHz as the reference.
 
-Release 4.1 moves the compact footprint's south pins onto Metal2 and Metal4 in turn and places its sequencer in a region, on a new compact layout (run r14). Release 4.0 signs off on both footprints at both grades under the release bars, and nothing is pending (run r13). Each release's content and both footprints are described in [Kelantan-PRACH releases and footprints](doc/releases.rst).
+Release 4.1 signs off on both footprints at both grades under the release bars, and nothing is pending (run r14). It moves the compact footprint's south pins onto Metal2 and Metal4 in turn and places its sequencer in a region, on a new compact layout, while the strip keeps release 3.0's layout. Each release's content and both footprints are described in [Kelantan-PRACH releases and footprints](doc/releases.rst).
 
 ![The strip of release 3.0 above the compact footprint of release 4.1, at one scale](doc/layout_small.png)
 
@@ -22,12 +22,12 @@ Each column comes from the sign-off run of its configuration: release 3.0's on t
 | Power, sign-off workload, typical corner | 42.0 mW, 47.0 mW (project goals) | 39.89 mW | 46.39 mW | 39.76 mW | 46.24 mW |
 | Clock slew | 150 ps at typical | 52 ps | 52 ps | 63 ps | 63 ps |
 | Outline | strip 4:1; compact at most 2,600,000 um2 at 899.64 um | 3,598.56 by 899.64 um | the same | 2,889.60 by 899.64 um | the same |
-| Utilization at first placement | strip 52%; compact 63.1% as planned | 50.6% | the same | 63.0% | the same |
+| Utilization at first placement | strip 52%; compact 63.1% as planned | 50.6% | the same | 63.1% | the same |
 | Layers | Metal1 to TopMetal1 | nothing on TopMetal2 | the same | nothing on TopMetal2 | the same |
 | Static IR drop per rail | 3% (1% for the block) | 0.19% (2.23 mV) | 0.22% (2.60 mV) | 0.19% (2.27 mV) | 0.22% (2.64 mV) |
-| Current density in the grid | technology LEF's DC average limit | | 0.37 of the limit | | 0.32 of the limit |
+| Current density in the grid | technology LEF's DC average limit | | 0.37 of the limit | | 0.31 of the limit |
 | Update latency, FIFO output to bank write | 7 cycles | written in cycle 6 | the same RTL | the same RTL | the same RTL |
-| Forwarding loop | one core cycle | +3.06 ns | +1.91 ns | | +1.73 ns |
+| Forwarding loop | one core cycle | +3.06 ns | +1.91 ns | | +1.66 ns |
 | One root on both antennas | 13,066 cycles | 13,066 | 13,066 | 13,066 | 13,066 |
 | Eight cells, four roots, in 5 ms | 600,000 or 700,000 cycles | 422,774 | 423,377 | 422,774 | 423,377 |
 | Size | about 30,000 cells (lock: at most 60,000) | 30,007 cells after synthesis | the same netlist | the same netlist | the same netlist |
@@ -49,6 +49,7 @@ Releases are named by their commit, and the repository carries no tags.
 | 2.0 | 7bb935d | [r11](runs/r11_release_2_0.rst) | register clock gates on a new layout, 39.3 mW against 64.4 mW |
 | 3.0 | c5cc42f | [r12](runs/r12_release_3_0.rst) | the 140 MHz grade beside 120 MHz, on a new layout |
 | 4.0 | f0296f7 | [r13](runs/r13_release_4_0.rst) | the compact footprint beside the strip |
+| 4.1 | b83a4a1 | [r14](runs/r14_release_4_1.rst) | the compact footprint's south pins at the strip's pitch on each layer, its sequencer placed in a region, a gate-level simulation with delays |
 
 ## Commands
 
@@ -63,7 +64,7 @@ The sign-off command `signoff` is a tool that the project needs. It is installed
 | `make footprint` | release 1.2's power grid DEF from its own commit, which sign-off holds the pins and outline to |
 | `make ref` | the sky130 reference synthesis at 85 MHz |
 | `make model` | the Murphi model of the update pipeline (Debian package rumur) |
-| `make own-checks` | the project's own checks; `make layout-checks` and `make compact-layout-checks` are the part that reads a layout |
+| `make own-checks` | the project's own checks, the ingress discard sweep (`make discard-check`) among them; `make layout-checks` and `make compact-layout-checks` are the part that reads a layout |
 | `make checks-bad` | each own check failing on its bad input |
 | `make gate-equiv`, `make retime-units` | release 2.0 against release 1.2, and the retimed units beside release 2.0's |
 | `make current-density`, `make power-report` | grid current against its limits, and power by unit, from the sign-off run |
@@ -73,6 +74,8 @@ The sign-off command `signoff` is a tool that the project needs. It is installed
 | `make release` | `make signoff` under the release bars, with nothing pending |
 | `make ci` | what CI runs through `.ci/run` |
 | `make readme-picture` | the picture above, from the two full-size pictures |
+| `make gate-sim` | the routed netlists of both footprints with their delays at the slow and fast corners, outside CI |
+| `make compact-pin-list` | doc/compact_pins.rst, every compact pin's layer and place, from the final DEF |
 
 Kelantan-PRACH releases and footprints, section Commands, describes each target in full.
 
