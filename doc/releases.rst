@@ -62,7 +62,7 @@ Releases
      - 2026-12-21
      - A new layout of the compact footprint, with its south pins on Metal2 and Metal4 in turn at the strip's pitch on each layer and its sequencer's job side placed in a region, a gate-level simulation with delays, and the ingress discard measured at both grades. The strip's layout stays release 3.0's. The commits after it change only documents.
 
-The repository carries no tags. ``git checkout 7bb935d`` and ``make release`` rebuild release 2.0 from that commit's own files, and a checkout of 0238d00, 0fded33 or df25eea rebuilds release 1.2, 1.0 or 1.1 in the same way. The lock now also holds the 140 MHz grade's limits and the compact footprint's, which no commit before release 4.0 has, so the sign-off of every earlier release, release 3.0 included, now fails the lock check. ``signoff lock`` in a checkout of c5cc42f reports the two compact files missing (``LOCK FAIL``), and in checkouts of 7bb935d and 0238d00 the 140 MHz file as well.
+The repository carries no tags. A checkout of f0296f7 passes the lock check (run r14), so ``make release`` there rebuilds release 4.0 from that commit's own files, which was last done for release 4.0 itself (run r13). ``git checkout 7bb935d`` and ``make release`` rebuild release 2.0 from that commit's own files, and a checkout of 0238d00, 0fded33 or df25eea rebuilds release 1.2, 1.0 or 1.1 in the same way. The lock now also holds the 140 MHz grade's limits and the compact footprint's, which no commit before release 4.0 has, so the sign-off of every earlier release, release 3.0 included, now fails the lock check. ``signoff lock`` in a checkout of c5cc42f reports the two compact files missing (``LOCK FAIL``), and in checkouts of 7bb935d and 0238d00 the 140 MHz file as well.
 
 Release 3.0's strip is built again on main, and its final DEF equals release 3.0's byte for byte (run r13). The layouts, views and own checks of releases 2.0 and 1.2 were not rebuilt for release 3.0 or 4.0. Release 1.2's were last rebuilt for release 2.0 (run r11). Main still takes three things from earlier commits:
 

@@ -414,5 +414,6 @@ What was skipped, and what would come next
 * The post-route setup of the forms tried ranged from +0.378 to +0.507 ns with the same placement figures, so about 0.1 ns of the final figure depends on the tree and the repairs of each run.
 * The chip's router was not tried on the 143 south pins from a stand-in neighbour.
 * The kit's extra DRC rules were not run on release 4.1's GDS. Release 4.0's compact GDS passed them (run r13).
+* ``make release`` was not run again in a checkout of f0296f7 (release 4.0). ``signoff lock`` passes there, since the limits are unchanged.
 * ``make checks-bad`` was not run as a whole. Its new and changed parts were: the floorplan check's bad inputs on both layouts, the discard check's, the gate-level simulation's and its probe's.
 * Carried over: the compact outline departs from the requirements' 4:1 outline and 52% utilization (design review, R58, R81); the macros' cycle time is not in their views; the chip's TopMetal2 feed points are assumed; the SPEF views scale one extraction per corner; the Liberty clock-to-output arcs carry no derate; the spare flip-flops are not in a scan chain.
