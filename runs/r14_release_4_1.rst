@@ -400,6 +400,8 @@ Lock, goals, frozen and record passed in all four, and nothing was pending. The 
 * the saturation case on each routed netlist, spare cells (72 clusters and 772 cells on the compact layout, the farthest standard cell 136.8 um from a cluster), IR share (0.186% strip, 0.189% compact) and current density (worst 0.365 of the limit on the strip, 0.309 on the compact footprint);
 * once: unknown outputs, the saturation case on the RTL, gate equivalence of release 2.0, the control unit testbench, the 140 MHz design description, the retimed units and the ingress discard at both grades (4 to 6 and 5 to 7 clk edges, 1,024 phases each).
 
+After the release run, ``make checks-bad`` was run as a whole on its build and passed in 14 minutes: each of its 43 bad inputs was rejected with the expected message, the floorplan check's new pin moved by 0.24 um and the discard check's two among them. On the release build's compact layout the floorplan check's bad inputs were run as well (``make compact-check-floorplan-bad``), and all three failed as expected. The gate-level simulation's bad inputs (``make gate-sim-bad``, ``make gate-sim-probe-bad``) are outside ``checks-bad`` and were run on their own.
+
 Hand-off views
 --------------
 
@@ -415,5 +417,4 @@ What was skipped, and what would come next
 * The chip's router was not tried on the 143 south pins from a stand-in neighbour.
 * The kit's extra DRC rules were not run on release 4.1's GDS. Release 4.0's compact GDS passed them (run r13).
 * ``make release`` was not run again in a checkout of f0296f7 (release 4.0). ``signoff lock`` passes there, since the limits are unchanged.
-* ``make checks-bad`` was not run as a whole. Its new and changed parts were: the floorplan check's bad inputs on both layouts, the discard check's, the gate-level simulation's and its probe's.
 * Carried over: the compact outline departs from the requirements' 4:1 outline and 52% utilization (design review, R58, R81); the macros' cycle time is not in their views; the chip's TopMetal2 feed points are assumed; the SPEF views scale one extraction per corner; the Liberty clock-to-output arcs carry no derate; the spare flip-flops are not in a scan chain.
