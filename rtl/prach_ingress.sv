@@ -178,14 +178,20 @@ module prach_ingress (
         end
     end
 
-    // The flag is cleared by the caught reset request, which needs no clock, so that tready stays
-    // low while rst_n is asserted before clk runs. It is low throughout the core reset all the same,
-    // because core_start is.
+    // The flag is cleared by the caught reset request, which needs no clock, so that tready falls
+    // through its ing_clk synchronizer whether clk runs or not. A pulse shorter than a clk cycle
+    // releases the request before core_open falls and long before the core reset clears
+    // core_start, so the flag is loaded again only once core_start has been seen cleared after
+    // the request.
+    logic core_reset_seen;
+
     always_ff @(posedge clk or negedge core_request_n) begin
         if (!core_request_n) begin
+            core_reset_seen <= 1'b0;
             core_up <= 1'b0;
         end else begin
-            core_up <= core_start[2] && core_open;
+            core_reset_seen <= core_reset_seen || !core_start[2];
+            core_up <= core_start[2] && core_open && core_reset_seen;
         end
     end
 

@@ -514,8 +514,8 @@ module prach_control_tb;
     bit axil_reset_window = 1'b0;
     bit ingress_reset_window = 1'b0;
 
-    // A core reset closes the AXI4-Lite port 7 and the ingress port 10 cycles of their clocks after rst_n
-    // falls, and both stay closed until the core reset is released.
+    // A core reset closes the AXI4-Lite port 7 axil_clk cycles after rst_n falls and the ingress port
+    // from the third ing_clk edge after it, and both stay closed until the core reset is released.
     always @(negedge rst_n) begin
         core_reset_pending = 1'b1;
         fork
@@ -525,7 +525,7 @@ module prach_control_tb;
                 core_reset_window = core_reset_pending;
             end
             begin
-                repeat (10) @(posedge ing_clk);
+                repeat (2) @(posedge ing_clk);
                 #1;
                 core_ingress_window = core_reset_pending;
             end
@@ -1206,6 +1206,75 @@ module prach_control_tb;
                 end
             end
             items.delete();
+        end
+    endtask
+
+    // rst_n pulses shorter than a clk cycle, with no rising clk edge inside, swept over their phase
+    // against clk and spread over ing_clk's. The first beat of a new occasion waits at the port from
+    // the third ing_clk edge after the fall. tready stays low until the core is out of reset (the
+    // ingress window above), and the occasion then comes out whole.
+    realtime last_ing_edge = 0;
+    always @(posedge ing_clk) last_ing_edge = $realtime;
+
+    task automatic test_short_core_pulses();
+        localparam int PHASES = 64;
+        localparam int BINS = 16;
+        real widths [6] = '{0.1, 0.5, 1.5, 3.0, 4.5, 6.0};
+        real clk_period = 8.333;
+        real ing_period = 8.138;
+        int ing_bins [BINS];
+        int pulses = 0;
+        ing_bins = '{default: 0};
+        foreach (widths[width_index]) begin
+            for (int phase = 0; phase < PHASES; phase++) begin
+                beat_t occasion [$];
+                item_t want [$];
+                real offset;
+                int bin;
+                occasion.delete();
+                build_occasion(6, '{139}, occasion);
+                expect_pairs(occasion, 1'b0, want);
+                wait_core_released();
+                wait (ing_tready);
+                repeat (3 + pulses % 7) @(posedge clk);
+                offset = 0.02 + phase * (clk_period - widths[width_index] - 0.04) / PHASES;
+                #(offset * 1ns);
+                bin = int'($floor(($realtime - last_ing_edge) / ing_period * BINS)) % BINS;
+                ing_bins[bin]++;
+                rst_n = 1'b0;
+                fork
+                    begin
+                        #(widths[width_index] * 1ns);
+                        rst_n = 1'b1;
+                    end
+                    begin
+                        repeat (2) @(posedge ing_clk);
+                        #1;
+                        send(occasion);
+                    end
+                join
+                wait_core_released();
+                wait_ingress_idle();
+                check_items($sformatf("rst_n pulse of %0.1f ns at %0.3f ns after clk", widths[width_index], offset), 6, want);
+                if (items.size() != 0) begin
+                    fail($sformatf("%0d updates of other cells after a short core reset", items.size()));
+                    items.delete();
+                end
+                pulses++;
+            end
+        end
+        foreach (ing_bins[bin]) begin
+            if (ing_bins[bin] == 0) begin
+                fail($sformatf("no short core reset pulse fell in phase bin %0d of %0d against ing_clk", bin, BINS));
+            end
+        end
+        begin
+            string counts;
+            counts = "";
+            foreach (ing_bins[bin]) begin
+                counts = {counts, $sformatf(" %0d", ing_bins[bin])};
+            end
+            $display("%0d short core reset pulses, pulses in each of %0d phase bins against ing_clk:%s", pulses, BINS, counts);
         end
     endtask
 
@@ -2043,6 +2112,8 @@ module prach_control_tb;
         test_core_reset_ingress();
         $display("%0t test_short_resets", $time);
         repeat (5) test_short_resets();
+        $display("%0t test_short_core_pulses", $time);
+        test_short_core_pulses();
         $display("%0t test_counter_saturation", $time);
         test_counter_saturation();
         $display("%0t test_saturated_status", $time);
