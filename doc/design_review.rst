@@ -45,7 +45,7 @@ The respin of the compact outline in release 4.1 (specification, section Compact
      - medium
      - s_axil_aresetn asserts a nanosecond before a core edge while a configuration write is served, and the macro sees a mix of old and cleared address bits. ing_rst_n clearing the FIFO read side and rst_n clearing response registers tear data in the same way.
      - A reset that clears state read by another domain reaches the reader through the reader's own synchronizer. Request address and data registers have no reset.
-     - Bench runs axil_reset, core_reset and ing_reset, each with a read-back of every configuration word. Crossing check in sign-off.
+     - Bench runs axil_reset, core_reset and ing_reset, each with a read-back of every configuration word.
    * - R5
      - medium
      - m_axis_rep_tready is held low. The queue fills, the search of job k blocks, and job k+2's results arrive for the profile half still being searched, so reports are lost with no count.

@@ -118,7 +118,7 @@ rst_n, ing_rst_n and s_axil_aresetn are asserted asynchronously and released ins
 
 The core reset takes effect 34 or 35 clk cycles after rst_n falls, once the ports are closed, and it needs clk running. The delay line that applies it has no reset of its own, so the block is brought up in this order:
 
-1. Assert rst_n, ing_rst_n and s_axil_aresetn. The clocks may still be stopped. ``s_axis_ing_tready`` and ``m_axis_rep_tvalid`` are low from the assertion of rst_n, and the AXI4-Lite readies and valids from that of s_axil_aresetn, without a clock edge. axil_clk_out is low while rst_n and s_axil_aresetn are both asserted. The data outputs are not defined until clk has run.
+1. Assert rst_n, ing_rst_n and s_axil_aresetn. The clocks may still be stopped. ``s_axis_ing_tready`` is low from the assertion of ing_rst_n and ``m_axis_rep_tvalid`` from that of rst_n, and the AXI4-Lite readies and valids from that of s_axil_aresetn, without a clock edge. axil_clk_out is low while rst_n and s_axil_aresetn are both asserted. The data outputs are not defined until clk has run.
 2. Start clk and ing_clk, and hold rst_n low for at least 40 clk cycles with clk running.
 3. Release the three resets in any order. axil_clk_out starts on the fourth clk edge after the first of rst_n and s_axil_aresetn is released, and the ports open within 55 clk cycles after rst_n rises.
 

@@ -40,7 +40,7 @@ The AXI4-Lite signals are sampled and driven on the rising edge of axil_clk_out 
 Ingress stream
 --------------
 
-The beat format and the pairing rules are given in the specification, section Ingress. ``s_axis_ing_tready`` is high while the 16-entry ingress FIFO has room and neither the ingress nor the core side is in reset. A beat is taken in each ing_clk cycle in which tvalid and tready are both high.
+The beat format and the pairing rules are given in the specification, section Ingress. ``s_axis_ing_tready`` is high while the 16-entry ingress FIFO has room and neither the ingress nor the core side is in reset. Room is counted through the ingress side's synchronized copy of the read pointer, so tready can fall before the FIFO is full. A beat is taken in each ing_clk cycle in which tvalid and tready are both high.
 
 Report stream
 -------------
@@ -52,7 +52,7 @@ AXI4-Lite
 
 The slave takes one transaction at a time. A write needs both its address and its data, which may come in either order or together. awready and wready rise together for one cycle once both are valid, and bvalid follows. A read raises arready for one cycle and rvalid follows. A new transaction is accepted only after the response of the previous one has been taken.
 
-Responses are OKAY (00) for a decoded access and SLVERR (10) otherwise. bresp and rresp keep the last response while bvalid and rvalid are low. A read with SLVERR returns zero. A write with SLVERR changes nothing. When a read and a write are offered in the same cycle, the write is taken first. bvalid and rvalid stay high until their handshake, whatever reset of the core or the ingress comes meanwhile.
+Responses are OKAY (00) for a decoded access and SLVERR (10) otherwise. bresp and rresp keep the last response while bvalid and rvalid are low, and read OKAY after an AXI4-Lite reset until the next response. A read with SLVERR returns zero. A write with SLVERR changes nothing. When a read and a write are offered in the same cycle, the write is taken first. A write is offered once both its address and its data are valid. bvalid and rvalid stay high until their handshake, whatever reset of the core or the ingress comes meanwhile.
 
 Register map
 ~~~~~~~~~~~~
@@ -61,8 +61,8 @@ Register map
 Address          Name             Type  Content
 ===============  ===============  ====  ===================================================================
 0x000            ID               RO    bits 31:8 0x505241, bits 7:4 version (3), bits 3:0 NUM_LANES
-0x004            STATUS           RO    bit 0 busy, bit 1 SATURATED, bits 12:8 job queue entries, bits 24:16 report queue words
-0x008            OVERRUN_COUNT    RO    beats dropped because their cell was queued or running
+0x004            STATUS           RO    bit 0 busy, bit 1 SATURATED, bits 12:8 job queue entries, bits 24:16 report queue words, other bits 0
+0x008            OVERRUN_COUNT    RO    beats dropped because their cell was queued or running, whatever their repetition or index, counted here only
 0x00C            DROP_COUNT       RO    beats dropped by the pairing rules, a repetition of 12 or more, or a sample index of 139
 0x010            INVALID_COUNT    RO    invalid summaries written
 0x014            WAIT_COUNT       RO    cycles in which a ready job waited for the detector or for report queue room
@@ -84,8 +84,8 @@ Requests that meet
 ==============================================  ===================================================================
 Requests                                        Outcome
 ==============================================  ===================================================================
-context load and AXI4-Lite access to CONFIG     The context load takes the port first and the AXI4-Lite access waits. A job uses the word as it was when its context load read it, which is during the last pass of the job before it, or at its start when the correlator was idle. A write whose response was given before the cell's ``tlast`` beat entered the block is used by every job of that occasion. A write given during an occasion's jobs takes effect from the first job whose context load follows it.
-stream read and AXI4-Lite read of QUEUE         The stream takes the read port first, and the AXI4-Lite read waits for a free cycle. Between the fall of rst_n and the core reset the AXI4-Lite read goes first. A read that meets a write on the same address waits one cycle and returns the new word. The stream never loses or repeats a word because of it.
+context load and AXI4-Lite access to CONFIG     The context load takes the port first and the AXI4-Lite access waits. A job uses the word as it was when its context load read it, which is during the last pass of the job before it, or at its start when the correlator was idle. A write whose response was given before the cell's ``tlast`` beat entered the block is used by every job of that occasion. A write given during an occasion's jobs takes effect from the first job whose context load follows it. A write whose address handshake comes before a job's context load and whose response comes after it may or may not be used by that job.
+stream read and AXI4-Lite read of QUEUE         The stream takes the read port first, and the AXI4-Lite read waits for a free cycle. Between the fall of rst_n and the core reset the AXI4-Lite read goes first. A read that meets a write on the same address waits one cycle and returns the new word. The stream never loses or repeats a word because of it. A QUEUE read returns the word that its address holds in a cycle between its address handshake and its response.
 update and correlator read on one bank          The correlator owns the even cycles of the bank, and updates read and write on odd cycles. Updates to that bank that come at least four cycles apart are written in cycle 7 or 8. Closer updates wait for free slots, and none is lost.
 two updates to one word in flight               The later update takes the earlier one's sum (forwarding). The word ends as the sum of every update in arrival order.
 AXI4-Lite reset and a transaction in service    The core side finishes the transaction it is serving and gives no response (a CONFIG write is done, read data are dropped). The slave takes no new transaction until that service has ended, so a transaction taken after the reset is served in full and answered.
@@ -102,8 +102,8 @@ Each reset can be asserted alone at any time. What it clears and what the other 
 ============================  ====================================================================================================
 Reset asserted alone          Effect
 ============================  ====================================================================================================
-rst_n (core)                  First closes the ports, then clears the bank ports, the sequencer, the job queue, the detector, the report queue pointers, the counters and every cell's occasion state. The ingress FIFO and the pending halves are flushed, and tready stays low until the core is out of reset. The report stream's tvalid falls with rst_n and stays low until the core is out of reset, and the reports waiting in the queue are dropped. axil_clk keeps running. The AXI4-Lite slave takes no transaction from the closing of the ports until the core is out of reset, and answers one that it had already taken as usual. An occasion interrupted by the reset ends invalid at its ``tlast``, by the repetition-0 rule, unless the reset came before its first beat. The configuration memory keeps its contents.
-ing_rst_n (ingress)           Clears the ingress FIFO on both sides and the pending halves, and tready stays low. Every cell that had accepted beats since its last ``tlast`` is marked invalid, and its next ``tlast`` gives one invalid summary. The sample index counters restart. Correlation, reports and AXI4-Lite go on.
+rst_n (core)                  First closes the ports, then clears the bank ports, the sequencer, the job queue, the detector, the report queue pointers, the counters and every cell's occasion state. The ingress FIFO and the pending halves are flushed, and tready stays low until the core is out of reset. The report stream's tvalid falls with rst_n and stays low until the core is out of reset, and the reports waiting in the queue are dropped. axil_clk keeps running. The AXI4-Lite slave takes no transaction from the closing of the ports until the core is out of reset, and answers one that it had already taken as usual. An occasion interrupted by the reset ends invalid at its ``tlast``, by the repetition-0 rule, unless its first beat is taken after the core is out of reset. The configuration memory keeps its contents.
+ing_rst_n (ingress)           Clears the ingress FIFO on both sides and the pending halves, and tready stays low. Every cell whose beats the core had taken from the FIFO since its last ``tlast`` is marked invalid, and its next ``tlast`` gives one invalid summary. Beats flushed from the FIFO unread do not count. The sample index counters restart. Correlation, reports and AXI4-Lite go on.
 s_axil_aresetn (AXI4-Lite)    Clears the AXI4-Lite slave. A transaction in progress is abandoned: a CONFIG write that the core had already started completes, and one that it had not is not done. No response is given for it. If the core side was serving it, the slave takes no new transaction until that service has ended, which for a QUEUE read lasts while the stream, with tready high, reads the words waiting in the queue. axil_clk keeps running. The core logic and both streams go on.
 rst_n and s_axil_aresetn      As each alone. The divider stops, with axil_clk_out low, while both are asserted, and axil_clk_out rises again on the fourth clk edge after either is released.
 ============================  ====================================================================================================
@@ -152,6 +152,6 @@ Grade    Discard, clk edge    Phases at each edge                    Time after 
 
 At 120 MHz the two periods differ by only 0.195 ns, so the ends of the range rest on small phase differences. Edge 4 needs the clk edge before the fall and the ing_clk edge after it to lie less than 0.39 ns apart. Edge 7 does not occur in the RTL, but it is missed by only 0.585 ns plus the time from the last ing_clk edge to the fall and from the fall to the next clk edge. The delays on the path and in the two clock trees were not simulated and can be of that order, so at 120 MHz a block in silicon can also discard at edge 7. At 140 MHz the nearest such margin is about 2 ns, which such delays do not reach.
 
-The core reset needs clk running. At power-up rst_n must be held low for at least 40 clk cycles with clk running, because the delay that applies the core reset is a register line without a reset. Later pulses need no minimum width: a pulse shorter than a clk cycle closes the ports and resets the core. ``s_axis_ing_tready`` and ``m_axis_rep_tvalid`` are low while rst_n is asserted even before clk runs, and the AXI4-Lite readies and valids while s_axil_aresetn is asserted. Beats that the ingress side took before its tready fell are discarded unread and not counted, as with an ingress reset.
+The core reset needs clk running. At power-up rst_n must be held low for at least 40 clk cycles with clk running, because the delay that applies the core reset is a register line without a reset. Later pulses need no minimum width: a pulse shorter than a clk cycle closes the ports and resets the core. ``m_axis_rep_tvalid`` is low while rst_n is asserted, even before clk runs, and ``s_axis_ing_tready`` from the third ing_clk edge after rst_n falls, so tready can still be high while ing_clk is stopped. The AXI4-Lite readies and valids are low while s_axil_aresetn is asserted. Beats that the ingress side took before its tready fell are discarded unread and not counted, as with an ingress reset.
 
-The report level in STATUS counts words until they leave on the stream, including up to four in the output buffer.
+The report level in STATUS counts words until they leave on the stream, including up to four in the output buffer, and is at most 256.

@@ -64,7 +64,7 @@ Each cell has one pending antenna-0 half. An antenna-0 beat is stored there. An 
 * a beat with a repetition of 12 or more,
 * a beat whose sample index would reach 139.
 
-Beats dropped for a repetition of 12 or more, or for a sample index of 139, leave the counters and the cell's last repetition as they were. Every other beat of an open cell advances its antenna's counter, dropped or not. A beat that arrives while its cell is queued or running (an overrun) advances nothing, except that an overrun ``tlast`` beat clears the counters as every ``tlast`` beat does. Every occasion therefore starts at index 0, also after a truncated or dropped one. The counters start at zero after a core reset. One lost beat therefore shifts that antenna's count, and the rest of the repetition is dropped as unpaired, about two beats per sample in ``DROP_COUNT``, until the repetition changes or ``tlast`` arrives. Beats flushed by a reset are not counted.
+Beats dropped for a repetition of 12 or more, or for a sample index of 139, leave the counters and the cell's last repetition as they were, except that a ``tlast`` beat clears the counters. Every other beat of an open cell advances its antenna's counter, dropped or not. A beat that arrives while its cell is queued or running (an overrun) advances nothing, except that an overrun ``tlast`` beat clears the counters as every ``tlast`` beat does. Every occasion therefore starts at index 0, also after a truncated or dropped one. The counters start at zero after a core reset. One lost beat therefore shifts that antenna's count, and the rest of the repetition is dropped as unpaired, about two beats per sample in ``DROP_COUNT``, until the repetition changes or ``tlast`` arrives. Beats flushed by a reset are not counted.
 
 Occasion state
 ~~~~~~~~~~~~~~
@@ -81,7 +81,7 @@ running   one of its jobs is being correlated
 
 Each cell has an occasion-valid flag, which is set at reset and after each occasion end. It is cleared by any dropped beat of the cell, by a beat that arrives while the cell is queued or running (an overrun, counted in ``OVERRUN_COUNT`` and dropped), and by an ingress reset while the cell has accepted beats since its last ``tlast``. At the ``tlast`` beat the occasion ends. It is valid when the flag is set, a pending half is not left over, and a repetition-0 pair with sample index 138 has been accepted since the previous occasion end. Because the sample index is counted without gaps, the last condition means that every repetition-0 word was written.
 
-A ``tlast`` beat dropped by the pairing rules or as an overrun still ends the occasion, as invalid, and sets the flag again for the next one. An occasion that arrives while the cell's previous occasion is still queued or running therefore gives one invalid summary, after that occasion's summaries, and the occasion after it is judged on its own. A pending half left over at ``tlast`` is discarded and not counted. A valid occasion queues one job entry and puts the cell into the queued state. The ingress unit locks the cell itself from its ``tlast`` until the sequencer's lock has taken over two cycles later, so no beat slips in between. An invalid occasion queues an entry marked invalid, which gives exactly one summary report marked invalid, and the cell stays open. Either way the cell's occasion number (8 bits, cleared by a core reset) is stored with the entry and then incremented. When the job queue is full the occasion is lost, counted in ``LOST_COUNT``, and its occasion number is still used up. A cell returns to open when the last pass of its last job has read the bank.
+A ``tlast`` beat dropped by the pairing rules or as an overrun still ends the occasion, as invalid, and sets the flag again for the next one. An occasion that arrives while the cell's previous occasion is still queued or running therefore gives one invalid summary, after that occasion's summaries, and the occasion after it is judged on its own. A pending half left over at ``tlast`` is discarded and not counted. A valid occasion queues one job entry and puts the cell into the queued state. The ingress unit locks the cell itself from its ``tlast`` until the sequencer's lock has taken over two cycles later, so no beat slips in between. An invalid occasion queues an entry marked invalid, which gives exactly one summary report marked invalid, and the cell stays open. Either way the cell's occasion number (8 bits, cleared by a core reset) is stored with the entry and then incremented. When the job queue is full the occasion is lost, counted in ``LOST_COUNT``, and its occasion number is still used up, and the cell stays open. A cell returns to open when the last pass of its last job has read the bank.
 
 Accumulation
 ------------
@@ -126,7 +126,7 @@ Port slots
 
 Each bank has one single-port macro, so each cycle carries one read or one write. A read-modify-write takes the port twice, for the read in cycle r and for the write three cycles later. An update leaves the dispatch register in the first cycle r in which both its read slot and its write slot are free. A slot is taken by a write already issued or by a correlator read. A write therefore always wins over a read in the same cycle, and the read waits.
 
-While the correlator reads a bank it owns the even cycles of that bank's port (a free-running cycle parity, cleared by the core reset). Updates to the other cell of that bank then read on odd cycles and write four cycles later, on an odd cycle again, so the write comes in cycle 7, or in cycle 8 after a one-cycle wait for an odd read slot. A bank enters this shared mode at least four cycles before the correlator's first read of it, so that every write issued under the ordinary spacing is done before the correlator starts. The sequencer raises shared mode when it commits a job, at least 16 cycles before the job's first read, also when the job follows one on another bank without a gap, and holds it until the cycle after the job's last read. In shared mode a bank sustains one update every four cycles for one cell. A cell at 30 kHz subcarrier spacing needs one every 29 cycles.
+While the correlator reads a bank it owns the even cycles of that bank's port (a free-running cycle parity, cleared by the core reset). Updates to the other cell of that bank then read on odd cycles and write four cycles later, on an odd cycle again, so the write comes in cycle 7, or in cycle 8 after a one-cycle wait for an odd read slot. A bank enters this shared mode at least four cycles before the correlator's first read of it, so that every write issued under the ordinary spacing is done before the correlator starts. The sequencer raises shared mode when it commits a job, at least 16 cycles before the job's first read, also when the job follows one on another bank without a gap, and holds it until the cycle after the job's last read. In shared mode a bank sustains one update every four cycles for one cell. Outside shared mode it sustains two read-modify-writes every five cycles for one cell. A cell at 30 kHz subcarrier spacing needs one every 29 cycles.
 
 Forwarding
 ~~~~~~~~~~
@@ -143,7 +143,7 @@ Jobs
 Job queue
 ~~~~~~~~~
 
-The job queue has 16 entries, each with a cell, its occasion number and an invalid flag. The sequencer takes the oldest entry. An invalid entry asks the detector for one invalid summary and runs no correlation. A valid entry runs one job for each root slot from 0 to the cell's root count minus one, in order. The cell goes to the running state when its first job starts and back to open when its last job's last pass has read the bank.
+The job queue has 16 entries, each with a cell, its occasion number and an invalid flag. The sequencer takes the oldest entry. An entry leaves the queue when the sequencer takes it, so 16 more entries can wait behind a running one. An invalid entry asks the detector for one invalid summary and runs no correlation. A valid entry runs one job for each root slot from 0 to the cell's root count minus one, in order. The cell goes to the running state when its first job starts and back to open when its last job's last pass has read the bank.
 
 Start of a job
 ~~~~~~~~~~~~~~
@@ -307,7 +307,7 @@ axil_clk_out        port axil_clk_out    16.667 ns    forwarded axil_clk
 
 The divider is a toggle register and a clock gate in prach_clock_div, followed by a buffer on which axil_clk is defined. It is reset only while both rst_n and s_axil_aresetn are asserted, so a core reset alone leaves axil_clk running. Paths between clk and axil_clk are ordinary synchronous paths of one core period. The AXI4-Lite slave registers its requests in axil_clk, and the core side serves them. An AXI4-Lite reset abandons the request in service. The core side finishes it and then passes through its down state, and the bus side takes no new request before that, so that a new request cannot overwrite the request registers and take the answer of the old one. The ingress FIFO is the only crossing between ing_clk and clk: Gray-coded pointers through two-stage synchronizers, and data words that are read only after their pointer has been synchronized.
 
-Each domain has its own reset, asserted asynchronously and released through prach_reset_sync on its own clock. The core reset is applied in two steps by prach_core_reset, so that no port takes a transfer into logic in reset. rst_n is caught on its falling edge, whatever its length, and first closes the ports. The report stream closes at once, because its receiver is reset by the same port: tvalid falls with the caught request, without a clock edge, and the words waiting in the queue are dropped by the core reset. The ingress unit drops tready through its synchronizer, and the AXI4-Lite slave stops taking transactions. The core runs on meanwhile, so a transaction already taken is answered with its normal response. The ingress link drops as soon as the ingress side has seen the core close, which clears the FIFO 4 to 6 core cycles after rst_n falls at 120 MHz and 5 to 7 at 140 MHz, so beats still in the FIFO are discarded unread and are not counted. The core reset itself follows 34 or 35 core cycles after rst_n falls, and is released 38 or 39 core cycles after rst_n rises, the spread being the synchronizers' resolution. The report stream opens again only after the core reset, so that after a pulse of any length the receiver sees no word from before it and every report whole. The ingress side's core-up flag and the stream's open flag are cleared by the caught request itself, so tready and tvalid are low while rst_n is asserted, even before clk runs. The delay line has no reset, so at power-up rst_n must be held low for at least 40 core cycles while clk runs. Where one domain's reset clears state that another domain reads, the reader sees that reset through its own synchronizer and ignores the state while it is set. Registers that carry request data across domains have no reset, so an asynchronous assertion cannot tear an address or data word that the other side is sampling. The FIFO and the pending antenna halves are cleared when either the ingress or the core side is reset, because the pointers are only consistent together. Every port holds its ready or valid signal low while the logic behind it, in any domain, is in reset. In test_mode the synchronizers of the resets are bypassed and the reset ports act directly, and test_mode switches the ingress domain to clk through prach_clock_mux and opens the divider's gate, so every register runs on clk.
+Each domain has its own reset, asserted asynchronously and released through prach_reset_sync on its own clock. The core reset is applied in two steps by prach_core_reset, so that no port takes a transfer into logic in reset. rst_n is caught on its falling edge, whatever its length, and first closes the ports. The report stream closes at once, because its receiver is reset by the same port: tvalid falls with the caught request, without a clock edge, and the words waiting in the queue are dropped by the core reset. The ingress unit drops tready through its synchronizer, and the AXI4-Lite slave stops taking transactions. The core runs on meanwhile, so a transaction already taken is answered with its normal response. The ingress link drops as soon as the ingress side has seen the core close, which clears the FIFO 4 to 6 core cycles after rst_n falls at 120 MHz and 5 to 7 at 140 MHz, so beats still in the FIFO are discarded unread and are not counted. The core reset itself follows 34 or 35 core cycles after rst_n falls, and is released 38 or 39 core cycles after rst_n rises, the spread being the synchronizers' resolution. The report stream opens again only after the core reset, so that after a pulse of any length the receiver sees no word from before it and every report whole. The ingress side's core-up flag and the stream's open flag are cleared by the caught request itself, so tvalid is low while rst_n is asserted, even before clk runs, and tready from the third ing_clk edge after rst_n falls, so tready can still be high while ing_clk is stopped. The delay line has no reset, so at power-up rst_n must be held low for at least 40 core cycles while clk runs. Where one domain's reset clears state that another domain reads, the reader sees that reset through its own synchronizer and ignores the state while it is set. Registers that carry request data across domains have no reset, so an asynchronous assertion cannot tear an address or data word that the other side is sampling. The FIFO and the pending antenna halves are cleared when either the ingress or the core side is reset, because the pointers are only consistent together. Every port holds its ready or valid signal low while the logic behind it, in any domain, is in reset. In test_mode the synchronizers of the resets are bypassed and the reset ports act directly, and test_mode switches the ingress domain to clk through prach_clock_mux and opens the divider's gate, so every register runs on clk.
 
 Memories
 --------
