@@ -406,13 +406,20 @@ saturate-check-bad: $(SATURATE_BAD_NETLIST)
 	$(call changed,$(SATURATE_BAD_NETLIST),$(BAD_OUT)/saturate_nets.v)
 	@$(call expect_failure,saturate-netlist SATURATE_OUT=$(BAD_OUT)/saturate SATURATE_NETLIST=$(BAD_OUT)/saturate_nets.v,$(BAD_OUT)/saturate_nets.log,COUNTER NETS FAIL)
 
-# the configuration memory's read enable held high, so that every write also returns its word
+# the configuration memory's read enable held high, so that every write also returns its word, and
+# the ingress side's core-up flag loaded without waiting for the core reset after a request
 control-unit-bad:
 	rm -rf $(BAD_OUT)/control_rtl && mkdir -p $(BAD_OUT)/control_rtl
 	cp $(CONTROL_RTL) $(BAD_OUT)/control_rtl/
 	sed -i "s/assign read_enable = ce & ~we;/assign read_enable = 1'b1;/" $(BAD_OUT)/control_rtl/prach_sram_64x64.sv
 	$(call changed,rtl/ihp/prach_sram_64x64.sv,$(BAD_OUT)/control_rtl/prach_sram_64x64.sv)
 	@$(call expect_failure,control-unit CONTROL_OUT=$(BAD_OUT)/control CONTROL_RTL="$(addprefix $(BAD_OUT)/control_rtl/,$(notdir $(CONTROL_RTL)))",$(BAD_OUT)/control.log,without a read)
+	rm -rf $(BAD_OUT)/control_reopen_rtl && mkdir -p $(BAD_OUT)/control_reopen_rtl
+	cp $(CONTROL_RTL) $(BAD_OUT)/control_reopen_rtl/
+	sed -i "s/core_up <= core_start\[2\] && core_open && core_reset_seen;/core_up <= core_start[2] \&\& core_open;/" \
+	    $(BAD_OUT)/control_reopen_rtl/prach_ingress.sv
+	$(call changed,rtl/prach_ingress.sv,$(BAD_OUT)/control_reopen_rtl/prach_ingress.sv)
+	@$(call expect_failure,control-unit CONTROL_OUT=$(BAD_OUT)/control_reopen CONTROL_RTL="$(addprefix $(BAD_OUT)/control_reopen_rtl/,$(notdir $(CONTROL_RTL)))",$(BAD_OUT)/control_reopen.log,ingress tready is high while the core reset closes the port)
 
 # the 140 MHz bound one cycle shorter, and a read side that drops the link only once the cleared write
 # pointer has passed its synchronizer, one cycle late
