@@ -1,4 +1,4 @@
-# Compact footprint: release 3.0's design on a die 2,889.60 um long, the strip's height kept
+# Compact footprint: the block's netlist on a die 2,889.60 um long, the strip's height kept
 # (specification, section Compact outline). Only what the outline requires differs from the strip.
 
 # 232 rows of 5,978 sites give a core of 2,869.44 by 876.96 um (2,516,384 um2) in a die of

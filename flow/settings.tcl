@@ -113,7 +113,7 @@ set clock_gate sg13g2_slgcp_1
 
 # clock tree, within the fanout limit of 8 that the cells' library sets
 set cts_cluster_size 8
-# The strip keeps release 3.0's tree, whose synchronizer stages may stand on two leaves.
+# On the strip the synchronizer stages stay on the leaves that the tree builder gives them, one or two.
 set synchronizer_one_leaf 0
 set cts_max_skew 0.15
 set macro_clock_pins {A_CLK B_CLK}
