@@ -15,7 +15,7 @@ The 140 MHz grade of release 3.0 (specification, section Speed grade) changes th
 
 The compact outline of release 4.0 (specification, section Compact outline) puts release 3.0's netlist on a die 709 um shorter, so its plan was reviewed from the requirements and that section alone, R58 to R70, before the flow changed. The review worked through the area and pin counts against the outline, the routing demand in the band, the worst read path of each grade with the macros' new places and clock advance, hold into and out of each macro, IR drop and current density at the 140 MHz workload, and the clock tree across the new rows. Two of its cases did not fail. R58, the departure from the strip's 4:1 outline and 52% utilization, was of high severity, and it stands as the chip's choice of a second outline, signed off under its own limits beside the strip.
 
-The respin of the compact outline in release 4.1 (specification, section Compact outline) moves the south pins onto Metal2 and Metal4 in turn and places the sequencer in a region, so its plan was reviewed from the requirements and that section alone, R71 to R88, after the first layout trials and before the release layout. The review worked through the pin counts against the edge, the pin layers against the straps and the macros' blockages, and the sequencer's paths through the region. R71 and R72, the region's effect on the in-flight check and on the sequencer's bank-side paths, were of high severity, and they changed the region to hold the gates of the sequencer's job side with its registers and to leave its bank side beside the bank ports. R81 repeats R58. R89 came from the gate-level simulation with delays of the same release.
+The respin of the compact outline in release 4.1 (specification, section Compact outline) moves the south pins onto Metal2 and Metal4 in turn and places the sequencer in a region, so its plan was reviewed from the requirements and that section alone, R71 to R88, after the first layout trials and before the release layout. The review worked through the pin counts against the edge, the pin layers against the straps and the macros' blockages, and the sequencer's paths through the region. R71 and R72, the region's effect on the in-flight check and on the sequencer's bank-side paths, were of high severity, and they changed the region to hold the gates of the sequencer's job side with its registers and to leave its bank side beside the bank ports. R81 repeats R58. R89 came from the gate-level simulation with delays of the same release. R90 came from a sweep of rst_n pulses shorter than a clk cycle on release 4.1's RTL, and changed the RTL of release 4.2.
 
 .. list-table::
    :header-rows: 1
@@ -468,6 +468,11 @@ The respin of the compact outline in release 4.1 (specification, section Compact
      - make compact-spare-check (run r14).
    * - R89
      - medium
-     - Core reset in mid-traffic on the routed netlist with delays. m_axis_rep_tvalid falls with rst_n through gates alone, from the west edge to the report pins at the east end, 6.0 ns (strip) and 5.4 ns (compact) at the slow corner. The bench's receiver keeps tready high, and where rst_n falls 4.4 ns before a clk edge it takes one more word after rst_n has fallen. The RTL and the netlists without delays never do, and no constraint bounds the path.
+     - Core reset in mid-traffic on the routed netlist with delays. m_axis_rep_tvalid falls with rst_n through gates alone, from the west edge to the report pins at the east end, up to 7.0 ns at the slow corner (interface description, section Resets). The bench's receiver keeps tready high and takes one more word after rst_n has fallen. The RTL and the netlists without delays never do, and no constraint bounds the path.
      - The interface description gives the delay for each footprint and says that a receiver not reset by rst_n must take no word within it. The design is unchanged.
-     - make gate-sim, core_reset case at the slow corner, which fails on both footprints and stays in as a listed miss (run r14). Open: no constraint or sign-off check bounds the path.
+     - make gate-sim, core_reset case, which fails at the slow corner on both footprints and, from release 4.2, at the fast corner on the compact footprint, and stays in as a listed miss (runs r14 and r15). Open: no constraint or sign-off check bounds the path.
+   * - R90
+     - high
+     - rst_n pulse shorter than a clk cycle, with no rising clk edge inside it, while a beat waits at the ingress port. The caught request clears the ingress side's core-up flag and is released at the second clk edge, but core_open falls only at the third and the core reset clears core_start some 34 cycles later, so the flag loads 1 again at the third edge. tready is high for one ing_clk cycle about five ing_clk edges after the fall, and the beat taken then is flushed by the core reset, so its occasion is lost.
+     - The core-up flag is loaded again only once core_start has been seen cleared after the request, as the report stream's open flag already waited for the core reset. The report stream and the AXI4-Lite port were not affected.
+     - Control unit testbench, test_short_core_pulses: 384 pulses of 0.1 to 6 ns at 64 phases against clk, spread over 16 phase bins against ing_clk, with the first beat of an occasion waiting from the third ing_clk edge; tready is checked low from that edge until the core is out of reset, and the occasion must come out whole. It failed on 383 of the 384 pulses of release 4.1's RTL and passes on release 4.2's (run r15).

@@ -424,7 +424,7 @@ The IHP macros' fast views are characterized at -55 C, while the standard cells'
 Reference area and timing
 -------------------------
 
-The reference is the common RTL with the sky130 wrappers, synthesized at 85 MHz on ``clk``, 122.88 MHz on ``ing_clk`` and 42.5 MHz on ``axil_clk`` and timed by static timing after the buffering of wide nets, with ideal clocks and no wires (``make ref``, written to ``build/sky130/ref_timing.txt``). The figures below are from run r12, on the RTL of release 3.0, whose 122 clock gates are sky130_fd_sc_hd__sdlclkp_1 cells of the sky130 wrapper. Release 2.0's reference (run r11) had 24,018 cells, 290,210 um2 of cells and +1.420 ns on ``clk`` and +1.567 ns on ``ing_clk``. Release 1.2's reference (run r10) had 24,833 cells, 323,475 um2 of cells and +1.715 ns on ``clk`` and +1.222 ns on ``ing_clk``, release 1.1's (run r09) 24,809 cells, 324,070 um2, +1.546 ns and +1.066 ns, and release 1.0's (run r08) 24,616 cells, 321,176 um2, +1.520 ns and +1.269 ns. The gates replace the load enable multiplexers of the registers behind them, which accounts for the smaller area of release 2.0. Every figure is an estimate, because the SRAMs have typical views only and the netlist has no wires.
+The reference is the common RTL with the sky130 wrappers, synthesized at 85 MHz on ``clk``, 122.88 MHz on ``ing_clk`` and 42.5 MHz on ``axil_clk`` and timed by static timing after the buffering of wide nets, with ideal clocks and no wires (``make ref``, written to ``build/sky130/ref_timing.txt``). The figures below are from run r15, on the RTL of release 4.2, whose 122 clock gates are sky130_fd_sc_hd__sdlclkp_1 cells of the sky130 wrapper. Release 3.0's reference (run r12) had 23,944 cells, 291,805 um2 of cells and +1.453 ns on ``clk`` and +1.591 ns on ``ing_clk``. Release 2.0's reference (run r11) had 24,018 cells, 290,210 um2 of cells and +1.420 ns on ``clk`` and +1.567 ns on ``ing_clk``. Release 1.2's reference (run r10) had 24,833 cells, 323,475 um2 of cells and +1.715 ns on ``clk`` and +1.222 ns on ``ing_clk``, release 1.1's (run r09) 24,809 cells, 324,070 um2, +1.546 ns and +1.066 ns, and release 1.0's (run r08) 24,616 cells, 321,176 um2, +1.520 ns and +1.269 ns. The gates replace the load enable multiplexers of the registers behind them, which accounts for the smaller area of release 2.0. Every figure is an estimate, because the SRAMs have typical views only and the netlist has no wires.
 
 .. list-table::
    :header-rows: 1
@@ -434,14 +434,14 @@ The reference is the common RTL with the sky130 wrappers, synthesized at 85 MHz 
      - sky130 reference (estimate)
      - IHP, for comparison
    * - Standard cells
-     - 23,944
-     - 30,007 (synthesis)
+     - 23,902
+     - 30,080 (synthesis)
    * - Registers
-     - 8,170
-     - 7,779 (synthesis)
+     - 8,171
+     - 7,780 (synthesis)
    * - Cell area
-     - 291,805 um2
-     - 807,722 um2 (routed, sign-off's cell area without fill, run r12)
+     - 291,936 um2
+     - 799,426 um2 on the strip and 802,155 um2 on the compact footprint (routed, sign-off's cell area without fill, run r15)
    * - Macros
      - 12
      - 7
@@ -449,10 +449,10 @@ The reference is the common RTL with the sky130 wrappers, synthesized at 85 MHz 
      - 3,132,984 um2
      - 826,885 um2
    * - Setup slack, ``clk``
-     - +1.453 ns at 85 MHz
-     - +0.278 ns at 140 MHz and +1.432 ns at 120 MHz (sign-off, run r12)
+     - +1.375 ns at 85 MHz
+     - strip +0.330 ns at 140 MHz and +1.484 ns at 120 MHz, compact footprint +0.309 ns and +1.463 ns (sign-off, run r15)
    * - Setup slack, ``ing_clk``
-     - +1.591 ns
+     - +1.467 ns
      -
    * - Setup slack, ``axil_clk``
      - +9.539 ns
@@ -461,7 +461,7 @@ The reference is the common RTL with the sky130 wrappers, synthesized at 85 MHz 
      - +13.598 ns
      -
 
-The reference's macro area is nine 512-word macros at 284,538 um2 and three 256-word macros at 190,713 um2. The IHP figure is the sum of the seven macros' outlines in their LEF views. The reference's cell count includes the buffers added to wide nets before timing (23,913 cells from synthesis). In release 1.2's reference the worst path on ``clk`` ran from the sequencer's job-start register into the chirp generator's increment, and on ``ing_clk`` from the read-pointer synchronizer to ``s_axis_ing_tready`` under its output budget, not through the memories. In release 1.0's reference the worst ``clk`` path ran from ``m_axis_rep_tready`` into the report queue, and a query of the paths through the macros' read outputs, under the same constraints, gave +4.45 ns on the banks and the profile buffer and +4.50 ns on the configuration memory and the queue, for the half cycle from the falling edge. That query was not repeated on later releases, and the worst paths of release 2.0's reference were not traced.
+The reference's macro area is nine 512-word macros at 284,538 um2 and three 256-word macros at 190,713 um2. The IHP figure is the sum of the seven macros' outlines in their LEF views. The reference's cell count includes the buffers added to wide nets before timing (23,794 cells from synthesis). In release 1.2's reference the worst path on ``clk`` ran from the sequencer's job-start register into the chirp generator's increment, and on ``ing_clk`` from the read-pointer synchronizer to ``s_axis_ing_tready`` under its output budget, not through the memories. In release 1.0's reference the worst ``clk`` path ran from ``m_axis_rep_tready`` into the report queue, and a query of the paths through the macros' read outputs, under the same constraints, gave +4.45 ns on the banks and the profile buffer and +4.50 ns on the configuration memory and the queue, for the half cycle from the falling edge. That query was not repeated on later releases, and the worst paths of release 2.0's reference were not traced.
 
 Compact footprint
 -----------------

@@ -1,9 +1,9 @@
 Kelantan-PRACH releases and footprints
 ======================================
 
-Kelantan-PRACH is one flat hard block on IHP SG13G2 with seven SRAM macros, built in two footprints, the strip and a compact outline. Each footprint is laid out once and signed off in two speed grades, 120 MHz and 140 MHz, and main builds and signs off both footprints from the same sources. Synthesis gives 30,007 cells at NUM_LANES = 3, near the requirements' estimate of about 30,000. Every release is one commit of this repository, from which ``make release`` rebuilds the block and signs it off.
+Kelantan-PRACH is one flat hard block on IHP SG13G2 with seven SRAM macros, built in two footprints, the strip and a compact outline. Each footprint is laid out once and signed off in two speed grades, 120 MHz and 140 MHz, and main builds and signs off both footprints from the same sources. Synthesis gives 30,080 cells at NUM_LANES = 3, near the requirements' estimate of about 30,000. Every release is one commit of this repository, from which ``make release`` rebuilds the block and signs it off.
 
-Release 4.1 signs off on both footprints at both grades. Its release run is ``make release`` from a clean clone of commit b83a4a1 with an empty build folder on 8 threads, which took 78 minutes and ended in ``SIGNOFF PASS`` with 31 checks for each of the four configurations under the release bars, every own check passing on both layouts, and the strip's final DEF equal to release 3.0's (run r14). Release 4.0 signs off on both footprints at both grades. Its release run is ``make release`` from a clean clone of commit f0296f7 with an empty build folder on 8 threads. It took 81 minutes and ended in ``SIGNOFF PASS prach: 31 passed``, ``SIGNOFF PASS prach_140: 31 passed``, ``SIGNOFF PASS prach_compact: 31 passed`` and ``SIGNOFF PASS prach_compact_140: 31 passed`` under the release bars, with lock, goals, record and frozen passing. The project's own checks passed on both layouts of the same build (run r13), and in that run the strip's final DEF is release 3.0's byte for byte. Nothing is pending. Release 3.0's own release run, from commit c5cc42f, took 57 minutes (run r12).
+Release 4.2 signs off on both footprints at both grades. ``make signoff`` on its working build ended in ``SIGNOFF PASS`` with 30 checks for each of the four configurations and every own check passing on both layouts, and nothing is pending (run r15). Release 4.1's release run, ``make release`` from a clean clone of commit b83a4a1 with an empty build folder on 8 threads, took 78 minutes and ended in ``SIGNOFF PASS`` with 31 checks for each configuration under the release bars (run r14). Release 4.0's, from commit f0296f7, took 81 minutes (run r13), and release 3.0's, from commit c5cc42f, 57 minutes (run r12).
 
 The specification's limits stand in one file for each footprint and grade. The power goals of 42.0 mW (120 MHz) and 47.0 mW (140 MHz) stand in the project's own configurations.
 
@@ -64,7 +64,7 @@ Releases
 
 The repository carries no tags. A checkout of f0296f7 passes the lock check (run r14), so ``make release`` there rebuilds release 4.0 from that commit's own files, which was last done for release 4.0 itself (run r13). ``git checkout 7bb935d`` and ``make release`` rebuild release 2.0 from that commit's own files, and a checkout of 0238d00, 0fded33 or df25eea rebuilds release 1.2, 1.0 or 1.1 in the same way. The lock now also holds the 140 MHz grade's limits and the compact footprint's, which no commit before release 4.0 has, so the sign-off of every earlier release, release 3.0 included, now fails the lock check. ``signoff lock`` in a checkout of c5cc42f reports the two compact files missing (``LOCK FAIL``), and in checkouts of 7bb935d and 0238d00 the 140 MHz file as well.
 
-Release 3.0's strip is built again on main, and its final DEF equals release 3.0's byte for byte (run r13). The layouts, views and own checks of releases 2.0 and 1.2 were not rebuilt for release 3.0 or 4.0. Release 1.2's were last rebuilt for release 2.0 (run r11). Main still takes three things from earlier commits:
+Main builds release 4.2's layouts of both footprints. Release 3.0's strip was last built for release 4.1, whose release run gave its final DEF byte for byte (run r14). The layouts, views and own checks of releases 2.0 and 1.2 were not rebuilt for release 3.0 or later. Release 1.2's were last rebuilt for release 2.0 (run r11). Main still takes three things from earlier commits:
 
 * release 1.2's power grid DEF, built from 0238d00 itself (``make footprint``, ``flow/release.mk``), because sign-off holds release 3.0's pins, pin order and outline to it,
 * release 1.2's whole chain, built from that commit by ``make metal-check-bad`` to test the metal scripts,
@@ -74,16 +74,16 @@ Footprints
 ----------
 
 .. figure:: layout.png
-   :alt: Layout of release 3.0, the strip
+   :alt: Layout of release 4.2, the strip
 
-   Release 3.0 on the strip, with the 122 clock gates in yellow and the macros' clock buffers in cyan
+   Release 4.2 on the strip, with the 122 clock gates in yellow and the macros' clock buffers in cyan
 
 .. figure:: layout_compact.png
-   :alt: Layout of release 4.1, the compact footprint
+   :alt: Layout of release 4.2, the compact footprint
 
-   Release 4.1 on the compact footprint, with its 123 clock gates in yellow and the macros' clock and tap buffers in cyan
+   Release 4.2 on the compact footprint, with its 123 clock gates in yellow and the macros' clock and tap buffers in cyan
 
-The north row holds banks 0 and 1 from the west and the configuration memory at the east end. The south row holds banks 2 and 3, the profile buffer and the report queue. Every macro's pins face the central band of logic. The first picture shows release 3.0 on the strip (3,598.56 by 899.64 um) and the second release 4.1 on the compact footprint (2,889.60 by 899.64 um), each drawn 1,600 pixels wide from its layout's GDS (``make layout-picture``, ``make compact-layout-picture``). Clock gates are marked yellow, each at the centre of the registers that it clocks, and the buffers that clock the macros ahead of their registers are marked cyan. The README shows both pictures at one scale in doc/layout_small.png, which ``make readme-picture`` generates from these two files alone.
+The north row holds banks 0 and 1 from the west and the configuration memory at the east end. The south row holds banks 2 and 3, the profile buffer and the report queue. Every macro's pins face the central band of logic. The first picture shows release 4.2 on the strip (3,598.56 by 899.64 um) and the second on the compact footprint (2,889.60 by 899.64 um), each drawn 1,600 pixels wide from its layout's GDS (``make layout-picture``, ``make compact-layout-picture``). Clock gates are marked yellow, each at the centre of the registers that it clocks, and the buffers that clock the macros ahead of their registers are marked cyan. The README shows both pictures at one scale in doc/layout_small.png, which ``make readme-picture`` generates from these two files alone.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +100,13 @@ The north row holds banks 0 and 1 from the west and the configuration memory at 
      - 2,889.60 by 899.64 um
      - ``signoff/prach_compact.toml``, ``signoff/prach_compact_140.toml``
      - ``build/handoff/compact/120/``, ``build/handoff/compact/140/``
+
+Release 4.2, the core reset after a short rst_n pulse
+-----------------------------------------------------
+
+Release 4.2 keeps the ingress port closed after an rst_n pulse shorter than a clk cycle from the third ing_clk edge after the fall until the core is out of reset, as the interface description's step table states. Release 4.1 reopened s_axis_ing_tready for one ing_clk cycle about five ing_clk edges after such a pulse, because the ingress side's core-up flag was loaded again from core_start and core_open before either had fallen, and the beat taken in that cycle was lost with its occasion (design review, R90; run r15). The flag now waits until the core reset has cleared core_start after the request. The control unit testbench sends 384 such pulses over the phases of both clocks with a beat waiting at the port (``make control-unit``), and it fails on release 4.1's ingress unit (``make control-unit-bad``).
+
+Both footprints are new layouts of the new netlist from the unchanged scripts, with release 4.1's pins, outlines, grids and feed points. The strip therefore no longer keeps release 3.0's layout. The four configurations sign off with +1.484 ns and 39.32 mW (strip, 120 MHz), +0.330 ns and 45.72 mW (strip, 140 MHz), +1.463 ns and 39.47 mW (compact, 120 MHz) and +0.309 ns and 45.90 mW (compact, 140 MHz), against release 4.1's +1.432, 39.89, +0.278, 46.39, +1.508, 39.76, +0.526 and 46.24. In the gate-level simulation the fall of m_axis_rep_tvalid after rst_n takes up to 7.0 ns on the new compact layout, against 5.4 ns before, and its core reset case now fails at the fast corner there too (design review, R89).
 
 Release 4.1, the compact footprint's pins and placement
 -------------------------------------------------------
@@ -160,19 +167,19 @@ The README gives the targets against the results of each configuration's sign-of
      - Compact, 120 MHz
      - Compact, 140 MHz
    * - Hold
-     - +0.131 ns (func, fast corner), +0.132 ns in shift
+     - +0.127 ns (func, fast corner), +0.132 ns in shift
      - the same layout
-     - +0.133 ns (func, fast corner), +0.132 ns in shift (run r14)
+     - +0.128 ns (func, fast corner), +0.136 ns in shift
      - the same layout
    * - Power by kind
-     - clock 10.18 mW, registers 22.94 mW
-     - clock 11.82 mW, registers 26.68 mW
-     - clock 9.87 mW, registers 22.86 mW
-     - clock 11.47 mW, registers 26.59 mW
+     - clock 9.72 mW, registers 22.84 mW
+     - clock 11.29 mW, registers 26.57 mW
+     - clock 9.77 mW, registers 22.80 mW
+     - clock 11.35 mW, registers 26.52 mW
    * - Port budgets
-     - sdc and clocks checks pass, port skew 0.144 ns
+     - sdc and clocks checks pass, port skew 0.110 ns in shift mode and at most 0.082 ns in functional mode
      - the same
-     - sdc and clocks checks pass, port skew 0.108 ns in shift mode and at most 0.049 ns in functional mode
+     - sdc and clocks checks pass, port skew 0.084 ns in shift mode and at most 0.052 ns in functional mode
      - the same
    * - Outline and pins
      - pins, their order and the outline equal to release 1.2's (frozen check)
@@ -180,9 +187,9 @@ The README gives the targets against the results of each configuration's sign-of
      - 2,599,600 um2, port list and each edge's pin order equal to the strip's (frozen check)
      - the same layout
    * - Utilization
-     - first placement measured by ``flow/check_floorplan.tcl``, 52.1% after routing
+     - first placement measured by ``flow/check_floorplan.tcl``, 51.8% after routing
      - the same layout
-     - 64.6% after routing
+     - 64.7% after routing
      - the same layout
    * - Layers
      - routing check
@@ -196,18 +203,18 @@ The README gives the targets against the results of each configuration's sign-of
      - the same straps
    * - Current density
      -
-     - VSS Metal1 (``make current-density``), vias held per cut
+     - VDD Metal1 (``make current-density``), vias held per cut
      -
-     - VDD Metal1, vias held per cut
+     - VSS Metal1, vias held per cut
    * - Update latency
      - ``make target-check``
      - the same RTL
      - the same RTL
      - the same RTL
    * - Forwarding loop
-     - on the loop's endpoints (``make target-check``)
-     - the same check at 7.143 ns
-     -
+     - on the loop's endpoints, ``make forward-loop CLK_PERIOD_NS=8.333`` (run r15)
+     - the same check at 7.143 ns (``make target-check``)
+     - ``make compact-forward-loop CLK_PERIOD_NS=8.333`` (run r15)
      - ``make compact-target-check``
    * - One root on both antennas
      - bench workload run
@@ -215,7 +222,7 @@ The README gives the targets against the results of each configuration's sign-of
      - the same
      - the same
    * - Size
-     - 7,779 registers and 122 clock gates after synthesis, 29,259 logic cells (sign-off's count), NUM_LANES = 3
+     - 7,780 registers and 122 clock gates after synthesis, 29,378 logic cells (sign-off's count), NUM_LANES = 3
      - the same netlist
      - the same netlist, and a copy of the core clock gate that the layout adds for the profile buffer
      - the same
@@ -231,11 +238,11 @@ The README gives the targets against the results of each configuration's sign-of
      - the same
    * - DRC, LVS
      - main rules
-     - the same GDS, and 0 markers in the kit's extra rules, run once (run r12)
+     - the same GDS; the kit's extra rules gave 0 markers on release 3.0's GDS (run r12) and were not run on release 4.2's
      - main rules
-     - the same GDS; the kit's extra rules gave 0 markers on release 4.0's GDS (run r13) and were not run on release 4.1's
+     - the same GDS; the kit's extra rules gave 0 markers on release 4.0's GDS (run r13) and were not run on release 4.1's or 4.2's
    * - Bench
-     - 12 runs pass, 99.92% of lines and 99.53% of branches, 30 of 30 mutants caught (control 20 of 20)
+     - 12 runs pass, 99.92% of lines and 99.53% of branches, 30 of 30 mutants caught (control 20 of 20), the same in all four
      - 12 runs pass at 7.143 ns
      - the same bench and figures
      - the same
@@ -245,9 +252,9 @@ The README gives the targets against the results of each configuration's sign-of
      - the same RTL
      - the same RTL
    * - Spare cells, release 1.1's rules, within about 150 um of every cell
-     - 907 cells in 84 clusters, 67 of them with a flip-flop, farthest standard cell 139.0 um from a cluster (``make spare-check``)
+     - 908 cells in 85 clusters, farthest standard cell 134.4 um from a cluster (``make spare-check``)
      - the same layout
-     - 772 cells in 72 clusters, farthest standard cell 136.8 um from a cluster (``make compact-spare-check``, run r14)
+     - 738 cells in 69 clusters, farthest standard cell 141.7 um from a cluster (``make compact-spare-check``)
      - the same layout
 
 Open items
@@ -256,17 +263,17 @@ Open items
 * The starting utilization is 50.6%, below the requirements' 52%, because the outline sized for 52% at the RTL freeze is now the chip's footprint. The floorplan check therefore holds only its upper bound.
 * The retimed paths keep 0.2 to 0.35 ns after routing at 140 MHz, short of the 0.5 ns at placement that the plan asked, because synthesis spends the freed time as area. The first layout without the retiming also closed 140 MHz (run r12).
 * The macros' cycle time is not in their views, so the 140 MHz grade rests on their access time alone.
-* The current density check reads the technology LEF's via limits per cut, as the kit's process specification gives them (section Maximum Current Densities, in mA per via). It also reports the reading per square micron of cut area, at which the rail via stacks would stand at 1.21 times their limit on the strip and 1.05 times on the compact footprint.
+* The current density check reads the technology LEF's via limits per cut, as the kit's process specification gives them (section Maximum Current Densities, in mA per via). It also reports the reading per square micron of cut area, at which the rail via stacks stand at 0.99 of their limit on the strip and 1.21 times it on the compact footprint (run r15).
 * The compact footprint departs from the requirements' 4:1 outline and 52% utilization, which stay the strip's (design review, R58).
 * The discard of the ingress FIFO after rst_n falls was measured on the RTL alone, 4 to 6 clk edges at 120 MHz and 5 to 7 at 140 MHz. At 120 MHz the delays of a routed block can bring it one edge later (design review, R37; run r14).
 * The bank ports' in-flight table and sums (about 3.3 mW at 120 MHz) stay on their clock. They load every cycle, and a load condition would change their content against release 1.2 (design review, R29).
 * The sign-off testbench is held as at release 1.2. One draw of mutants during release 2.0's work left a survivor, the configuration memory's read enable stuck at 1, which no port of the block can show, and the control unit testbench now catches it (``make control-unit-bad``).
 * The saturation and the SATURATED bit are tested only by the project's saturation case, which deposits counter values from the testbench, and by the control unit testbench.
 * The enables of three report queue gates take a term that falls without a clock edge when a core reset request closes the stream (design review, R31).
-* In the gate-level simulation with delays the bench's core reset case fails at the slow corner on both footprints. m_axis_rep_tvalid falls 6.0 ns (strip) and 5.4 ns (compact) after rst_n, through gates alone, and the bench takes one more word where rst_n falls 4.4 ns before a clk edge. The interface description gives the delay, and no constraint bounds the path (design review, R89; run r14).
-* The gate-level simulation runs on the nominal delays of each corner, without sign-off's derates, and outside CI (run r14).
+* In the gate-level simulation with delays the bench's core reset case fails at the slow corner on both footprints and at the fast corner on the compact footprint. m_axis_rep_tvalid falls up to 5.8 ns (strip) and 7.0 ns (compact) after rst_n, through gates alone, and the bench takes one more word after the fall. The interface description gives the delay, and no constraint bounds the path (design review, R89; run r15).
+* The gate-level simulation runs on the nominal delays of each corner, without sign-off's derates, and outside CI (runs r14 and r15).
 * The chip's TopMetal2 feed points are assumed.
-* The kit's extra DRC rules run only outside the release bars (runs r12 and r13, no marker on either footprint).
+* The kit's extra DRC rules run only outside the release bars (runs r12 and r13, no marker on either footprint), and were not run on release 4.1's or 4.2's GDS.
 * The SPEF views scale one extraction per corner, and the Liberty clock-to-output arcs carry no derate.
 * The spare flip-flops are not in a scan chain, and some clusters have none (specification, section Spare cells).
 

@@ -307,7 +307,7 @@ axil_clk_out        port axil_clk_out    16.667 ns    forwarded axil_clk
 
 The divider is a toggle register and a clock gate in prach_clock_div, followed by a buffer on which axil_clk is defined. It is reset only while both rst_n and s_axil_aresetn are asserted, so a core reset alone leaves axil_clk running. Paths between clk and axil_clk are ordinary synchronous paths of one core period. The AXI4-Lite slave registers its requests in axil_clk, and the core side serves them. An AXI4-Lite reset abandons the request in service. The core side finishes it and then passes through its down state, and the bus side takes no new request before that, so that a new request cannot overwrite the request registers and take the answer of the old one. The ingress FIFO is the only crossing between ing_clk and clk: Gray-coded pointers through two-stage synchronizers, and data words that are read only after their pointer has been synchronized.
 
-Each domain has its own reset, asserted asynchronously and released through prach_reset_sync on its own clock. The core reset is applied in two steps by prach_core_reset, so that no port takes a transfer into logic in reset. rst_n is caught on its falling edge, whatever its length, and first closes the ports. The report stream closes at once, because its receiver is reset by the same port: tvalid falls with the caught request, without a clock edge, and the words waiting in the queue are dropped by the core reset. The ingress unit drops tready through its synchronizer, and the AXI4-Lite slave stops taking transactions. The core runs on meanwhile, so a transaction already taken is answered with its normal response. The ingress link drops as soon as the ingress side has seen the core close, which clears the FIFO 4 to 6 core cycles after rst_n falls at 120 MHz and 5 to 7 at 140 MHz, so beats still in the FIFO are discarded unread and are not counted. The core reset itself follows 34 or 35 core cycles after rst_n falls, and is released 38 or 39 core cycles after rst_n rises, the spread being the synchronizers' resolution. The report stream opens again only after the core reset, so that after a pulse of any length the receiver sees no word from before it and every report whole. The ingress side's core-up flag and the stream's open flag are cleared by the caught request itself, so tvalid is low while rst_n is asserted, even before clk runs, and tready from the third ing_clk edge after rst_n falls, so tready can still be high while ing_clk is stopped. The delay line has no reset, so at power-up rst_n must be held low for at least 40 core cycles while clk runs. Where one domain's reset clears state that another domain reads, the reader sees that reset through its own synchronizer and ignores the state while it is set. Registers that carry request data across domains have no reset, so an asynchronous assertion cannot tear an address or data word that the other side is sampling. The FIFO and the pending antenna halves are cleared when either the ingress or the core side is reset, because the pointers are only consistent together. Every port holds its ready or valid signal low while the logic behind it, in any domain, is in reset. In test_mode the synchronizers of the resets are bypassed and the reset ports act directly, and test_mode switches the ingress domain to clk through prach_clock_mux and opens the divider's gate, so every register runs on clk.
+Each domain has its own reset, asserted asynchronously and released through prach_reset_sync on its own clock. The core reset is applied in two steps by prach_core_reset, so that no port takes a transfer into logic in reset. rst_n is caught on its falling edge, whatever its length, and first closes the ports. The report stream closes at once, because its receiver is reset by the same port: tvalid falls with the caught request, without a clock edge, and the words waiting in the queue are dropped by the core reset. The ingress unit drops tready through its synchronizer, and the AXI4-Lite slave stops taking transactions. The core runs on meanwhile, so a transaction already taken is answered with its normal response. The ingress link drops as soon as the ingress side has seen the core close, which clears the FIFO 4 to 6 core cycles after rst_n falls at 120 MHz and 5 to 7 at 140 MHz, so beats still in the FIFO are discarded unread and are not counted. The core reset itself follows 34 or 35 core cycles after rst_n falls, and is released 38 or 39 core cycles after rst_n rises, the spread being the synchronizers' resolution. The report stream opens again only after the core reset, so that after a pulse of any length the receiver sees no word from before it and every report whole. The ingress side's core-up flag and the stream's open flag are cleared by the caught request itself, so tvalid is low while rst_n is asserted, even before clk runs, and tready from the third ing_clk edge after rst_n falls, so tready can still be high while ing_clk is stopped. Neither flag is set again before the core reset has come, so a pulse shorter than a clk cycle reopens neither port early. The delay line has no reset, so at power-up rst_n must be held low for at least 40 core cycles while clk runs. Where one domain's reset clears state that another domain reads, the reader sees that reset through its own synchronizer and ignores the state while it is set. Registers that carry request data across domains have no reset, so an asynchronous assertion cannot tear an address or data word that the other side is sampling. The FIFO and the pending antenna halves are cleared when either the ingress or the core side is reset, because the pointers are only consistent together. Every port holds its ready or valid signal low while the logic behind it, in any domain, is in reset. In test_mode the synchronizers of the resets are bypassed and the reset ports act directly, and test_mode switches the ingress domain to clk through prach_clock_mux and opens the divider's gate, so every register runs on clk.
 
 Memories
 --------
