@@ -98,6 +98,11 @@ Current density stands at 0.380 of the limit on the strip (VDD Metal1, a registe
 
 ``make checks-bad`` passed as a whole on this build in 6 minutes. Each of its 43 bad inputs was rejected with its message, and the control unit testbench's new bad copy was run at once with ``make control-unit-bad`` after it was added.
 
+Extra DRC rules
+---------------
+
+The kit's extra rules were run on the working build's GDS of both footprints through the sign-off command, with ``[decks] extra_rules = true`` in copies of the 140 MHz configurations outside the repository (``signoff run ... --only drc``, 7 threads each, side by side). Both passed all 862 rules with no marker, in 33 minutes (strip) and 27 minutes (compact). The release run's layouts are the same files (section Release run).
+
 Gate-level simulation with delays
 ---------------------------------
 
@@ -122,10 +127,29 @@ compact    fast    other three  0                   pass
 
 Release 4.1's runs had the same failure at the slow corner on both footprints and passed at the fast corner. The path is R89's, from rst_n through the request synchronizer's reset and bypass to the report stream's valid. In the flow's timing with its own extraction and the reset arcs enabled (``report_checks -unconstrained -from rst_n -to m_axis_rep_tvalid`` on each post-route database, in a session of its own for this record), it takes 5.77 ns on the strip and 6.96 ns on the compact footprint at the slow corner, against 5.97 and 5.37 ns in release 4.1, and 2.29 and 2.74 ns at the fast corner. On the compact footprint the request net crosses the die through a chain of 29 slew-repair buffers from the core reset unit to the report queue. The interface description gives the new figures.
 
+Release run
+-----------
+
+The release run is ``make release`` from a clean clone of commit ca58bb2 with an empty build folder, on 8 threads. In 34 minutes (02:46 to 03:20) it built both layouts, release 1.2's power grid DEF from its commit, the sky130 reference and the hand-off views of both grades on both footprints, read each view back, ran the four configurations two at a time under the release bars, and then every own check on the strip's layout and the layout checks on the compact one:
+
+::
+
+   SIGNOFF PASS prach: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS prach_140: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS prach_compact: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS prach_compact_140: 31 passed; not applicable: rebuilt, levels, faults
+
+   build/prach/eco.def       SHA-1 e51b144e3dc241366f9d7bf9194c0eb7c1b17176
+   build/prach/final.def     SHA-1 d8da3ec3bfa99b0424490c35ce248aa8265ed32a
+   build/compact/eco.def     SHA-1 66fb616ee10b8cd6d9f157e752962e99f31e3e1c
+   build/compact/final.def   SHA-1 5404c059cc32e162183637e9d9404915d403ec0d
+
+Lock, goals, frozen and record passed in all four, and nothing was pending. Each DEF equals the working build's that the ``--record`` runs, the gate-level simulation and the extra DRC rules read, so the record check found each configuration's figures equal to ``runs/signoff.csv``. The own checks gave the figures of section Sign-off again, among them current density 0.380 and 0.486 of the limit and the control unit testbench with its 384 short pulses. After the release run, ``make checks-bad`` was run as a whole on its build and passed in 6 minutes: each of its 44 bad inputs, the control unit testbench's copy of the ingress unit among them, was rejected with its message. CI (``env HOME= ./.ci/run``) passed 6 of 6 on a clean clone of the same commit in 9 minutes.
+
 What was skipped, and what would come next
 ------------------------------------------
 
 * The fall of m_axis_rep_tvalid after rst_n is still bounded by no constraint, and on the compact footprint it now takes up to 6.96 ns. The gate-level core reset case fails at the slow corner on both footprints and at the fast corner on the compact one, where the fall takes 2.74 ns against the strip's 2.29 ns (design review, R89). The bench's phase of rst_n against the block's clk edge was not measured in these runs. Next would be a maximum delay on the request net in the constraints, so that the repair buffers it as one net, or a registered close of the stream.
 * The new layouts were not compared with an ECO on release 4.1's databases. The strip's layout, unchanged since release 3.0, is replaced.
 * The gate-level simulation runs without sign-off's derates and outside CI, and the discard of the ingress FIFO was not measured in it.
-* Carried over: the compact outline departs from the requirements' 4:1 outline and 52% utilization (design review, R58, R81); the region of the compact sequencer is a chosen box; the kit's extra DRC rules were not run on this GDS; the chip's router was not tried on the south pins; the macros' cycle time is not in their views; the chip's TopMetal2 feed points are assumed; the SPEF views scale one extraction per corner; the Liberty clock-to-output arcs carry no derate; the spare flip-flops are not in a scan chain.
+* Carried over: the compact outline departs from the requirements' 4:1 outline and 52% utilization (design review, R58, R81); the region of the compact sequencer is a chosen box; the chip's router was not tried on the south pins; the macros' cycle time is not in their views; the chip's TopMetal2 feed points are assumed; the SPEF views scale one extraction per corner; the Liberty clock-to-output arcs carry no derate; the spare flip-flops are not in a scan chain.

@@ -141,3 +141,12 @@ Each row is one run of the flow on the full design (eight cells, NUM_LANES = 3, 
      - 0 (global route)
      - 0
      - 1,624,762
+   * - r15_release_4_2.rst
+     - ca58bb2
+     - release 4.2: the core-up mend after short rst_n pulses, new layouts of both footprints, all four configurations signed off (all checks pass, strip 45.7 and 39.3 mW, compact 45.9 and 39.5 mW)
+     - strip +0.330 (140 MHz), +1.484 (120 MHz); compact +0.309, +1.463
+     - 0.00
+     - strip +0.127, compact +0.128
+     - 0 (global route)
+     - 0
+     - 1,626,311 (strip), 1,629,040 (compact)

@@ -2,7 +2,7 @@
 
 Kelantan-PRACH is a short-format PRACH preamble detector for eight cells (four sectors of two carriers) with two receive antennas each. It accumulates the repeated symbols of each occasion in four SRAM banks, correlates the sum against up to four Zadoff-Chu roots per cell at all 139 cyclic delays in three correlator lanes, and reports each detected preamble with its timing advance and power on an AXI4-Stream. It is implemented on IHP SG13G2 as one flat hard block with seven SRAM macros, in two footprints, the strip and a compact outline, each laid out once and signed off in two speed grades, 120 MHz and 140 MHz. The same SystemVerilog is synthesized on sky130 at 85 MHz as the reference.
 
-Release 4.2 signs off on both footprints at both grades, and nothing is pending (run r15). It keeps the ingress port closed after an rst_n pulse shorter than a clk cycle until the core is out of reset, where release 4.1 reopened it for one cycle and lost the beat taken then, and it lays out both footprints anew. Each release's content and both footprints are described in [Kelantan-PRACH releases and footprints](doc/releases.rst).
+Release 4.2 signs off on both footprints at both grades under the release bars, and nothing is pending (run r15). It keeps the ingress port closed after an rst_n pulse shorter than a clk cycle until the core is out of reset, where release 4.1 reopened it for one cycle and lost the beat taken then, and it lays out both footprints anew. Each release's content and both footprints are described in [Kelantan-PRACH releases and footprints](doc/releases.rst).
 
 ![The strip above the compact footprint, both of release 4.2, at one scale](doc/layout_small.png)
 
@@ -50,6 +50,7 @@ Releases are named by their commit, and the repository carries no tags.
 | 3.0 | c5cc42f | [r12](runs/r12_release_3_0.rst) | the 140 MHz grade beside 120 MHz, on a new layout |
 | 4.0 | f0296f7 | [r13](runs/r13_release_4_0.rst) | the compact footprint beside the strip |
 | 4.1 | b83a4a1 | [r14](runs/r14_release_4_1.rst) | the compact footprint's south pins at the strip's pitch on each layer, its sequencer placed in a region, a gate-level simulation with delays |
+| 4.2 | ca58bb2 | [r15](runs/r15_release_4_2.rst) | the ingress port kept closed after an rst_n pulse shorter than a clk cycle, on new layouts of both footprints |
 
 ## Commands
 
@@ -75,6 +76,7 @@ The sign-off command `signoff` is a tool that the project needs. It is installed
 | `make ci` | what CI runs through `.ci/run` |
 | `make readme-picture` | the picture above, from the two full-size pictures |
 | `make gate-sim` | the routed netlists of both footprints with their delays at the slow and fast corners, outside CI |
+| `make metal-patch`, `metal-change`, `metal-masks`, `metal-timing` | the metal-only ECO scripts of release 1.2 (`flow/metal.mk`, `flow/metal_*`, with release 1.1's `flow/eco_patch.py`) on release 1.2's chain, built from its commit 0238d00; `make metal-check-bad`, part of `make checks-bad`, runs them on bad inputs, and neither `make signoff` nor CI runs them |
 | `make compact-pin-list` | doc/compact_pins.rst, every compact pin's layer and place, from the final DEF |
 
 Kelantan-PRACH releases and footprints, section Commands, describes each target in full.
