@@ -33,7 +33,7 @@ $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v &: $(OUT)/global_route.odb flow
 	$(LAYOUT_ENV) $(call pnr_run,flow/route.tcl,$(OUT)/route.log)
 
 # timing repair on the routed database with extracted wires, and the hand-off reads its result
-$(OUT)/eco.odb $(OUT)/eco.def $(OUT)/eco.v &: $(OUT)/final.odb flow/eco.tcl flow/report_endpoints.tcl \
+$(OUT)/eco.odb $(OUT)/eco.def $(OUT)/eco.v &: $(OUT)/final.odb flow/eco.tcl flow/eco_steps.tcl flow/report_endpoints.tcl \
     flow/extraction.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT)
 	$(LAYOUT_ENV) $(call pnr_run,flow/eco.tcl,$(OUT)/eco.log)
 
