@@ -208,7 +208,7 @@ SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 
 SIGNOFF_FLAGS ?=
 
-signoff: gds eco compact-gds compact-eco footprint ref handoff
+signoff: gds reset-eco compact-gds compact-reset-eco footprint ref handoff
 	$(MAKE) signoff-runs
 	$(MAKE) own-checks
 	$(MAKE) compact-layout-checks

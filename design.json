@@ -91,7 +91,8 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/prach_func.sdc"
+      "constraints/prach_func.sdc",
+      "constraints/prach_reset_path.sdc"
     ]
   },
   "goal": {

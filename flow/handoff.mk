@@ -7,7 +7,7 @@ HANDOFF ?= $(HANDOFF_ROOT)/140
 HANDOFF_TOP := prach_top
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
-HANDOFF_DB ?= $(OUT)/eco.odb
+HANDOFF_DB ?= $(OUT)/reset_eco.odb
 
 # libraries of each corner, SRAMs included (their fast views are characterized at -55 C)
 IHP_TYP_LIBS := $(IHP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -31,7 +31,9 @@ HANDOFF_LIB := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(HANDOFF_TOP)_$(c
 HANDOFF_VIEWS := $(HANDOFF_ABSTRACT) $(HANDOFF_SDC) $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF)/$(HANDOFF_TOP).gds
 HANDOFF_NOMINAL_SPEF := $(HANDOFF)/run/$(HANDOFF_TOP)_nominal.spef
 VIEW_SDC := $(HANDOFF)/run/prach_func_views.sdc
-handoff_sdc_func = $(SDC_FUNC)
+# the functional mode's constraints in one file: the committed constraints, then the reset path's bounds
+HANDOFF_SDC_FUNC := $(HANDOFF)/run/prach_func_committed.sdc
+handoff_sdc_func = $(HANDOFF_SDC_FUNC)
 handoff_sdc_shift = $(SDC_SHIFT)
 
 HANDOFF_ENV = $(IHP_ENV) HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(HANDOFF_DB)
@@ -41,8 +43,8 @@ handoff: $(foreach grade,$(HANDOFF_GRADES),handoff-$(grade)) $(if $(FOOTPRINT),,
 
 # The layout is never rebuilt here, because the grade's period would reach its stages.
 handoff-%:
-	$(MAKE) --no-print-directory -q $(HANDOFF_DB) $(OUT)/eco.gds \
-	    || (echo "the layout in $(OUT) is not up to date: make gds eco first"; exit 1)
+	$(MAKE) --no-print-directory -q $(HANDOFF_DB) $(OUT)/reset_eco.gds \
+	    || (echo "the layout in $(OUT) is not up to date: make gds reset-eco first"; exit 1)
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_ROOT)/$* CLK_PERIOD_NS=$(handoff_period_$*)
 
 handoff-views: $(HANDOFF)/views.txt sdc-check view-check
@@ -65,15 +67,19 @@ $(HANDOFF)/$(HANDOFF_TOP)_%.spef: $(HANDOFF_NOMINAL_SPEF) flow/scale_spef.py
 # Each mode's constraints are written out as read, with the port budgets resolved to their
 # reference registers, and the reasons of the exceptions taken from the committed comments.
 $(HANDOFF)/$(HANDOFF_TOP)_%.sdc: $(HANDOFF_DB) $(HANDOFF)/$(HANDOFF_TOP)_slow_1p08V_125C.spef flow/handoff.tcl \
-    flow/sdc_reasons.py $(SDC_FUNC) $(SDC_SHIFT)
+    flow/sdc_reasons.py $(HANDOFF_SDC_FUNC) $(SDC_SHIFT)
 	$(HANDOFF_ENV) HANDOFF_SESSION=sdc HANDOFF_LIB_FILES="$(IHP_LIBS)" \
 	    HANDOFF_SPEF=$(HANDOFF)/$(HANDOFF_TOP)_slow_1p08V_125C.spef HANDOFF_SDC_IN=$(handoff_sdc_$*) \
 	    HANDOFF_SDC_OUT=$(HANDOFF)/run/$(HANDOFF_TOP)_$*_written.sdc \
 	    $(call pnr_run,flow/handoff.tcl,$(HANDOFF)/run/sdc_$*.log)
 	CLK_PERIOD_NS=$(CLK_PERIOD_NS) python3 flow/sdc_reasons.py $(HANDOFF)/run/$(HANDOFF_TOP)_$*_written.sdc $(handoff_sdc_$*) $@
 
+$(HANDOFF_SDC_FUNC): $(SDC_FUNC) $(SDC_RESET_PATH)
+	mkdir -p $(dir $@)
+	cat $^ > $@
+
 # constraints of the timing views, without the port driving cell
-$(VIEW_SDC): $(SDC_FUNC)
+$(VIEW_SDC): $(HANDOFF_SDC_FUNC)
 	mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -83,7 +89,7 @@ $(HANDOFF)/$(HANDOFF_TOP)_%.lib: $(HANDOFF_DB) $(HANDOFF)/$(HANDOFF_TOP)_%.spef 
 	    HANDOFF_SPEF=$(HANDOFF)/$(HANDOFF_TOP)_$*.spef VIEW_SDC_FILE=$(VIEW_SDC) \
 	    $(call pnr_run,flow/handoff.tcl,$(HANDOFF)/run/$*.log)
 
-$(HANDOFF)/$(HANDOFF_TOP).gds: $(OUT)/eco.gds
+$(HANDOFF)/$(HANDOFF_TOP).gds: $(OUT)/reset_eco.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 	cmp $< $@

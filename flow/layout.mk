@@ -1,17 +1,20 @@
 SDC_SHIFT := constraints/prach_shift.sdc
+# read after SDC_FUNC in the functional mode from the reset-path ECO on
+SDC_RESET_PATH := constraints/prach_reset_path.sdc
 IHP_FAST_LIBS := $(IHP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(foreach macro,$(IHP_MACROS),$(IHP_SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
 
 LAYOUT_ENV = $(IHP_ENV) FAST_LIB_FILES="$(IHP_FAST_LIBS)" SHIFT_SDC_FILE=$(SDC_SHIFT)
 
-.PHONY: stitch cts global-route route eco gds check-scan layout-picture
+.PHONY: stitch cts global-route route eco reset-eco gds check-scan layout-picture
 
 stitch: $(OUT)/stitch.odb
 cts: $(OUT)/cts.odb $(OUT)/clock_cts.txt
 global-route: $(OUT)/global_route.odb
 route: $(OUT)/final.odb $(OUT)/clock_final.txt
 eco: $(OUT)/eco.odb $(OUT)/clock_eco.txt
-gds: $(OUT)/eco.gds
+reset-eco: $(OUT)/reset_eco.odb $(OUT)/clock_reset_eco.txt
+gds: $(OUT)/reset_eco.gds
 
 $(OUT)/stitch.odb $(OUT)/stitch.def &: $(OUT)/place.odb flow/scan_stitch.tcl $(FLOW_SETTINGS) $(SDC_FUNC)
 	$(LAYOUT_ENV) $(call pnr_run,flow/scan_stitch.tcl,$(OUT)/stitch.log)
@@ -37,6 +40,11 @@ $(OUT)/eco.odb $(OUT)/eco.def $(OUT)/eco.v &: $(OUT)/final.odb flow/eco.tcl flow
     flow/extraction.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT)
 	$(LAYOUT_ENV) $(call pnr_run,flow/eco.tcl,$(OUT)/eco.log)
 
+# the reset-path ECO: the bounds on the fall of m_axis_rep_tvalid after rst_n, on the timing ECO's result
+$(OUT)/reset_eco.odb $(OUT)/reset_eco.def $(OUT)/reset_eco.v &: $(OUT)/eco.odb flow/reset_eco.tcl flow/eco_steps.tcl \
+    flow/extraction.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_RESET_PATH)
+	$(LAYOUT_ENV) RESET_PATH_SDC=$(SDC_RESET_PATH) $(call pnr_run,flow/reset_eco.tcl,$(OUT)/reset_eco.log)
+
 # setup at both grades' periods on the global routes, by cause, to judge a layout before detailed routing
 .PHONY: route-grades
 route-grades: $(OUT)/global_route_grades.txt
@@ -45,7 +53,7 @@ $(OUT)/global_route_grades.txt: $(OUT)/global_route.odb flow/route_grades.tcl fl
 	$(LAYOUT_ENV) $(call pnr_run,flow/route_grades.tcl,$(OUT)/route_grades.log)
 
 # endpoints and layer usage of any routed database, for the run records; it rebuilds nothing
-REPORT_DB ?= $(OUT)/eco.odb
+REPORT_DB ?= $(OUT)/reset_eco.odb
 .PHONY: report-layout
 report-layout:
 	$(LAYOUT_ENV) REPORT_DB=$(REPORT_DB) $(call pnr_run,flow/report_layout.tcl,$(OUT)/report_layout.log)
@@ -61,18 +69,18 @@ report-grade:
 IHP_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
     $(foreach macro,$(IHP_MACROS),$(IHP_SRAM)/gds/$(macro).gds)
 
-$(OUT)/eco.gds: $(OUT)/eco.def flow/gds.py
+$(OUT)/reset_eco.gds: $(OUT)/reset_eco.def flow/gds.py
 	TOP=prach_top KLAYOUT_TECH=$(IHP_PLATFORM)/sg13g2.lyt LAYER_MAP=$(IHP_PLATFORM)/sg13g2.map \
-	    LEF_FILES="$(IHP_LEFS)" GDS_FILES="$(IHP_GDS)" DEF_FILE=$(OUT)/eco.def GDS_OUT=$@ \
+	    LEF_FILES="$(IHP_LEFS)" GDS_FILES="$(IHP_GDS)" DEF_FILE=$(OUT)/reset_eco.def GDS_OUT=$@ \
 	    klayout -zz -r flow/gds.py > $(OUT)/gds.log 2>&1 || (tail -20 $(OUT)/gds.log; exit 1)
 
-layout-picture: $(OUT)/eco.png
+layout-picture: $(OUT)/reset_eco.png
 
 # the whole block, with the clock gates in yellow and the macros' clock buffers in cyan
-$(OUT)/eco.png: $(OUT)/eco.gds $(OUT)/eco.def flow/picture.py
+$(OUT)/reset_eco.png: $(OUT)/reset_eco.gds $(OUT)/reset_eco.def flow/picture.py
 	awk '/PLACED/ && ($$3 == "sg13g2_slgcp_1" || $$2 ~ /^u_[a-z0-9]+_clock_(buffer|tap)/) {kind = $$3 == "sg13g2_slgcp_1" ? "gate" : "macro_clock"; \
 	    for (i = 1; i <= NF; i++) if ($$i == "(") {print kind, $$(i + 1) / 1000 + 3, $$(i + 2) / 1000 + 1.9; break}}' \
-	    $(OUT)/eco.def > $(OUT)/gates.txt
+	    $(OUT)/reset_eco.def > $(OUT)/gates.txt
 	PICTURE_GDS=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1600 PICTURE_MARKS=$(abspath $(OUT)/gates.txt) \
 	    LAYER_PROPERTIES=$(IHP_PLATFORM)/sg13g2.lyp PICTURE_LAYERS="189/4 10/0 30/0 50/0 67/0 126/0" \
 	    klayout -zz -r flow/picture.py > $(OUT)/picture.log 2>&1 || (tail -20 $(OUT)/picture.log; exit 1)
@@ -86,6 +94,6 @@ doc/layout_small.png: doc/layout.png doc/layout_compact.png flow/readme_picture.
 
 # the compact footprint's pins for the integration notes, from its final DEF: make compact-pin-list
 .PHONY: pin-list
-pin-list: $(OUT)/eco.def flow/pin_list.py flow/pin_table.py
+pin-list: $(OUT)/reset_eco.def flow/pin_list.py flow/pin_table.py
 	test "$(FOOTPRINT)" = compact || (echo "pin-list is written for the compact footprint: make compact-pin-list"; exit 1)
 	python3 flow/pin_list.py "Compact footprint pins" $< > doc/compact_pins.rst

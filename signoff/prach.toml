@@ -9,7 +9,7 @@ max = 42.0
 
 [[mode]]
 name = "func"
-sdc = ["constraints/prach_func.sdc"]
+sdc = ["constraints/prach_func.sdc", "constraints/prach_reset_path.sdc"]
 vars = { CLK_PERIOD_NS = "8.333" }
 
 [[mode]]

@@ -10,7 +10,7 @@ max = 47.0
 
 [[mode]]
 name = "func"
-sdc = ["constraints/prach_func.sdc"]
+sdc = ["constraints/prach_func.sdc", "constraints/prach_reset_path.sdc"]
 vars = { CLK_PERIOD_NS = "7.143" }
 
 [[mode]]

@@ -6,8 +6,8 @@ layout = "build/prach"
 
 [files]
 synth = "$layout/synth.v"
-def = "$layout/eco.def"
-gds = "$layout/eco.gds"
+def = "$layout/reset_eco.def"
+gds = "$layout/reset_eco.gds"
 
 # releases 2.0 and 3.0 are new layouts on release 1.2's footprint
 [frozen]

@@ -12,7 +12,7 @@ SKY130_MACRO_LIBS = $(wordlist 2,$(words $(SKY130_LIBS)),$(SKY130_LIBS))
 # the sky130 reference runs at its own 85 MHz
 SKY130_PERIOD := 11.765
 
-.PHONY: port-check port-reports port-names x-check scan-check target-check update-latency forward-loop ir-share \
+.PHONY: port-check port-reports port-names x-check scan-check target-check update-latency forward-loop ir-share reset-path \
     sdc-check view-check checks-bad port-reports-bad port-names-bad x-check-bad scan-check-bad target-check-bad \
     sdc-check-bad view-check-bad saturate-check saturate-rtl saturate-netlist saturate-check-bad \
     control-unit control-unit-bad
@@ -22,7 +22,7 @@ SKY130_PERIOD := 11.765
 PORT_OUT ?= $(CHECKS_OUT)/port
 PORT_NETLIST_IHP ?= $(OUT)/synth.v
 PORT_NETLIST_SKY130 ?= $(REF_OUT)/synth.v
-PORT_NETLIST_FINAL ?= $(wildcard $(OUT)/eco.v)
+PORT_NETLIST_FINAL ?= $(wildcard $(OUT)/reset_eco.v)
 PORT_RTL ?= $(RTL_COMMON)
 
 port-check: port-reports port-names
@@ -61,7 +61,7 @@ x-check: $(X_NETLIST)
 
 SATURATE_OUT ?= $(CHECKS_OUT)/saturate
 SATURATE_RTL ?= $(RTL_IHP)
-SATURATE_NETLIST ?= $(OUT)/eco.v
+SATURATE_NETLIST ?= $(OUT)/reset_eco.v
 SATURATE_BENCH = +define+COUNTER_DEPOSIT +incdir+tests/cases $(BENCH_FILES) +test=saturation
 
 saturate-check: saturate-rtl saturate-netlist
@@ -167,7 +167,7 @@ retime-queue: $(RETIME_OUT)/prach_report_queue_r20.sv
 
 SCAN_OUT ?= $(CHECKS_OUT)/scan
 SCAN_DB ?= $(OUT)/stitch.odb
-SCAN_NETLIST ?= $(firstword $(wildcard $(OUT)/eco.v) $(SCAN_OUT)/layout.v)
+SCAN_NETLIST ?= $(firstword $(wildcard $(OUT)/reset_eco.v) $(SCAN_OUT)/layout.v)
 SCAN_CHAINS ?= 8
 
 $(SCAN_OUT)/layout.v: $(SCAN_DB) tests/write_netlist.tcl
@@ -188,12 +188,12 @@ scan-check: $(SCAN_NETLIST)
 
 TARGET_OUT ?= $(CHECKS_OUT)/target
 LATENCY_RTL ?= $(RTL_IHP)
-LOOP_DB ?= $(lastword $(wildcard $(OUT)/place.odb $(OUT)/cts.odb $(OUT)/final.odb $(OUT)/eco.odb))
+LOOP_DB ?= $(lastword $(wildcard $(OUT)/place.odb $(OUT)/cts.odb $(OUT)/final.odb $(OUT)/eco.odb $(OUT)/reset_eco.odb))
 LOOP_CLOCK_TREE ?= $(if $(filter %place.odb,$(LOOP_DB)),0,1)
 LOOP_SDC ?= $(SDC_FUNC)
 LOOP_SPEF ?=
 
-target-check: update-latency forward-loop ir-share
+target-check: update-latency forward-loop ir-share reset-path
 
 # The block takes 1% of the 3% static drop per rail, and the chip's grid and package the rest.
 IR_SHARE_PCT := 1.0
@@ -215,13 +215,25 @@ forward-loop:
 	grep -q '^forward loop: PASS' $(TARGET_OUT)/forward_loop.log
 	grep '^u_bank_port' $(TARGET_OUT)/forward_loop.log
 
+# The fall of m_axis_rep_tvalid after rst_n on the routed database, at the slow corner against the
+# interface description's figure for the footprint, and at the fast corner for the record.
+RESET_PATH_DB ?= $(OUT)/reset_eco.odb
+RESET_PATH_DOC ?= doc/interface.rst
+reset-path:
+	mkdir -p $(TARGET_OUT)
+	test -f $(RESET_PATH_DB) || (echo "RESET PATH FAIL: no routed database $(RESET_PATH_DB)"; exit 1)
+	$(LAYOUT_ENV) RESET_PATH_DB=$(RESET_PATH_DB) RESET_PATH_DOC=$(RESET_PATH_DOC) \
+	    RESET_PATH_SPEF=$(TARGET_OUT)/reset_path.spef $(call pnr_run,tests/reset_path.tcl,$(TARGET_OUT)/reset_path.log)
+	grep -q '^reset path: PASS' $(TARGET_OUT)/reset_path.log
+	grep '^reset path ' $(TARGET_OUT)/reset_path.log
+
 # hand-off views read back: each mode's SDC alone on the final database, and each corner's
 # timing view against the block's own port timing at that corner
 
 SDC_CHECK_VIEWS ?= $(HANDOFF)
 SDC_CHECK_OUT ?= $(HANDOFF)/check
 SDC_CHECK_MODES ?= func shift
-sdc_check_committed_func = $(SDC_FUNC)
+sdc_check_committed_func = $(HANDOFF_SDC_FUNC)
 sdc_check_committed_shift = $(SDC_SHIFT)
 
 sdc-check: $(foreach mode,$(SDC_CHECK_MODES),$(SDC_CHECK_VIEWS)/prach_top_$(mode).sdc)
@@ -328,10 +340,10 @@ port-names-bad: $(PORT_NETLIST_SKY130)
 
 # the compact layout's copy of the core clock gate with its enable taken from the scan enable instead
 .PHONY: port-names-copy-bad
-port-names-copy-bad: $(COMPACT_OUT)/eco.v
+port-names-copy-bad: $(COMPACT_OUT)/reset_eco.v
 	mkdir -p $(BAD_OUT)
-	$(PYTHON) tests/cases/gate_enable.py $(COMPACT_OUT)/eco.v u_profile_clock_gate > $(BAD_OUT)/gate_copy.v
-	$(call changed,$(COMPACT_OUT)/eco.v,$(BAD_OUT)/gate_copy.v)
+	$(PYTHON) tests/cases/gate_enable.py $(COMPACT_OUT)/reset_eco.v u_profile_clock_gate > $(BAD_OUT)/gate_copy.v
+	$(call changed,$(COMPACT_OUT)/reset_eco.v,$(BAD_OUT)/gate_copy.v)
 	@$(call expect_failure,port-names PORT_OUT=$(BAD_OUT)/port_copy PORT_NETLIST_FINAL=$(BAD_OUT)/gate_copy.v,$(BAD_OUT)/port_names_copy.log,clock gate u_profile_clock_gate .* is outside the wrappers)
 
 # the write response valid without its reset
@@ -355,7 +367,8 @@ scan-check-bad: $(SCAN_NETLIST)
 	$(call changed,$(SCAN_NETLIST),$(BAD_OUT)/spare_enabled.v)
 	@$(call expect_failure,scan-check SCAN_OUT=$(BAD_OUT)/scan_spare SCAN_NETLIST=$(BAD_OUT)/spare_enabled.v,$(BAD_OUT)/scan_spare.log,not tied low)
 
-# a bank port that writes one cycle late, and the loop timed against a 4 ns clock
+# a bank port that writes one cycle late, the loop timed against a 4 ns clock, and the interface
+# description's figures for the fall of tvalid after rst_n lowered to 1.0 ns
 target-check-bad:
 	rm -rf $(BAD_OUT)/latency_rtl && mkdir -p $(BAD_OUT)/latency_rtl
 	cp $(RTL_IHP) $(BAD_OUT)/latency_rtl/
@@ -365,6 +378,9 @@ target-check-bad:
 	$(call changed,rtl/prach_bank_port.sv,$(BAD_OUT)/latency_rtl/prach_bank_port.sv)
 	@$(call expect_failure,update-latency TARGET_OUT=$(BAD_OUT)/latency LATENCY_RTL="$(addprefix $(BAD_OUT)/latency_rtl/,$(notdir $(RTL_IHP)))",$(BAD_OUT)/latency.log,LATENCY FAIL)
 	@$(call expect_failure,forward-loop TARGET_OUT=$(BAD_OUT)/loop CLK_PERIOD_NS=4.0,$(BAD_OUT)/forward_loop.log,misses the cycle)
+	sed -E 's/^(Strip|Compact)( +)[0-9]+\.[0-9]+ ns/\1\21.0 ns/' $(RESET_PATH_DOC) > $(BAD_OUT)/interface_fast.rst
+	$(call changed,$(RESET_PATH_DOC),$(BAD_OUT)/interface_fast.rst)
+	@$(call expect_failure,reset-path TARGET_OUT=$(BAD_OUT)/reset_path RESET_PATH_DOC=$(BAD_OUT)/interface_fast.rst,$(BAD_OUT)/reset_path.log,over the interface description)
 	mkdir -p $(BAD_OUT)
 	echo '{"figures": {"ir_drop_pct": 1.2, "ir_drop_mv": 14.4}}' > $(BAD_OUT)/ir_report.json
 	@$(call expect_failure,ir-share IR_REPORT=$(BAD_OUT)/ir_report.json,$(BAD_OUT)/ir_share.log,IR SHARE FAIL)
@@ -377,8 +393,8 @@ sdc-check-bad: $(HANDOFF)/prach_top_func.sdc
 	sed '/^# no removal check/,/s_axil_aresetn}\]\]$$/d' $(HANDOFF)/prach_top_func.sdc > $(BAD_OUT)/sdc/prach_top_func.sdc
 	$(call changed,$(HANDOFF)/prach_top_func.sdc,$(BAD_OUT)/sdc/prach_top_func.sdc)
 	@$(call expect_failure,sdc-check SDC_CHECK_VIEWS=$(BAD_OUT)/sdc SDC_CHECK_OUT=$(BAD_OUT)/sdc_check SDC_CHECK_MODES=func,$(BAD_OUT)/sdc_check.log,missing: set_false_path)
-	sed '/^# no removal check/d' $(SDC_FUNC) > $(BAD_OUT)/sdc/no_reason.sdc
-	$(call changed,$(SDC_FUNC),$(BAD_OUT)/sdc/no_reason.sdc)
+	sed '/^# no removal check/d' $(HANDOFF_SDC_FUNC) > $(BAD_OUT)/sdc/no_reason.sdc
+	$(call changed,$(HANDOFF_SDC_FUNC),$(BAD_OUT)/sdc/no_reason.sdc)
 	echo "flow/sdc_reasons.py on a bad input, log in $(BAD_OUT)/sdc_reasons.log"
 	if CLK_PERIOD_NS=$(CLK_PERIOD_NS) $(PYTHON) flow/sdc_reasons.py $(HANDOFF)/run/prach_top_func_written.sdc $(BAD_OUT)/sdc/no_reason.sdc \
 	    $(BAD_OUT)/sdc/reasons.sdc > $(BAD_OUT)/sdc_reasons.log 2>&1; then \
@@ -467,7 +483,7 @@ gate-equiv-bad: | $(RELEASE_2_0_DIR)/Makefile
 	@$(call expect_failure,gate-equiv GATE_EQUIV_OUT=$(BAD_OUT)/gate_equiv GATE_EQUIV_RTL=$(BAD_OUT)/gate_rtl,$(BAD_OUT)/gate_equiv.log,register bits differ)
 
 # spare cells: mix, ties and reach
-SPARE_DEF ?= $(OUT)/eco.def
+SPARE_DEF ?= $(OUT)/reset_eco.def
 SPARE_REACH_UM := 150
 
 .PHONY: spare-check spare-check-bad
@@ -476,9 +492,9 @@ spare-check: $(SPARE_DEF)
 	    --lef $(IHP_LEFS) --limit $(SPARE_REACH_UM) --optional flop
 
 # the layout with the spare cells west of 1,000 um taken out
-spare-check-bad: $(OUT)/eco.def
+spare-check-bad: $(OUT)/reset_eco.def
 	mkdir -p $(BAD_OUT)
-	$(PYTHON) tests/cases/drop_spares.py $(OUT)/eco.def 1000 > $(BAD_OUT)/west.def
+	$(PYTHON) tests/cases/drop_spares.py $(OUT)/reset_eco.def 1000 > $(BAD_OUT)/west.def
 	@$(call expect_failure,spare-check SPARE_DEF=$(BAD_OUT)/west.def,$(BAD_OUT)/spares.log,SPARE FAIL)
 
 # power by unit and by kind, and the load rate of every register group, from a sign-off run

@@ -45,12 +45,12 @@ $(GATE_SIM_OUT)/rtl/port.log: $(RTL_IHP) $(BENCH_FILES)
 # when its SDF files are written, THREADS at a time.
 define gate_sim_footprint_rules
 gate-sim-$(1)-sdf:
-	@db=$(gate_sim_db_$(1)); for file in eco.odb eco.v eco.spef; do \
+	@db=$(gate_sim_db_$(1)); for file in reset_eco.odb reset_eco.v reset_eco.spef; do \
 	    test -f $$$$db/$$$$file || { echo "GATE SIM FAIL $(1): no $$$$db/$$$$file, the routed database is missing"; exit 1; }; \
 	done; \
-	test ! $$$$db/eco.odb -nt $$$$db/eco.v || { echo "GATE SIM FAIL $(1): $$$$db/eco.v is older than $$$$db/eco.odb"; exit 1; }
+	test ! $$$$db/reset_eco.odb -nt $$$$db/reset_eco.v || { echo "GATE SIM FAIL $(1): $$$$db/reset_eco.v is older than $$$$db/reset_eco.odb"; exit 1; }
 	mkdir -p $(GATE_SIM_OUT)/$(1)
-	sed 's/^module prach_top (/module prach_top_layout (/' $(gate_sim_db_$(1))/eco.v > $(GATE_SIM_OUT)/$(1)/layout.v
+	sed 's/^module prach_top (/module prach_top_layout (/' $(gate_sim_db_$(1))/reset_eco.v > $(GATE_SIM_OUT)/$(1)/layout.v
 	grep -q '^module prach_top_layout (' $(GATE_SIM_OUT)/$(1)/layout.v
 	$$(foreach corner,$(GATE_SIM_CORNERS),$$(call gate_sim_sdf_run,$(1),$$(corner)) &&) true
 
@@ -65,9 +65,9 @@ endef
 
 # $(1) footprint, $(2) corner
 gate_sim_sdf_run = $(LAYOUT_ENV) FLOW_OUT=$(GATE_SIM_OUT)/$(1) FOOTPRINT=$(gate_sim_footprint_$(1)) \
-    CLK_PERIOD_NS=$(GATE_SIM_PERIOD) SDF_CORNER=$(2) SDF_DB=$(gate_sim_db_$(1))/eco.odb SDF_SPEF=$(gate_sim_db_$(1))/eco.spef \
+    CLK_PERIOD_NS=$(GATE_SIM_PERIOD) SDF_CORNER=$(2) SDF_DB=$(gate_sim_db_$(1))/reset_eco.odb SDF_SPEF=$(gate_sim_db_$(1))/reset_eco.spef \
     SDF_FILE=$(GATE_SIM_OUT)/$(1)/$(2).sdf $(call pnr_run,flow/sdf.tcl,$(GATE_SIM_OUT)/$(1)/sdf_$(2).log) && \
-    $(PYTHON) tests/gate_sim_async.py --liberty $(IHP_LIBS) --netlist $(gate_sim_db_$(1))/eco.v --list $(GATE_SIM_LIST) \
+    $(PYTHON) tests/gate_sim_async.py --liberty $(IHP_LIBS) --netlist $(gate_sim_db_$(1))/reset_eco.v --list $(GATE_SIM_LIST) \
     --sdf $(GATE_SIM_OUT)/$(1)/$(2).sdf --out $(GATE_SIM_OUT)/$(1)/$(2)_async.sdf > $(GATE_SIM_OUT)/$(1)/async_$(2).log 2>&1 \
     || { cat $(GATE_SIM_OUT)/$(1)/async_$(2).log; exit 1; }; tail -n 1 $(GATE_SIM_OUT)/$(1)/async_$(2).log
 
