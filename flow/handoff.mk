@@ -78,8 +78,9 @@ $(HANDOFF_SDC_FUNC): $(SDC_FUNC) $(SDC_RESET_PATH)
 	mkdir -p $(dir $@)
 	cat $^ > $@
 
-# constraints of the timing views, without the port driving cell
-$(VIEW_SDC): $(HANDOFF_SDC_FUNC)
+# Constraints of the timing views, without the port driving cell. The reset path's bounds stay out,
+# because they end on inner pins and run through clear arcs, of which a view has no arc.
+$(VIEW_SDC): $(SDC_FUNC)
 	mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
