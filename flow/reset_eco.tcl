@@ -48,6 +48,7 @@ report_scenes $out/reset_eco_before.txt
 report_reset_path $out/reset_eco_legs_before.txt
 
 eco_record
+set hold_before [tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack $scene min}]]
 
 # Buffers and delay cells of a net's tree below NET, found by walking through them to their loads
 proc tree_buffers {net} {
@@ -125,17 +126,57 @@ puts "nets held untouched for the repairs: [llength $held_nets]; free: [dict siz
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_design -case_ports
-# Hold repair runs only where some scene falls below its margin, because every change costs routed
-# nets.
+
+# Setup repair may also size or move cells off the legs' paths. Those take their former size and
+# place again, so that the rest of the layout stays as it was.
+set leg_path_cells {}
+foreach leg [reset_path_legs] {
+    lassign $leg from to
+    foreach scene {func_slow func_fast} {
+        set path [lindex [find_timing_paths -scenes $scene -path_delay max -from $from -to $to \
+            -sort_by_slack -group_path_count 1] 0]
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {![$pin is_top_level_port]} {
+                dict set leg_path_cells [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
+            }
+        }
+    }
+}
+set restored 0
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict exists $leg_path_cells [string map {\\ {}} $name]]} {
+        continue
+    }
+    set former [dict get $cells_before $name]
+    if {[cell_state $inst] ne $former} {
+        lassign $former master x y orient
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [$db findMaster $master]
+        }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr restored
+    }
+}
+puts "cells off the legs' paths given their former size and place again: $restored"
+
+# Hold repair aims at the worst hold slack that the layout had before this stage, less a picosecond
+# so that the end that set it is not padded over rounding, or at the flow's margin if that is higher.
+# It pads only the ends that fall below that aim, so that no hold figure gets worse and no other end
+# changes, and it runs only where some scene falls below it, because every change costs routed nets.
+set hold_aim [expr {max($hold_margin, $hold_before - 0.001)}]
 set hold_failing {}
 foreach scene $scenes {
-    if {[worst_slack $scene min] < $hold_margin} {
+    if {[worst_slack $scene min] < $hold_aim} {
         lappend hold_failing $scene
     }
 }
-puts "hold below margin after the setup repair: $hold_failing"
+puts [format "hold below %.3f ns after the setup repair: %s" $hold_aim $hold_failing]
 if {[llength $hold_failing]} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_aim -hold_missed_only
 }
 foreach net $held_nets {
     $net setDoNotTouch 0
