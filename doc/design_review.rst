@@ -15,7 +15,7 @@ The 140 MHz grade of release 3.0 (specification, section Speed grade) changes th
 
 The compact outline of release 4.0 (specification, section Compact outline) puts release 3.0's netlist on a die 709 um shorter, so its plan was reviewed from the requirements and that section alone, R58 to R70, before the flow changed. The review worked through the area and pin counts against the outline, the routing demand in the band, the worst read path of each grade with the macros' new places and clock advance, hold into and out of each macro, IR drop and current density at the 140 MHz workload, and the clock tree across the new rows. Two of its cases did not fail. R58, the departure from the strip's 4:1 outline and 52% utilization, was of high severity, and it stands as the chip's choice of a second outline, signed off under its own limits beside the strip.
 
-The respin of the compact outline in release 4.1 (specification, section Compact outline) moves the south pins onto Metal2 and Metal4 in turn and places the sequencer in a region, so its plan was reviewed from the requirements and that section alone, R71 to R88, after the first layout trials and before the release layout. The review worked through the pin counts against the edge, the pin layers against the straps and the macros' blockages, and the sequencer's paths through the region. R71 and R72, the region's effect on the in-flight check and on the sequencer's bank-side paths, were of high severity, and they changed the region to hold the gates of the sequencer's job side with its registers and to leave its bank side beside the bank ports. R81 repeats R58. R89 came from the gate-level simulation with delays of the same release. R90 came from a sweep of rst_n pulses shorter than a clk cycle on release 4.1's RTL, and changed the RTL of release 4.2.
+The respin of the compact outline in release 4.1 (specification, section Compact outline) moves the south pins onto Metal2 and Metal4 in turn and places the sequencer in a region, so its plan was reviewed from the requirements and that section alone, R71 to R88, after the first layout trials and before the release layout. The review worked through the pin counts against the edge, the pin layers against the straps and the macros' blockages, and the sequencer's paths through the region. R71 and R72, the region's effect on the in-flight check and on the sequencer's bank-side paths, were of high severity, and they changed the region to hold the gates of the sequencer's job side with its registers and to leave its bank side beside the bank ports. R81 repeats R58. R89 came from the gate-level simulation with delays of the same release, and changed the constraints and the layout of release 4.3. R90 came from a sweep of rst_n pulses shorter than a clk cycle on release 4.1's RTL, and changed the RTL of release 4.2.
 
 .. list-table::
    :header-rows: 1
@@ -468,9 +468,9 @@ The respin of the compact outline in release 4.1 (specification, section Compact
      - make compact-spare-check (run r14).
    * - R89
      - medium
-     - Core reset in mid-traffic on the routed netlist with delays. m_axis_rep_tvalid falls with rst_n through gates alone, from the west edge to the report pins at the east end, up to 7.0 ns at the slow corner (interface description, section Resets). The bench's receiver keeps tready high and takes one more word after rst_n has fallen. The RTL and the netlists without delays never do, and no constraint bounds the path.
-     - The interface description gives the delay for each footprint and says that a receiver not reset by rst_n must take no word within it. The design is unchanged.
-     - make gate-sim, core_reset case, which fails at the slow corner on both footprints and, from release 4.2, at the fast corner on the compact footprint, and stays in as a listed miss (runs r14 and r15). Open: no constraint or sign-off check bounds the path.
+     - Core reset in mid-traffic on the routed netlist with delays. m_axis_rep_tvalid falls with rst_n through gates alone, from the west edge to the report pins at the east end (interface description, section Resets). The bench's receiver keeps tready high, samples the stream 2.57 ns after rst_n falls and takes one more word when the fall comes later. The RTL and the netlists without delays never do. With no constraint on the path, release 4.2's compact layout took 6.96 ns at the slow corner and 2.74 ns at the fast corner, against release 4.1's 5.37 ns, through a chain of 29 slew-repair buffers.
+     - The constraints bound the path's three legs between its two clear arcs, 4.8 ns in all (section Timing closure of the specification), and a reset-path ECO on the routed database meets them. The interface description gives the delay for each footprint and says that a receiver not reset by rst_n must take no word within it. The RTL is unchanged.
+     - make reset-path, in the own checks: the path at the slow corner against the interface description's figure, which fails on release 4.2's layouts (5.77 and 6.96 ns) and passes on release 4.3's (run r16). make gate-sim, core_reset case, which passes at the fast corner on both footprints from release 4.3 and fails at the slow corner on both, where the fall takes longer than the bench's 2.57 ns, and stays in as a listed miss (runs r14 to r16).
    * - R90
      - high
      - rst_n pulse shorter than a clk cycle, with no rising clk edge inside it, while a beat waits at the ingress port. The caught request clears the ingress side's core-up flag and is released at the second clk edge, but core_open falls only at the third and the core reset clears core_start some 34 cycles later, so the flag loads 1 again at the third edge. tready is high for one ing_clk cycle about five ing_clk edges after the fall, and the beat taken then is flushed by the core reset, so its occasion is lost.

@@ -130,16 +130,16 @@ core released                       38 or 39 clk cycles after rst_n rises, so ev
 ports open                          through the start-up handshake of each port, within 16 clk cycles after the core is released
 ==================================  ==================================================================================
 
-The fall of ``m_axis_rep_tvalid`` runs from the rst_n pin on the west edge to the report pins at the east end without a register, so it takes time that the RTL does not show. In the routed blocks it comes at most this long after rst_n falls, at the slow corner in the flow's timing with its own extraction (run r15):
+The fall of ``m_axis_rep_tvalid`` runs from the rst_n pin on the west edge to the report pins at the east end without a register, so it takes time that the RTL does not show. The constraints bound its three legs, from rst_n to the request synchronizer, from the synchronizer to the report queue's stream_open register and from that register to the pin, by maximum delays of 4.8 ns in all on either footprint, and the layout meets them. In the routed blocks the fall comes at most this long after rst_n falls, at the slow corner in the flow's timing with its own extraction (run r16):
 
 =========  =========================
 Footprint  rst_n fall to tvalid low
 =========  =========================
-Strip      5.8 ns
-Compact    7.0 ns
+Strip      2.7 ns
+Compact    3.2 ns
 =========  =========================
 
-A receiver that is not reset by rst_n itself must take no word at a clk edge within that time after rst_n falls. The gate-level simulation with delays takes one word after the fall in the bench's core reset case, with tready high, at the slow corner on both footprints and at the fast corner on the compact footprint.
+At the fast corner it takes at most 1.2 ns on the strip and 1.4 ns on the compact footprint. A receiver that is not reset by rst_n itself must take no word at a clk edge within that time after rst_n falls. The gate-level simulation with delays takes one word after the fall in the bench's core reset case, with tready high, at the slow corner on both footprints, where the bench samples the stream 2.57 ns after rst_n falls.
 
 The beats in the ingress FIFO are discarded at the clk edge at which its read side leaves the run state (``link_state`` in prach_ingress). No beat leaves the FIFO after the edge before it, and the read pointer is cleared at the edge after it. The ingress side has cleared its write pointer before, at the third ing_clk edge after rst_n falls. The edge depends on the phase of rst_n against both clocks, because the path passes the core-up flag's synchronizer on ing_clk and the hold flag's synchronizer on clk. The figures below come from a sweep of the fall of rst_n over 32 phases of clk by 32 phases of ing_clk at each grade, with the FIFO full, on the RTL without delays (``make discard-check``, run r14).
 

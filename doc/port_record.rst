@@ -441,7 +441,7 @@ The reference is the common RTL with the sky130 wrappers, synthesized at 85 MHz 
      - 7,780 (synthesis)
    * - Cell area
      - 291,936 um2
-     - 799,426 um2 on the strip and 802,155 um2 on the compact footprint (routed, sign-off's cell area without fill, run r15)
+     - 799,613 um2 on the strip and 802,253 um2 on the compact footprint (routed, sign-off's cell area without fill, run r16)
    * - Macros
      - 12
      - 7
@@ -450,7 +450,7 @@ The reference is the common RTL with the sky130 wrappers, synthesized at 85 MHz 
      - 826,885 um2
    * - Setup slack, ``clk``
      - +1.375 ns at 85 MHz
-     - strip +0.330 ns at 140 MHz and +1.484 ns at 120 MHz, compact footprint +0.309 ns and +1.463 ns (sign-off, run r15)
+     - strip +0.330 ns at 140 MHz and +1.484 ns at 120 MHz, compact footprint +0.312 ns and +1.466 ns on the core clock's paths (sign-off, run r16)
    * - Setup slack, ``ing_clk``
      - +1.467 ns
      -

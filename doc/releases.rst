@@ -3,7 +3,7 @@ Kelantan-PRACH releases and footprints
 
 Kelantan-PRACH is one flat hard block on IHP SG13G2 with seven SRAM macros, built in two footprints, the strip and a compact outline. Each footprint is laid out once and signed off in two speed grades, 120 MHz and 140 MHz, and main builds and signs off both footprints from the same sources. Synthesis gives 30,080 cells at NUM_LANES = 3, near the requirements' estimate of about 30,000. Every release is one commit of this repository, from which ``make release`` rebuilds the block and signs it off.
 
-Release 4.2 signs off on both footprints at both grades. Its release run is ``make release`` from a clean clone of commit ca58bb2 with an empty build folder on 8 threads, which took 34 minutes and ended in ``SIGNOFF PASS`` with 31 checks for each of the four configurations under the release bars, every own check passing on both layouts, and nothing pending (run r15). Release 4.1's release run, ``make release`` from a clean clone of commit b83a4a1 with an empty build folder on 8 threads, took 78 minutes and ended in ``SIGNOFF PASS`` with 31 checks for each configuration under the release bars (run r14). Release 4.0's, from commit f0296f7, took 81 minutes (run r13), and release 3.0's, from commit c5cc42f, 57 minutes (run r12).
+Release 4.3 signs off on both footprints at both grades on the working build (run r16). Release 4.2's release run, ``make release`` from a clean clone of commit ca58bb2 with an empty build folder on 8 threads, took 34 minutes and ended in ``SIGNOFF PASS`` with 31 checks for each of the four configurations under the release bars (run r15). Release 4.1's release run, ``make release`` from a clean clone of commit b83a4a1 with an empty build folder on 8 threads, took 78 minutes and ended in ``SIGNOFF PASS`` with 31 checks for each configuration under the release bars (run r14). Release 4.0's, from commit f0296f7, took 81 minutes (run r13), and release 3.0's, from commit c5cc42f, 57 minutes (run r12).
 
 The specification's limits stand in one file for each footprint and grade. The power goals of 42.0 mW (120 MHz) and 47.0 mW (140 MHz) stand in the project's own configurations.
 
@@ -69,7 +69,7 @@ Releases
 
 The repository carries no tags. A checkout of f0296f7 passes the lock check (run r14), so ``make release`` there rebuilds release 4.0 from that commit's own files, which was last done for release 4.0 itself (run r13). ``git checkout 7bb935d`` and ``make release`` rebuild release 2.0 from that commit's own files, and a checkout of 0238d00, 0fded33 or df25eea rebuilds release 1.2, 1.0 or 1.1 in the same way. The lock now also holds the 140 MHz grade's limits and the compact footprint's, which no commit before release 4.0 has, so the sign-off of every earlier release, release 3.0 included, now fails the lock check. ``signoff lock`` in a checkout of c5cc42f reports the two compact files missing (``LOCK FAIL``), and in checkouts of 7bb935d and 0238d00 the 140 MHz file as well.
 
-Main builds release 4.2's layouts of both footprints. Release 3.0's strip was last built for release 4.1, whose release run gave its final DEF byte for byte (run r14). The layouts, views and own checks of releases 2.0 and 1.2 were not rebuilt for release 3.0 or later. Release 1.2's were last rebuilt for release 2.0 (run r11). Main still takes three things from earlier commits:
+Main builds release 4.3's layouts of both footprints, which are release 4.2's, rebuilt by the same stages to DEFs equal to release 4.2's, with the reset-path ECO on top. Release 3.0's strip was last built for release 4.1, whose release run gave its final DEF byte for byte (run r14). The layouts, views and own checks of releases 2.0 and 1.2 were not rebuilt for release 3.0 or later. Release 1.2's were last rebuilt for release 2.0 (run r11). Main still takes three things from earlier commits:
 
 * release 1.2's power grid DEF, built from 0238d00 itself (``make footprint``, ``flow/release.mk``), because sign-off holds release 3.0's pins, pin order and outline to it,
 * release 1.2's whole chain, built from that commit by ``make metal-check-bad`` to test the metal scripts,
@@ -79,16 +79,16 @@ Footprints
 ----------
 
 .. figure:: layout.png
-   :alt: Layout of release 4.2, the strip
+   :alt: Layout of release 4.3, the strip
 
-   Release 4.2 on the strip, with the 122 clock gates in yellow and the macros' clock buffers in cyan
+   Release 4.3 on the strip, with the 122 clock gates in yellow and the macros' clock buffers in cyan
 
 .. figure:: layout_compact.png
-   :alt: Layout of release 4.2, the compact footprint
+   :alt: Layout of release 4.3, the compact footprint
 
-   Release 4.2 on the compact footprint, with its 123 clock gates in yellow and the macros' clock and tap buffers in cyan
+   Release 4.3 on the compact footprint, with its 123 clock gates in yellow and the macros' clock and tap buffers in cyan
 
-The north row holds banks 0 and 1 from the west and the configuration memory at the east end. The south row holds banks 2 and 3, the profile buffer and the report queue. Every macro's pins face the central band of logic. The first picture shows release 4.2 on the strip (3,598.56 by 899.64 um) and the second on the compact footprint (2,889.60 by 899.64 um), each drawn 1,600 pixels wide from its layout's GDS (``make layout-picture``, ``make compact-layout-picture``). Clock gates are marked yellow, each at the centre of the registers that it clocks, and the buffers that clock the macros ahead of their registers are marked cyan. The README shows both pictures at one scale in doc/layout_small.png, which ``make readme-picture`` generates from these two files alone.
+The north row holds banks 0 and 1 from the west and the configuration memory at the east end. The south row holds banks 2 and 3, the profile buffer and the report queue. Every macro's pins face the central band of logic. The first picture shows release 4.3 on the strip (3,598.56 by 899.64 um) and the second on the compact footprint (2,889.60 by 899.64 um), each drawn 1,600 pixels wide from its layout's GDS (``make layout-picture``, ``make compact-layout-picture``). Clock gates are marked yellow, each at the centre of the registers that it clocks, and the buffers that clock the macros ahead of their registers are marked cyan. The README shows both pictures at one scale in doc/layout_small.png, which ``make readme-picture`` generates from these two files alone.
 
 .. list-table::
    :header-rows: 1
@@ -105,6 +105,13 @@ The north row holds banks 0 and 1 from the west and the configuration memory at 
      - 2,889.60 by 899.64 um
      - ``signoff/prach_compact.toml``, ``signoff/prach_compact_140.toml``
      - ``build/handoff/compact/120/``, ``build/handoff/compact/140/``
+
+Release 4.3, the fall of tvalid after rst_n
+-------------------------------------------
+
+Release 4.3 bounds the fall of m_axis_rep_tvalid after rst_n, which runs from the rst_n pin on the west edge through the request synchronizer's clear and the report queue's stream_open register to the report pins at the east end, through gates alone (interface description, section Resets). No constraint bounded it before, so each layout left it as placement and slew repair made it: release 4.2's compact layout took 6.96 ns at the slow corner, against release 4.1's 5.37 ns, through a chain of 29 slew-repair buffers, and the gate-level core reset case failed there at the fast corner too (design review, R89). The constraints now bound the path's three legs between its two clear arcs, 4.8 ns in all (``constraints/prach_reset_path.sdc``). A reset-path ECO on release 4.2's routed databases takes out the slew-repair chains of the rst_n and request trees, buffers them again for time with every other net held, and routes the changed nets (specification, section Reset-path ECO). It adds 21 cells, removes 28, resizes 4 and moves 1 on the strip, and adds 18, removes 32 and resizes 4 on the compact footprint, all on the path; every other cell keeps its master and place (run r16).
+
+In the flow's timing with its own extraction and the clear arcs followed, the fall takes 2.695 ns on the strip and 3.128 ns on the compact footprint at the slow corner, against 5.766 and 6.956 ns, and 1.158 and 1.325 ns at the fast corner, against 2.286 and 2.736 ns. The interface description gives 2.7 ns and 3.2 ns, and ``make reset-path``, one of the own checks, holds each layout to its figure; on release 4.2's databases it fails. In the gate-level simulation the core reset case passes at the fast corner on both footprints and still fails at the slow corner on both, where the bench samples the stream 2.57 ns after the fall. The RTL, the netlist, the pins, outlines, grids and feed points are release 4.2's, and the four configurations sign off with the core clock's setup, hold, power and IR drop of release 4.2 (section Results in detail).
 
 Release 4.2, the core reset after a short rst_n pulse
 -----------------------------------------------------
@@ -217,9 +224,9 @@ The README gives the targets against the results of each configuration's sign-of
      - the same RTL
      - the same RTL
    * - Forwarding loop
-     - on the loop's endpoints, ``make forward-loop CLK_PERIOD_NS=8.333`` (run r15)
+     - on the loop's endpoints, ``make forward-loop CLK_PERIOD_NS=8.333`` (run r16)
      - the same check at 7.143 ns (``make target-check``)
-     - ``make compact-forward-loop CLK_PERIOD_NS=8.333`` (run r15)
+     - ``make compact-forward-loop CLK_PERIOD_NS=8.333`` (run r16)
      - ``make compact-target-check``
    * - One root on both antennas
      - bench workload run
@@ -268,15 +275,15 @@ Open items
 * The starting utilization is 50.6%, below the requirements' 52%, because the outline sized for 52% at the RTL freeze is now the chip's footprint. The floorplan check therefore holds only its upper bound.
 * The retimed paths keep 0.2 to 0.35 ns after routing at 140 MHz, short of the 0.5 ns at placement that the plan asked, because synthesis spends the freed time as area. The first layout without the retiming also closed 140 MHz (run r12).
 * The macros' cycle time is not in their views, so the 140 MHz grade rests on their access time alone.
-* The current density check reads the technology LEF's via limits per cut, as the kit's process specification gives them (section Maximum Current Densities, in mA per via). It also reports the reading per square micron of cut area, at which the rail via stacks stand at 0.99 of their limit on the strip and 1.21 times it on the compact footprint (run r15).
+* The current density check reads the technology LEF's via limits per cut, as the kit's process specification gives them (section Maximum Current Densities, in mA per via). It also reports the reading per square micron of cut area, at which the rail via stacks stand at 0.99 of their limit on the strip and 1.21 times it on the compact footprint (run r16).
 * The compact footprint departs from the requirements' 4:1 outline and 52% utilization, which stay the strip's (design review, R58).
 * The discard of the ingress FIFO after rst_n falls was measured on the RTL alone, 4 to 6 clk edges at 120 MHz and 5 to 7 at 140 MHz. At 120 MHz the delays of a routed block can bring it one edge later (design review, R37; run r14).
 * The bank ports' in-flight table and sums (about 3.3 mW at 120 MHz) stay on their clock. They load every cycle, and a load condition would change their content against release 1.2 (design review, R29).
 * The sign-off testbench is held as at release 1.2. One draw of mutants during release 2.0's work left a survivor, the configuration memory's read enable stuck at 1, which no port of the block can show, and the control unit testbench now catches it (``make control-unit-bad``).
 * The saturation and the SATURATED bit are tested only by the project's saturation case, which deposits counter values from the testbench, and by the control unit testbench.
 * The enables of three report queue gates take a term that falls without a clock edge when a core reset request closes the stream (design review, R31).
-* In the gate-level simulation with delays the bench's core reset case fails at the slow corner on both footprints and at the fast corner on the compact footprint. m_axis_rep_tvalid falls up to 5.8 ns (strip) and 7.0 ns (compact) after rst_n, through gates alone, and the bench takes one more word after the fall. The interface description gives the delay, and no constraint bounds the path (design review, R89; run r15).
-* The gate-level simulation runs on the nominal delays of each corner, without sign-off's derates, and outside CI (runs r14 and r15).
+* In the gate-level simulation with delays the bench's core reset case fails at the slow corner on both footprints. m_axis_rep_tvalid falls up to 2.7 ns (strip) and 3.2 ns (compact) after rst_n, through gates alone, and the bench, which samples the stream 2.57 ns after the fall with tready high, takes one more word. The constraints bound the path to 4.8 ns, and the interface description gives the delay (design review, R89; run r16).
+* The gate-level simulation runs on the nominal delays of each corner, without sign-off's derates, and outside CI (runs r14 to r16).
 * The chip's TopMetal2 feed points are assumed.
 * The kit's extra DRC rules run only outside the release bars. They gave no marker on release 4.2's GDS of either footprint (run r15).
 * The SPEF views scale one extraction per corner, and the Liberty clock-to-output arcs carry no derate.
@@ -293,10 +300,10 @@ Commands
      - What it does
    * - ``make synth``, ``make place``
      - Synthesis and the IHP flow through placement (``build/prach/``), at the core clock period ``CLK_PERIOD_NS`` (7.143 ns unless given).
-   * - ``make route``, ``make eco``, ``make gds``
-     - Scan stitching, clock tree, routing, the post-route timing ECO (hold repair on extracted wires) and the GDS.
+   * - ``make route``, ``make eco``, ``make reset-eco``, ``make gds``
+     - Scan stitching, clock tree, routing, the post-route timing ECO (hold repair on extracted wires), the reset-path ECO (the bounds on the fall of m_axis_rep_tvalid after rst_n) and the GDS.
    * - ``make compact-<target>``
-     - Any flow target on the compact footprint (``build/compact/``), from the strip's synthesized netlist: ``compact-place``, ``compact-eco``, ``compact-gds``, ``compact-check-floorplan``, ``compact-layout-checks`` and so on.
+     - Any flow target on the compact footprint (``build/compact/``), from the strip's synthesized netlist: ``compact-place``, ``compact-reset-eco``, ``compact-gds``, ``compact-check-floorplan``, ``compact-layout-checks`` and so on.
    * - ``make route-grades``
      - Setup at both grades' periods on the global routes, the worst endpoints grouped by cause, to judge a layout before detailed routing.
    * - ``make footprint``
@@ -306,7 +313,7 @@ Commands
    * - ``make model``
      - The Murphi model of the update pipeline (needs the Debian package rumur).
    * - ``make own-checks``, ``make compact-layout-checks``
-     - The project's own checks: floorplan, scan, port, unknown outputs, scan shift, latency and loop, saturation, spare cells, gate equivalence of release 2.0 with release 1.2, the power report, the control unit testbench, the 140 MHz design description, current density in the power grid, the retimed units beside release 2.0's and the ingress discard at both grades. ``make layout-checks`` is the part that reads a layout and its sign-off runs, which ``compact-layout-checks`` runs on the compact footprint. ``make checks-bad`` shows each of them failing on its bad input.
+     - The project's own checks: floorplan, scan, port, unknown outputs, scan shift, latency and loop, saturation, spare cells, gate equivalence of release 2.0 with release 1.2, the power report, the control unit testbench, the 140 MHz design description, current density in the power grid, the retimed units beside release 2.0's, the ingress discard at both grades and the fall of m_axis_rep_tvalid after rst_n against the interface description's figure. ``make layout-checks`` is the part that reads a layout and its sign-off runs, which ``compact-layout-checks`` runs on the compact footprint. ``make checks-bad`` shows each of them failing on its bad input.
    * - ``make gate-equiv``
      - Release 2.0's RTL, from its commit, against release 1.2's at every register and output port, each clock gate taken as its registers' load enable.
    * - ``make retime-units``

@@ -462,7 +462,14 @@ In shift mode test_mode selects clk for the ingress domain and opens the divider
 Timing closure
 --------------
 
-Timing repair keeps 0.1 ns of hold slack in hand at every stage, because the SRAM data inputs lost up to 0.18 ns of hold between the placement estimate and the routed wires, while the specification's hold uncertainty is 0.05 ns. The routing stage cannot see its own wires, so a post-route ECO stage reads the routed database, extracts it and repairs hold to the same 0.1 ns in every mode at both corners, and setup where a scene has less than 0 ns. It locks the cells that it leaves alone, so that only new and resized cells move, and reroutes only the nets whose pins changed. The hand-off views and the sign-off read its result. On the closed layout it added 382 buffers and resized 119 cells, and raised the worst hold slack from +0.072 ns to +0.112 ns at sign-off, with setup unchanged at +0.848 ns (run r07).
+Timing repair keeps 0.1 ns of hold slack in hand at every stage, because the SRAM data inputs lost up to 0.18 ns of hold between the placement estimate and the routed wires, while the specification's hold uncertainty is 0.05 ns. The routing stage cannot see its own wires, so a post-route ECO stage reads the routed database, extracts it and repairs hold to the same 0.1 ns in every mode at both corners, and setup where a scene has less than 0 ns. It locks the cells that it leaves alone, so that only new and resized cells move, and reroutes only the nets whose pins changed. The reset-path ECO (section Reset-path ECO) follows it, and the hand-off views and sign-off read that stage's result. On the closed layout it added 382 buffers and resized 119 cells, and raised the worst hold slack from +0.072 ns to +0.112 ns at sign-off, with setup unchanged at +0.848 ns (run r07).
+
+Reset-path ECO
+--------------
+
+The fall of ``m_axis_rep_tvalid`` after rst_n runs through two clear arcs, which the timer does not follow: rst_n clears the request synchronizer's second stage, whose output clears the report queue's stream_open register, whose output ends the valid at the pin (interface description, section Resets). The crossing from the rst_n pin on the west edge to the report pins at the east end lies in the first leg on the strip and in the second on the compact footprint, by where placement puts the synchronizer. ``constraints/prach_reset_path.sdc`` bounds each leg by a maximum delay on both edges: rst_n to the synchronizer's clear 1.6 ns, the request to stream_open's clear 2.0 ns, and stream_open to the pin 1.2 ns, 4.8 ns in all. The functional mode reads the file after its own constraints in this stage, in the hand-off views and in sign-off. Synthesis and the stages up to the timing ECO read the functional constraints alone, so that the layout of release 4.2 stays as it was and only the reset path changes.
+
+The stage (``flow/reset_eco.tcl``) reads the timing ECO's database. The repairs of placement had buffered the long wire of rst_n and of the request for slew alone, in chains of up to 29 small buffers of about 0.14 ns each, which sizing cannot make fast enough. The stage takes those buffers out below rst_n's port buffer and below the request's bypass multiplexer, holds every other net untouched, runs setup repair twice, the second from the wires of the first, and then the repair of slew and load, and repairs hold where a scene falls below the 0.1 ns margin. It locks the cells that it leaves alone and reroutes only the nets whose pins changed, with the steps of the timing ECO (``flow/eco_steps.tcl``). The GDS, the hand-off views, the gate-level simulation, the own checks and sign-off read its result. ``make reset-path`` times the whole path with the clear arcs followed, in the flow's timing with its own extraction, against the interface description's figure for the footprint.
 
 Functional ECO
 --------------
