@@ -158,7 +158,7 @@ Known open items
 ----------------
 
 * The chip's TopMetal2 grid was assumed for the IR sign-off (see Power). A grid with fewer crossings must be checked again.
-* The kit's extra DRC rules are not among the release bars, because the block has over 10,000 cells. They were run on release 4.2's GDS of both footprints and gave no marker (run r15). Sign-off runs the main rules and LVS, which gave 0 DRC markers and a clean LVS at both grades.
+* The kit's extra DRC rules are not among the release bars, because the block has over 10,000 cells. They were run on release 4.3's GDS of both footprints and gave no marker (run r16). Sign-off runs the main rules and LVS, which gave 0 DRC markers and a clean LVS at both grades.
 * The 140 MHz grade rests on the macros' access time, since their views give no cycle time (Kelantan-PRACH specification, section Speed grade).
 * The SPEF views scale the nominal extraction for each corner, as sign-off does, rather than extracting each corner with its own rules.
 * The clock-to-output arcs of the Liberty views carry no derate (see Hand-off views).

@@ -3,7 +3,7 @@ Kelantan-PRACH releases and footprints
 
 Kelantan-PRACH is one flat hard block on IHP SG13G2 with seven SRAM macros, built in two footprints, the strip and a compact outline. Each footprint is laid out once and signed off in two speed grades, 120 MHz and 140 MHz, and main builds and signs off both footprints from the same sources. Synthesis gives 30,080 cells at NUM_LANES = 3, near the requirements' estimate of about 30,000. Every release is one commit of this repository, from which ``make release`` rebuilds the block and signs it off.
 
-Release 4.3 signs off on both footprints at both grades on the working build (run r16). Release 4.2's release run, ``make release`` from a clean clone of commit ca58bb2 with an empty build folder on 8 threads, took 34 minutes and ended in ``SIGNOFF PASS`` with 31 checks for each of the four configurations under the release bars (run r15). Release 4.1's release run, ``make release`` from a clean clone of commit b83a4a1 with an empty build folder on 8 threads, took 78 minutes and ended in ``SIGNOFF PASS`` with 31 checks for each configuration under the release bars (run r14). Release 4.0's, from commit f0296f7, took 81 minutes (run r13), and release 3.0's, from commit c5cc42f, 57 minutes (run r12).
+Release 4.3 signs off on both footprints at both grades. Its release run is ``make release`` from a clean clone of commit e5fcbf5 with an empty build folder on 8 threads, which took 60 minutes beside other runs and ended in ``SIGNOFF PASS`` with 31 checks for each of the four configurations under the release bars, every own check passing on both layouts, and nothing pending (run r16). Release 4.2's, from commit ca58bb2, took 34 minutes (run r15). Release 4.1's release run, ``make release`` from a clean clone of commit b83a4a1 with an empty build folder on 8 threads, took 78 minutes and ended in ``SIGNOFF PASS`` with 31 checks for each configuration under the release bars (run r14). Release 4.0's, from commit f0296f7, took 81 minutes (run r13), and release 3.0's, from commit c5cc42f, 57 minutes (run r12).
 
 The specification's limits stand in one file for each footprint and grade. The power goals of 42.0 mW (120 MHz) and 47.0 mW (140 MHz) stand in the project's own configurations.
 
@@ -66,6 +66,11 @@ Releases
      - r15
      - 2026-12-22
      - The ingress port kept closed after an rst_n pulse shorter than a clk cycle until the core is out of reset, on new layouts of both footprints with release 4.1's pins, outlines and grids. The commits after it change only documents.
+   * - 4.3
+     - e5fcbf5
+     - r16
+     - 2026-12-22
+     - The fall of m_axis_rep_tvalid after rst_n bounded in the constraints and met by a reset-path ECO on release 4.2's layouts of both footprints, 2.7 ns (strip) and 3.2 ns (compact) at the slow corner against release 4.2's 5.8 and 7.0 ns. The RTL is release 4.2's. The commits after it change only documents.
 
 The repository carries no tags. A checkout of f0296f7 passes the lock check (run r14), so ``make release`` there rebuilds release 4.0 from that commit's own files, which was last done for release 4.0 itself (run r13). ``git checkout 7bb935d`` and ``make release`` rebuild release 2.0 from that commit's own files, and a checkout of 0238d00, 0fded33 or df25eea rebuilds release 1.2, 1.0 or 1.1 in the same way. The lock now also holds the 140 MHz grade's limits and the compact footprint's, which no commit before release 4.0 has, so the sign-off of every earlier release, release 3.0 included, now fails the lock check. ``signoff lock`` in a checkout of c5cc42f reports the two compact files missing (``LOCK FAIL``), and in checkouts of 7bb935d and 0238d00 the 140 MHz file as well.
 
@@ -250,9 +255,9 @@ The README gives the targets against the results of each configuration's sign-of
      - the same
    * - DRC, LVS
      - main rules
-     - the same GDS; the kit's extra rules (862) gave 0 markers on release 4.2's GDS (run r15)
+     - the same GDS; the kit's extra rules gave 0 markers on release 4.3's GDS (run r16)
      - main rules
-     - the same GDS; the kit's extra rules gave 0 markers on release 4.2's GDS (run r15)
+     - the same GDS; the kit's extra rules gave 0 markers on release 4.3's GDS (run r16)
    * - Bench
      - 12 runs pass, 99.92% of lines and 99.53% of branches, 30 of 30 mutants caught (control 20 of 20), the same in all four
      - 12 runs pass at 7.143 ns
@@ -285,7 +290,7 @@ Open items
 * In the gate-level simulation with delays the bench's core reset case fails at the slow corner on both footprints. m_axis_rep_tvalid falls up to 2.7 ns (strip) and 3.2 ns (compact) after rst_n, through gates alone, and the bench, which samples the stream 2.57 ns after the fall with tready high, takes one more word. The constraints bound the path to 4.8 ns, and the interface description gives the delay (design review, R89; run r16).
 * The gate-level simulation runs on the nominal delays of each corner, without sign-off's derates, and outside CI (runs r14 to r16).
 * The chip's TopMetal2 feed points are assumed.
-* The kit's extra DRC rules run only outside the release bars. They gave no marker on release 4.2's GDS of either footprint (run r15).
+* The kit's extra DRC rules run only outside the release bars. They gave no marker on release 4.3's GDS of either footprint (run r16).
 * The SPEF views scale one extraction per corner, and the Liberty clock-to-output arcs carry no derate.
 * The spare flip-flops are not in a scan chain, and some clusters have none (specification, section Spare cells).
 

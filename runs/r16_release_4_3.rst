@@ -115,7 +115,26 @@ The core reset case now passes at the fast corner on the compact footprint, wher
 Release run
 -----------
 
-RELEASE_SECTION
+The release run is ``make release`` from a clean clone of commit e5fcbf5 with an empty build folder, on 8 threads beside the extra DRC runs below. In 60 minutes (06:51 to 07:51) it built both layouts, the reset-path ECO on each, release 1.2's power grid DEF from its commit, the sky130 reference and the hand-off views of both grades on both footprints, read each view back, ran the four configurations two at a time under the release bars, and then every own check on the strip's layout and the layout checks on the compact one:
+
+::
+
+   SIGNOFF PASS prach: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS prach_140: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS prach_compact: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS prach_compact_140: 31 passed; not applicable: rebuilt, levels, faults
+
+   build/prach/eco.def             SHA-1 e51b144e3dc241366f9d7bf9194c0eb7c1b17176
+   build/prach/reset_eco.def       SHA-1 e811bb99b201b5d126e776237d76f7219e37a42a
+   build/compact/eco.def           SHA-1 66fb616ee10b8cd6d9f157e752962e99f31e3e1c
+   build/compact/reset_eco.def     SHA-1 b84049a6ccf688d0c3be81a63583416528ed5e4c
+
+Lock, goals, frozen and record passed in all four, and nothing was pending. The timing ECO's DEFs equal release 4.2's, and the reset-path ECO's DEFs equal the working build's that the ``--record`` runs and the gate-level simulation read, so the record check found each configuration's figures equal to ``runs/signoff.csv``. The own checks gave the figures of section Sign-off again, among them the reset path at 2.695 ns (strip) and 3.128 ns (compact).
+
+Extra DRC rules
+---------------
+
+The kit's extra rules were run on the working build's GDS of both footprints through the sign-off command, with ``[decks] extra_rules = true`` in copies of the 140 MHz configurations outside the repository (``signoff run ... --only drc``, 3 threads each, beside the release run). Both passed all rules with no marker, in 57 minutes (strip) and 45 minutes (compact). The release run's layouts are the same files.
 
 What was skipped, and what would come next
 ------------------------------------------

@@ -150,3 +150,12 @@ Each row is one run of the flow on the full design (eight cells, NUM_LANES = 3, 
      - 0 (global route)
      - 0
      - 1,626,311 (strip), 1,629,040 (compact)
+   * - r16_release_4_3.rst
+     - e5fcbf5
+     - release 4.3: the reset-path ECO on release 4.2's layouts, the fall of tvalid after rst_n 2.695 ns (strip) and 3.128 ns (compact), all four configurations signed off (all checks pass, strip 45.7 and 39.3 mW, compact 45.9 and 39.5 mW)
+     - core clock: strip +0.330 (140 MHz), +1.484 (120 MHz); compact +0.312, +1.466; reset path legs +0.227 and +0.177
+     - 0.00
+     - strip +0.127, compact +0.128
+     - 0 (global route)
+     - 0
+     - 1,626,498 (strip), 1,629,138 (compact)

@@ -2,7 +2,7 @@
 
 Kelantan-PRACH is a short-format PRACH preamble detector for eight cells (four sectors of two carriers) with two receive antennas each. It accumulates the repeated symbols of each occasion in four SRAM banks, correlates the sum against up to four Zadoff-Chu roots per cell at all 139 cyclic delays in three correlator lanes, and reports each detected preamble with its timing advance and power on an AXI4-Stream. It is implemented on IHP SG13G2 as one flat hard block with seven SRAM macros, in two footprints, the strip and a compact outline, each laid out once and signed off in two speed grades, 120 MHz and 140 MHz. The same SystemVerilog is synthesized on sky130 at 85 MHz as the reference.
 
-Release 4.3 signs off on both footprints at both grades, and nothing is pending (run r16). It bounds the fall of m_axis_rep_tvalid after rst_n, which runs through gates alone, in the constraints, and meets the bound by an ECO on release 4.2's layouts of both footprints: the fall now takes at most 2.7 ns on the strip and 3.2 ns on the compact footprint at the slow corner, where release 4.2 took 5.8 ns and 7.0 ns. The RTL and the rest of release 4.2's layouts are unchanged. Each release's content and both footprints are described in [Kelantan-PRACH releases and footprints](doc/releases.rst).
+Release 4.3 signs off on both footprints at both grades under the release bars, and nothing is pending (run r16). It bounds the fall of m_axis_rep_tvalid after rst_n, which runs through gates alone, in the constraints, and meets the bound by an ECO on release 4.2's layouts of both footprints: the fall now takes at most 2.7 ns on the strip and 3.2 ns on the compact footprint at the slow corner, where release 4.2 took 5.8 ns and 7.0 ns. The RTL and the rest of release 4.2's layouts are unchanged. Each release's content and both footprints are described in [Kelantan-PRACH releases and footprints](doc/releases.rst).
 
 ![The strip above the compact footprint, both of release 4.3, at one scale](doc/layout_small.png)
 
@@ -55,6 +55,7 @@ Releases are named by their commit, and the repository carries no tags.
 | 4.0 | f0296f7 | [r13](runs/r13_release_4_0.rst) | the compact footprint beside the strip |
 | 4.1 | b83a4a1 | [r14](runs/r14_release_4_1.rst) | the compact footprint's south pins at the strip's pitch on each layer, its sequencer placed in a region, a gate-level simulation with delays |
 | 4.2 | ca58bb2 | [r15](runs/r15_release_4_2.rst) | the ingress port kept closed after an rst_n pulse shorter than a clk cycle, on new layouts of both footprints |
+| 4.3 | e5fcbf5 | [r16](runs/r16_release_4_3.rst) | the fall of m_axis_rep_tvalid after rst_n bounded in the constraints and met by an ECO on release 4.2's layouts |
 
 ## Commands
 
