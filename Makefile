@@ -144,10 +144,10 @@ clean:
 # continuous integration, every step run and recorded even after a failure
 SIGNOFF_CONFIG := signoff/prach.toml
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS ?= function saturate place equiv early floorplan
+CI_STEPS ?= function saturate open place equiv early floorplan
 CI_LOGS ?= build/ci
 
-.PHONY: ci ci-function ci-saturate ci-place ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-function ci-saturate ci-open ci-place ci-equiv ci-early ci-floorplan
 
 ci:
 	@mkdir -p $(CI_LOGS)
@@ -174,6 +174,9 @@ ci-function:
 
 # the saturation case, which the sign-off bench cannot reach, on the RTL
 ci-saturate: saturate-rtl
+
+# the opening of the AXI4-Lite slave after a core reset, at both grades, on the RTL
+ci-open: axil-open
 
 # both footprints, from the one synthesized netlist
 ci-place: place compact-place
@@ -234,7 +237,8 @@ release:
 layout-checks: check-floorplan check-scan port-check scan-check target-check saturate-netlist spare-check \
     power-report current-density
 
-own-checks: layout-checks x-check saturate-rtl gate-equiv control-unit grade-check retime-units discard-check
+own-checks: layout-checks x-check saturate-rtl gate-equiv control-unit grade-check retime-units discard-check \
+    axil-open
 
 # The 140 MHz grade's design description is written from design.json with the grade's period,
 # and committed, because sign-off reads it as it reads design.json.

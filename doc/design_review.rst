@@ -100,7 +100,7 @@ The respin of the compact outline in release 4.1 (specification, section Compact
      - high
      - rst_n alone in mid-traffic. The core went into reset at once while the ingress and AXI4-Lite sides saw it only through their synchronizers, so tready and the AXI4-Lite readies stayed open for two or three cycles into logic in reset, and a transaction taken then was answered with SLVERR.
      - Two-step core reset (prach_core_reset). rst_n first closes the ports, the core goes on to serve what it has taken, and the core reset follows 34 or 35 cycles later. bvalid and rvalid stay high until their handshake.
-     - Bench run core_reset (port closing times, 44 core resets against AXI4-Lite transactions of every kind at offsets of -2 to 8 cycles, a short pulse).
+     - Bench run core_reset (port closing times, 44 core resets against AXI4-Lite transactions of every kind at offsets of -2 to 8 cycles, a short pulse). tests/prach_axil_open_tb.sv (``make axil-open``, and an extra bench of sign-off): the edge on which the AXI4-Lite slave opens after rst_n rises, with the rise on either phase of axil_clk_out, after pulses of 44 cycles and of 1.1 ns.
    * - R16
      - medium
      - Cell 0's jobs stay queued while its next occasion arrives and is dropped as an overrun, tlast included. With the rule that such a tlast does not end the occasion, the flag stayed clear and the following good occasion was discarded.

@@ -318,7 +318,7 @@ Commands
    * - ``make model``
      - The Murphi model of the update pipeline (needs the Debian package rumur).
    * - ``make own-checks``, ``make compact-layout-checks``
-     - The project's own checks: floorplan, scan, port, unknown outputs, scan shift, latency and loop, saturation, spare cells, gate equivalence of release 2.0 with release 1.2, the power report, the control unit testbench, the 140 MHz design description, current density in the power grid, the retimed units beside release 2.0's, the ingress discard at both grades and the fall of m_axis_rep_tvalid after rst_n against the interface description's figure. ``make layout-checks`` is the part that reads a layout and its sign-off runs, which ``compact-layout-checks`` runs on the compact footprint. ``make checks-bad`` shows each of them failing on its bad input.
+     - The project's own checks: floorplan, scan, port, unknown outputs, scan shift, latency and loop, saturation, spare cells, gate equivalence of release 2.0 with release 1.2, the power report, the control unit testbench, the 140 MHz design description, current density in the power grid, the retimed units beside release 2.0's, the ingress discard at both grades, the opening of the AXI4-Lite slave after rst_n at both grades and the fall of m_axis_rep_tvalid after rst_n against the interface description's figure. ``make layout-checks`` is the part that reads a layout and its sign-off runs, which ``compact-layout-checks`` runs on the compact footprint. ``make checks-bad`` shows each of them failing on its bad input.
    * - ``make gate-equiv``
      - Release 2.0's RTL, from its commit, against release 1.2's at every register and output port, each clock gate taken as its registers' load enable.
    * - ``make retime-units``
@@ -343,6 +343,8 @@ Commands
      - The routed netlist of each footprint with the timer's SDF delays at the slow and the fast corner, on the bench's two-cell workload and reset cases, with the models' timing checks on (tests/README.rst, section Gate-level simulation). It runs outside CI. ``make gate-sim-bad`` and ``make gate-sim-probe-bad`` show it failing.
    * - ``make discard-check``
      - The discard of the ingress FIFO after rst_n falls, swept over the phases of both clocks at 120 and 140 MHz on the RTL, against the interface description's bounds. It is one of the own checks.
+   * - ``make axil-open``
+     - The edge on which the AXI4-Lite slave takes a transaction waiting from the rise of rst_n, with the rise on either phase of ``axil_clk_out``, at 120 and 140 MHz on the RTL, against the interface description's table of first transfers. It is one of the own checks and a CI step, and sign-off runs its bench as an extra bench.
    * - ``make compact-pin-list``
      - doc/compact_pins.rst, each pin's layer and place on the compact footprint, written from its final DEF.
 

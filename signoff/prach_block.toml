@@ -70,6 +70,14 @@ from = ["rst_n", "ing_rst_n", "s_axil_aresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the reset ports act directly; the tester holds them released during shift"
 
+# The edge on which the AXI4-Lite slave opens after rst_n alone, as the interface description gives it,
+# with rst_n rising on either phase of axil_clk_out; the main testbench holds the opening of each port
+# to a window of core cycles
+[[extra_bench]]
+top = "prach_axil_open_tb"
+files = ["tests/prach_axil_open_tb.sv"]
+plusargs = ["+test=axil_open"]
+
 # the block has over 10,000 cells, so the kit's extra rules are left out, as at a release
 [decks]
 extra_rules = false

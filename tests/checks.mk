@@ -104,6 +104,23 @@ control-unit:
 	grep -q '^PASS prach_control_tb' $(CONTROL_OUT)/control.log
 	tail -n 1 $(CONTROL_OUT)/control.log
 
+# opening of the AXI4-Lite slave after rst_n alone, on both phases of the rise against axil_clk_out,
+# at both grades; the sign-off command runs the same bench as an extra bench
+
+AXIL_OPEN_OUT ?= $(CHECKS_OUT)/axil_open
+AXIL_OPEN_RTL ?= $(RTL_IHP)
+AXIL_OPEN_PERIODS ?= 8.333 7.143
+
+.PHONY: axil-open axil-open-bad
+axil-open:
+	rm -rf $(AXIL_OPEN_OUT) && mkdir -p $(AXIL_OPEN_OUT)
+	for period in $(AXIL_OPEN_PERIODS); do \
+	    $(call sim_ihp,prach_axil_open_tb,$(AXIL_OPEN_RTL) tests/prach_axil_open_tb.sv +period_ns=$$period,$(AXIL_OPEN_OUT)/rtl_$$period.log) || exit 1; \
+	    tail -n 1 $(AXIL_OPEN_OUT)/rtl_$$period.log | grep -q '^BENCH PASS' \
+	        || { grep -m 10 'BENCH FAIL' $(AXIL_OPEN_OUT)/rtl_$$period.log; exit 1; }; \
+	    echo "$$period ns: $$(tail -n 1 $(AXIL_OPEN_OUT)/rtl_$$period.log)"; \
+	done
+
 # ingress FIFO discard after rst_n falls, swept over the phases of clk against ing_clk at each grade
 
 DISCARD_OUT ?= $(CHECKS_OUT)/discard
@@ -309,7 +326,7 @@ check-floorplan-bad: $(OUT)/place.def
 
 checks-bad: check-floorplan-bad port-reports-bad port-names-bad port-names-copy-bad x-check-bad scan-check-bad target-check-bad sdc-check-bad view-check-bad \
     saturate-check-bad spare-check-bad metal-check-bad power-report-bad gate-equiv-bad control-unit-bad grade-check-bad \
-    current-density-bad retime-units-bad discard-check-bad
+    current-density-bad retime-units-bad discard-check-bad axil-open-bad
 
 # a grade description whose core clock is left at 120 MHz
 grade-check-bad:
@@ -436,6 +453,15 @@ control-unit-bad:
 	    $(BAD_OUT)/control_reopen_rtl/prach_ingress.sv
 	$(call changed,rtl/prach_ingress.sv,$(BAD_OUT)/control_reopen_rtl/prach_ingress.sv)
 	@$(call expect_failure,control-unit CONTROL_OUT=$(BAD_OUT)/control_reopen CONTROL_RTL="$(addprefix $(BAD_OUT)/control_reopen_rtl/,$(notdir $(CONTROL_RTL)))",$(BAD_OUT)/control_reopen.log,ingress tready is high while the core reset closes the port)
+
+# the AXI4-Lite server's state left out of the core reset, so that it opens from its idle state one clk
+# cycle later
+axil-open-bad:
+	rm -rf $(BAD_OUT)/axil_open_rtl && mkdir -p $(BAD_OUT)/axil_open_rtl
+	cp $(RTL_IHP) $(BAD_OUT)/axil_open_rtl/
+	sed -i "0,/server_state <= SERVER_DOWN;/s//;/" $(BAD_OUT)/axil_open_rtl/prach_axil.sv
+	$(call changed,rtl/prach_axil.sv,$(BAD_OUT)/axil_open_rtl/prach_axil.sv)
+	@$(call expect_failure,axil-open AXIL_OPEN_OUT=$(BAD_OUT)/axil_open AXIL_OPEN_RTL="$(addprefix $(BAD_OUT)/axil_open_rtl/,$(notdir $(RTL_IHP)))",$(BAD_OUT)/axil_open.log,taken on axil_clk_out edge 25. expected 24)
 
 # the 140 MHz bound one cycle shorter, and a read side that drops the link only once the cleared write
 # pointer has passed its synchronizer, one cycle late
