@@ -7,6 +7,12 @@ sim_ihp = PDK_ROOT=$(PDK_ROOT) $(SIM) $(SIM_OPTIONS) --top $(1) $(2) -f tb/ihp_m
 sim_sky130 = PDK_ROOT=$(PDK_ROOT) $(SIM) $(SIM_OPTIONS) --top $(1) $(2) -f tb/sky130_models.f > $(3) 2>&1 \
     || (tail -20 $(3); exit 1)
 
+# Runs in two states, every register and memory below module $(2) starting from values drawn with
+# seed $(3), as after a power-up, and the rest of the testbench in four states.
+# $(1) top module, $(2) module, $(3) seed, $(4) sources and plusargs, $(5) log
+sim_ihp_random = PDK_ROOT=$(PDK_ROOT) $(SIM) $(SIM_OPTIONS) --two-state=random:$(3) --two-state-module $(2) \
+    --top $(1) $(4) -f tb/ihp_models.f > $(5) 2>&1 || (tail -20 $(5); exit 1)
+
 # Runs with the delays of an SDF file and the kit models' timing checks, which FUNCTIONAL would take
 # out of the macro models. A violation sets the cell's notifier, so that the register goes to X, and
 # is written to the report. The wires into the output ports get their delays too, and the finer
