@@ -175,7 +175,8 @@ ci-function:
 # the saturation case, which the sign-off bench cannot reach, on the RTL
 ci-saturate: saturate-rtl
 
-# the opening of the AXI4-Lite slave after a core reset, at both grades, on the RTL
+# the opening of the AXI4-Lite slave after a core reset, at both grades and from random power-up
+# states, on the RTL
 ci-open: axil-open
 
 # both footprints, from the one synthesized netlist

@@ -344,7 +344,7 @@ Commands
    * - ``make discard-check``
      - The discard of the ingress FIFO after rst_n falls, swept over the phases of both clocks at 120 and 140 MHz on the RTL, against the interface description's bounds. It is one of the own checks.
    * - ``make axil-open``
-     - The edge on which the AXI4-Lite slave takes a transaction waiting from the rise of rst_n, with the rise on either phase of ``axil_clk_out``, at 120 and 140 MHz on the RTL, against the interface description's table of first transfers. It is one of the own checks and a CI step, and sign-off runs its bench as an extra bench.
+     - The edge on which the AXI4-Lite slave takes a transaction waiting from the rise of rst_n, with the rise on either phase of ``axil_clk_out``, at 120 and 140 MHz on the RTL, and at 120 MHz from four random power-up states, against the interface description's table of first transfers. It is one of the own checks and a CI step, and sign-off runs its bench as an extra bench.
    * - ``make compact-pin-list``
      - doc/compact_pins.rst, each pin's layer and place on the compact footprint, written from its final DEF.
 

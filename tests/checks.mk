@@ -105,11 +105,13 @@ control-unit:
 	tail -n 1 $(CONTROL_OUT)/control.log
 
 # opening of the AXI4-Lite slave after rst_n alone, on both phases of the rise against axil_clk_out,
-# at both grades; the sign-off command runs the same bench as an extra bench
+# at both grades, and at 120 MHz from random power-up states of the block; the sign-off command runs
+# the same bench as an extra bench
 
 AXIL_OPEN_OUT ?= $(CHECKS_OUT)/axil_open
 AXIL_OPEN_RTL ?= $(RTL_IHP)
 AXIL_OPEN_PERIODS ?= 8.333 7.143
+AXIL_OPEN_SEEDS ?= 1 2 3 4
 
 .PHONY: axil-open axil-open-bad
 axil-open:
@@ -119,6 +121,12 @@ axil-open:
 	    tail -n 1 $(AXIL_OPEN_OUT)/rtl_$$period.log | grep -q '^BENCH PASS' \
 	        || { grep -m 10 'BENCH FAIL' $(AXIL_OPEN_OUT)/rtl_$$period.log; exit 1; }; \
 	    echo "$$period ns: $$(tail -n 1 $(AXIL_OPEN_OUT)/rtl_$$period.log)"; \
+	done
+	for seed in $(AXIL_OPEN_SEEDS); do \
+	    $(call sim_ihp_random,prach_axil_open_tb,prach_top,$$seed,$(AXIL_OPEN_RTL) tests/prach_axil_open_tb.sv,$(AXIL_OPEN_OUT)/random_$$seed.log) || exit 1; \
+	    tail -n 1 $(AXIL_OPEN_OUT)/random_$$seed.log | grep -q '^BENCH PASS' \
+	        || { grep -m 10 'BENCH FAIL' $(AXIL_OPEN_OUT)/random_$$seed.log; exit 1; }; \
+	    echo "random start $$seed: $$(tail -n 1 $(AXIL_OPEN_OUT)/random_$$seed.log)"; \
 	done
 
 # ingress FIFO discard after rst_n falls, swept over the phases of clk against ing_clk at each grade
@@ -455,13 +463,14 @@ control-unit-bad:
 	@$(call expect_failure,control-unit CONTROL_OUT=$(BAD_OUT)/control_reopen CONTROL_RTL="$(addprefix $(BAD_OUT)/control_reopen_rtl/,$(notdir $(CONTROL_RTL)))",$(BAD_OUT)/control_reopen.log,ingress tready is high while the core reset closes the port)
 
 # the AXI4-Lite server's state left out of the core reset, so that it opens from its idle state one clk
-# cycle later
+# cycle later, and from some power-up states never
 axil-open-bad:
 	rm -rf $(BAD_OUT)/axil_open_rtl && mkdir -p $(BAD_OUT)/axil_open_rtl
 	cp $(RTL_IHP) $(BAD_OUT)/axil_open_rtl/
 	sed -i "0,/server_state <= SERVER_DOWN;/s//;/" $(BAD_OUT)/axil_open_rtl/prach_axil.sv
 	$(call changed,rtl/prach_axil.sv,$(BAD_OUT)/axil_open_rtl/prach_axil.sv)
 	@$(call expect_failure,axil-open AXIL_OPEN_OUT=$(BAD_OUT)/axil_open AXIL_OPEN_RTL="$(addprefix $(BAD_OUT)/axil_open_rtl/,$(notdir $(RTL_IHP)))",$(BAD_OUT)/axil_open.log,taken on axil_clk_out edge 25. expected 24)
+	@$(call expect_failure,axil-open AXIL_OPEN_OUT=$(BAD_OUT)/axil_open_random AXIL_OPEN_PERIODS= AXIL_OPEN_RTL="$(addprefix $(BAD_OUT)/axil_open_rtl/,$(notdir $(RTL_IHP)))",$(BAD_OUT)/axil_open_random.log,not taken in 200 axil_clk_out cycles)
 
 # the 140 MHz bound one cycle shorter, and a read side that drops the link only once the cleared write
 # pointer has passed its synchronizer, one cycle late

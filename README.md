@@ -71,7 +71,7 @@ The sign-off command `signoff` is a tool that the project needs. It is installed
 | `make ref` | the sky130 reference synthesis at 85 MHz |
 | `make model` | the Murphi model of the update pipeline (Debian package rumur) |
 | `make own-checks` | the project's own checks, the ingress discard sweep (`make discard-check`) among them; `make layout-checks` and `make compact-layout-checks` are the part that reads a layout |
-| `make axil-open` | the edge on which the AXI4-Lite slave opens after rst_n, on the RTL at both grades; an own check, a CI step and an extra bench of sign-off |
+| `make axil-open` | the edge on which the AXI4-Lite slave opens after rst_n, on the RTL at both grades and from random power-up states; an own check, a CI step and an extra bench of sign-off |
 | `make checks-bad` | each own check failing on its bad input |
 | `make gate-equiv`, `make retime-units` | release 2.0 against release 1.2, and the retimed units beside release 2.0's |
 | `make current-density`, `make power-report` | grid current against its limits, and power by unit, from the sign-off run |
