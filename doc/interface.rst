@@ -115,7 +115,7 @@ Reset released  First transfer
 ==============  ==================================================================================================
 ing_rst_n       tready rises after the second ing_clk edge, when the synchronizer releases, and a beat waiting at the port is taken on the third edge
 s_axil_aresetn  the readies rise after the fifth axil_clk_out edge (two for the synchronizer, two for the core side's up flag through its own synchronizer, one for the registered ready), and a transaction waiting at the port is taken on the sixth edge, later if the core side is still serving an abandoned transaction
-rst_n           through the two-step release below; after a pulse of any length the AXI4-Lite readies rise after the 23rd axil_clk_out edge counted from the rise of rst_n (the core release and the core side's up flag take the first 20, the up flag's synchronizer two and the registered ready one), and a transaction waiting at the port is taken on the 24th edge (``make axil-open``)
+rst_n           through the two-step release below; after a pulse of any length the AXI4-Lite readies rise again after the 23rd axil_clk_out edge counted from the rise of rst_n (the core release and the core side's up flag take the first 20, the up flag's synchronizer two and the registered ready one), and a transaction still waiting at the port once the ports have closed is taken on the 24th edge (``make axil-open``)
 ==============  ==================================================================================================
 
 A core reset is applied in two steps, so that no port takes a transfer while logic behind it is in reset. Cycles are counted in clk from the edge after rst_n falls.

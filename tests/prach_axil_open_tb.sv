@@ -1,12 +1,13 @@
 // Opening of the AXI4-Lite slave after a core reset, at the ports of prach_top.
 //
-// The Kelantan-PRACH interface description, section Resets, gives the first transfer after the
-// release of rst_n alone: the AXI4-Lite readies rise after the 23rd axil_clk_out edge counted from
-// the rise of rst_n, and a transaction waiting at the port is taken on the 24th, after a pulse of any
-// length. A release close to a clk edge can add one edge, so each rise here lies 3.1 ns after a clk
-// edge. axil_clk_out takes every second clk edge, and the rise follows a clk edge that axil_clk_out
-// takes in half of the cases and one that it skips in the other half, because a core-side delay of one
-// clk cycle moves the opening by one axil_clk_out edge on one of the two phases only.
+// The Kelantan-PRACH interface description, section Resets, gives the first transfer after the release
+// of rst_n alone: after a pulse of any length the AXI4-Lite readies rise again after the 23rd
+// axil_clk_out edge counted from the rise of rst_n, and a transaction still waiting at the port once
+// the ports have closed is taken on the 24th. A release close to a clk edge can add one edge, so each
+// rise here lies 3.1 ns after a clk edge. axil_clk_out takes every second clk edge, and the rise
+// follows a clk edge that axil_clk_out takes in half of the cases and one that it skips in the other
+// half, because a core-side delay of one clk cycle moves the opening by one axil_clk_out edge on one
+// of the two phases only.
 //
 // Each case asserts rst_n alone, for 44 clk cycles or for 1.1 ns between two clk edges, and offers a
 // CONFIG write or read at the first falling edge of axil_clk_out after the rise, or after a short
